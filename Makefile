@@ -1,0 +1,17 @@
+# Alyara-CFE build
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+BUILD ?= build
+THREADS ?= 8
+
+.PHONY: all test model signoff clean
+
+all: signoff
+
+include model/model.mk
+include tb/tb.mk
+include flow/flow.mk
+
+clean:
+	rm -rf $(BUILD)/*
