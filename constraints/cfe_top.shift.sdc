@@ -1,0 +1,66 @@
+# cfe_top scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+foreach port {0 1 2 3} {
+  create_clock -name rx_clk$port -period 10000 [get_ports rx_clk$port]
+}
+set rx_clocks [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -setup 64 $rx_clocks
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Mode
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+if {![info exists ::cfe_no_driver] || !$::cfe_no_driver} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+}
+set_load 4.0 [all_outputs]
+
+# Variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM models have a typical view only, so they carry twice the cell derate.
+set_timing_derate -cell_delay -early 0.90 [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+set_timing_derate -cell_delay -late 1.10 [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+
+# rx domain ports
+foreach port {0 1 2 3} {
+  set chain [expr {2 * $port}]
+  set rx_inputs [get_ports "rx_rst_n${port} rx_data${port}[*] rx_ctrl${port}[*] scan_in[$chain]"]
+  set_input_delay -clock rx_clk$port -max 5000 $rx_inputs
+  set_input_delay -clock rx_clk$port -min 0 $rx_inputs
+  set_output_delay -clock rx_clk$port -max 5000 [get_ports "scan_out[$chain]"]
+  set_output_delay -clock rx_clk$port -min 0 [get_ports "scan_out[$chain]"]
+}
+
+# Core domain ports
+set core_inputs [get_ports {core_rst_n out_ready scan_in[1] scan_in[3] scan_in[5] scan_in[7] scan_in[8]}]
+set core_outputs [get_ports {out_valid out_data[*] out_last scan_out[1] scan_out[3] scan_out[5] scan_out[7] scan_out[8]}]
+set_input_delay -clock core_clk -max 5000 $core_inputs
+set_input_delay -clock core_clk -min 0 $core_inputs
+set_output_delay -clock core_clk -max 5000 $core_outputs
+set_output_delay -clock core_clk -min 0 $core_outputs
+
+# hclk domain ports
+set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[9]}]
+set ahb_outputs [get_ports {hreadyout hresp hrdata[*] irq scan_out[9]}]
+set_input_delay -clock hclk -max 5000 $ahb_inputs
+set_input_delay -clock hclk -min 0 $ahb_inputs
+set_output_delay -clock hclk -max 5000 $ahb_outputs
+set_output_delay -clock hclk -min 0 $ahb_outputs
+
+# Functional crossings
+# Chains stay inside one clock, so the paths between clocks are synchronizer inputs, bounded by the shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
