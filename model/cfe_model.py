@@ -8,6 +8,8 @@ MAXIMUM_FRAME = 1522
 VLAN_ETHERTYPE = 0x8100
 AVTP_ETHERTYPE = 0x22F0
 CVF_SUBTYPE = 0x03
+AVTP_DECIDED = 18
+AVTP_LENGTH_END = 22
 AVTP_HEADER = 24
 
 # Reorder window
@@ -47,6 +49,7 @@ class Frame:
     xgmii_error: bool = False
     abort: bool = False
     overflow: bool = False
+    close_pending: bool = False
     pool_drop: bool = False
 
 
@@ -114,75 +117,78 @@ def match_entry(table, stream_id):
     return None
 
 
+def avtp_header(body):
+    # Find the AVTP header behind at most one VLAN tag
+    if len(body) < 14:
+        return None, None
+    ethertype = int.from_bytes(body[12:14], "big")
+    if ethertype != VLAN_ETHERTYPE:
+        return ethertype, body[14:]
+    if len(body) < 18:
+        return None, None
+    return int.from_bytes(body[16:18], "big"), body[18:]
+
+
 def parse_frame(frame, table, counters):
     data = frame.data
     overlong = len(data) > MAXIMUM_FRAME
     body = data[:MAXIMUM_FRAME] if overlong else data[:-4]
 
-    # Count a frame that carries no descriptor
-    def close_without_descriptor(decided):
-        if frame.abort:
+    # An over-long frame is closed at its 1,523rd byte, so its FCS, its end code and a later
+    # rx reset are never seen.
+    bad_fcs = not overlong and (frame.xgmii_error or not crc_good(data))
+    aborted = frame.abort and not overlong
+
+    # Count the end of a frame without a fragment
+    def close_without_fragment(counter=None):
+        if aborted:
             return None
-        if frame.xgmii_error or not crc_good(data):
+        if bad_fcs:
             counters["CRC_ERROR"] += 1
-        elif not decided:
-            counters["LENGTH_ERROR"] += 1
+        elif counter is not None:
+            counters[counter] += 1
         return None
 
-    # Read Ethernet and VLAN header
-    if len(body) < 14:
-        return close_without_descriptor(False)
-    offset = 12
-    ethertype = int.from_bytes(body[offset:offset + 2], "big")
-    if ethertype == VLAN_ETHERTYPE:
-        if len(body) < 18:
-            return close_without_descriptor(False)
-        offset += 4
-        ethertype = int.from_bytes(body[offset:offset + 2], "big")
-    avtp = offset + 2
+    # Ignore a frame that is not AVTP or ends before its sv bit
+    ethertype, avtp = avtp_header(body)
+    if ethertype != AVTP_ETHERTYPE or len(avtp) < 2:
+        return close_without_fragment()
+    if avtp[0] != CVF_SUBTYPE or not avtp[1] & 0x80:
+        return close_without_fragment()
 
-    # A frame that ends before the stream ID position is a length error even when its
-    # EtherType already shows that it is not AVTP.
-    if len(body) < avtp + 12:
-        return close_without_descriptor(False)
+    # Count an AVTP frame that ends before byte 17
+    if len(avtp) < AVTP_DECIDED:
+        return close_without_fragment("LENGTH_ERROR")
 
-    # Check EtherType, subtype and sv
-    if ethertype != AVTP_ETHERTYPE or body[avtp] != CVF_SUBTYPE or not body[avtp + 1] & 0x80:
-        return close_without_descriptor(True)
-
-    # Match the stream ID
-    entry = match_entry(table, int.from_bytes(body[avtp + 4:avtp + 12], "big"))
+    # Decide stream, format and cell buffer at byte 17
+    entry = match_entry(table, int.from_bytes(avtp[4:12], "big"))
     if entry is None:
-        counters["UNKNOWN_STREAM"] += 1
-        return close_without_descriptor(True)
-
-    # Check the format against the matched entry
-    if len(body) < avtp + 18:
-        return close_without_descriptor(False)
-    if int.from_bytes(body[avtp + 16:avtp + 18], "big") != table[entry].format_code:
-        counters["BAD_FORMAT"] += 1
-        return close_without_descriptor(True)
+        refusal = "UNKNOWN_STREAM"
+    elif int.from_bytes(avtp[16:18], "big") != table[entry].format_code:
+        refusal = "BAD_FORMAT"
+    elif frame.close_pending:
+        refusal = "OVERFLOW"
+    else:
+        refusal = None
+    if refusal is not None:
+        counters[refusal] += 1
+        return close_without_fragment()
 
     # Take the descriptor fields
-    tv = bool(body[avtp + 1] & 0x01)
-    seq = body[avtp + 2]
-    ptime = int.from_bytes(body[avtp + 12:avtp + 16], "big")
+    tv = bool(avtp[1] & 0x01)
+    seq = avtp[2]
+    ptime = int.from_bytes(avtp[12:16], "big")
 
-    # Keep exactly stream_data_length payload bytes
-    start = avtp + AVTP_HEADER
-    short = len(body) < avtp + 22
-    if not short:
-        length = int.from_bytes(body[avtp + 20:avtp + 22], "big")
-        short = len(body) < start + length
-    payload = b"" if short else bytes(body[start:start + length])
-
-    # An over-long fragment closes at its 1,523rd byte, so its FCS is never checked.
-    frame_error = frame.xgmii_error or (not overlong and not crc_good(data))
+    # Check that the frame holds its last stated payload byte
+    length = None
+    if len(avtp) >= AVTP_LENGTH_END:
+        length = int.from_bytes(avtp[20:22], "big")
+    short = length is None or (length > 0 and len(avtp) < AVTP_HEADER + length)
 
     # Close with the highest-priority status
-    if frame.abort:
+    if aborted:
         status, counter = STATUS_FRAME_ERROR, "ABORTED"
-    elif frame_error:
+    elif bad_fcs:
         status, counter = STATUS_FRAME_ERROR, "CRC_ERROR"
     elif frame.overflow:
         status, counter = STATUS_OVERFLOW, "OVERFLOW"
@@ -191,6 +197,9 @@ def parse_frame(frame, table, counters):
     else:
         status, counter = STATUS_GOOD, "GOOD"
     counters[counter] += 1
+
+    # Keep exactly stream_data_length bytes of a good fragment
+    payload = bytes(avtp[AVTP_HEADER:AVTP_HEADER + length]) if status == STATUS_GOOD else b""
     return Fragment(entry, seq, tv, ptime, payload, status)
 
 
@@ -199,9 +208,21 @@ HOLE = object()
 
 class ReorderStream:
     def __init__(self):
-        self.base = None
+        self.base = 0
         self.slots = {}
         self.skipped = 0
+
+        # A core reset leaves every stream waiting for a restart
+        self.expired = True
+
+    def committed(self):
+        return any(isinstance(item, Record) for item in self.slots.values())
+
+    def waiting(self):
+        return self.expired and not self.committed()
+
+    def distance(self, seq):
+        return (seq - self.base) % SEQUENCE_SPACE
 
 
 class TopModel:
@@ -217,61 +238,60 @@ class TopModel:
     # Ingress
 
     def take_fragment(self, port, fragment, frame):
-        counters = self.result.top_counters[port]
         state = self.stream(port, fragment.entry)
         if fragment.status != STATUS_GOOD or frame.pool_drop:
-            counters["POOL_DROP"] += 1
-            self.place(port, state, fragment.seq, HOLE, frame.now)
+            self.result.top_counters[port]["POOL_DROP"] += 1
+            self.report_lost(port, state, fragment.seq, frame.now)
             return
         record = Record(port, fragment.entry, fragment.seq, fragment.tv, fragment.ptime,
                         fragment.payload)
-        self.place(port, state, fragment.seq, record, frame.now)
+        self.commit(port, state, record, frame.now)
 
     # Reorder
 
-    def place(self, port, state, seq, item, now):
-        counters = self.result.top_counters[port]
-
-        # Mark a hole only in an empty slot of the window, so a lost report never sets a
-        # base, ends a wait or counts as a duplicate.
-        if item is HOLE:
-            if state.base is None or seq in state.slots:
-                return
-            if (seq - state.base) % SEQUENCE_SPACE >= WINDOW:
-                return
-            state.slots[seq] = HOLE
-            self.drain(port, state, now)
+    def report_lost(self, port, state, seq, now):
+        # Ignore a loss while waiting, outside the window or on a filled slot
+        if state.waiting() or state.distance(seq) >= WINDOW or seq in state.slots:
             return
 
-        if state.base is None:
-            state.base = seq
-        distance = (seq - state.base) % SEQUENCE_SPACE
-
-        # Drop a stale or repeated number
-        if distance >= AHEAD_LIMIT:
-            counters["DUPLICATE"] += 1
-            return
-
-        # End the wait for a number far ahead
-        if distance >= WINDOW:
-            new_base = (seq - (WINDOW - 1)) % SEQUENCE_SPACE
-            while state.base != new_base:
-                self.pass_head(port, state, now)
-
-        # Store unless the slot is taken
-        if seq in state.slots:
-            counters["DUPLICATE"] += 1
-            return
-        state.slots[seq] = item
+        # Mark the hole and pass it if it is at the base
+        state.slots[seq] = HOLE
         self.drain(port, state, now)
 
-    def pass_head(self, port, state, now):
+    def commit(self, port, state, record, now):
+        counters = self.result.top_counters[port]
+
+        # Restart on the first commit after the age ran out, without counting what the
+        # window held
+        if state.waiting():
+            state.base = record.seq
+            state.slots.clear()
+            state.skipped = 0
+
+        # Drop a stale number, a duplicate or a commit to a hole
+        distance = state.distance(record.seq)
+        if distance >= AHEAD_LIMIT or (distance < WINDOW and record.seq in state.slots):
+            counters["DUPLICATE"] += 1
+            return
+
+        # Move the base up to seq - 3
+        while state.distance(record.seq) >= WINDOW:
+            self.pass_head(port, state, now)
+
+        # Store and release from the base
+        state.slots[record.seq] = record
+        state.expired = False
+        self.drain(port, state, now)
+
+    def pass_head(self, port, state, now, timeout=False):
+        counters = self.result.top_counters[port]
         item = state.slots.pop(state.base, None)
         if isinstance(item, Record):
             self.release(port, state, item, now)
         else:
             state.skipped += 1
-            self.result.top_counters[port]["LOST"] += 1
+            counters["LOST"] += 1
+            counters["TIMEOUT"] += timeout
         state.base = (state.base + 1) % SEQUENCE_SPACE
 
     def drain(self, port, state, now):
@@ -279,26 +299,23 @@ class TopModel:
             self.pass_head(port, state, now)
 
     def age_out(self, port, event):
-        counters = self.result.top_counters[port]
         state = self.stream(port, event.entry)
-        waiting = any(isinstance(item, Record) for item in state.slots.values())
 
-        # Restart an empty window on the next commit
-        if not waiting:
-            state.base = None
-            state.slots.clear()
+        # Wait for a restart when no slot is committed
+        if not state.committed():
+            state.expired = True
             return
 
         # Pass every number before the first committed slot
         while not isinstance(state.slots.get(state.base), Record):
-            counters["TIMEOUT"] += 1
-            self.pass_head(port, state, event.now)
+            self.pass_head(port, state, event.now, timeout=True)
         self.drain(port, state, event.now)
 
     # Release queue
 
     def release(self, port, state, record, now):
         counters = self.result.top_counters[port]
+        state.expired = False
         record.lost = min(state.skipped, LOST_FIELD_LIMIT)
         state.skipped = 0
         record.key, record.late, record.early = self.clamp(port, record, now)

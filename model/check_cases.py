@@ -16,9 +16,10 @@ FRAME_OPTIONS = {
     "stream_data_length": "stream_data_length", "pad_to": "pad_to", "pad_byte": "pad_byte",
     "cut": "cut", "bad_fcs": "bad_fcs",
 }
-FRAME_FLAGS = ("xgmii_error", "abort", "overflow", "pool_drop")
+FRAME_FLAGS = ("xgmii_error", "abort", "overflow", "close_pending", "pool_drop")
 NUMBER_OPTIONS = ("ptime", "format", "vlan", "second_vlan", "ethertype", "subtype", "pad_byte")
 FRAME_FIELDS = set(FRAME_OPTIONS) | set(FRAME_FLAGS) | {"port", "now", "stream_id", "seq", "payload"}
+EVENT_FIELDS = {"port", "now", "age_out"}
 
 
 class CaseError(Exception):
@@ -52,6 +53,9 @@ def read_traffic(case, default_now):
 
         # Take an event as stated
         if "age_out" in item:
+            unknown = set(item) - EVENT_FIELDS
+            if unknown:
+                raise CaseError(f"unknown event fields {sorted(unknown)}")
             traffic.append((port, cfe_model.AgeOut(int(item["age_out"]), now)))
             continue
 
@@ -181,7 +185,8 @@ def main():
         if counts is None:
             return 1
         passed, failed = counts
-        print(f"self-test: {failed} wrong cases rejected, {passed} accepted")
+        # Count a rejected wrong case as a pass
+        print(f"self-test: {failed} passed, {passed} failed")
         return 0 if passed == 0 else 1
 
     # Check the directed cases
