@@ -1,0 +1,102 @@
+// Presentation time check and merge key
+module cfe_ptime_check
+  import cfe_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic [31:0]          now,
+  input  logic [31:0]          max_transit,
+
+  input  logic                 in_valid,
+  input  logic [1:0]           in_port,
+  input  logic [PAGE_BITS-1:0] in_page,
+  input  logic [11:0]          in_length,
+  input  logic                 in_tv,
+  input  logic [31:0]          in_ptime,
+  input  logic [2:0]           in_lost,
+
+  output logic                 out_valid,
+  output logic [1:0]           out_port,
+  output logic [31:0]          out_key,
+  output logic [PAGE_BITS-1:0] out_page,
+  output logic [11:0]          out_length,
+  output logic                 out_late,
+  output logic                 out_early,
+  output logic [2:0]           out_lost,
+
+  output logic [PORTS-1:0]     ev_late,
+  output logic [PORTS-1:0]     ev_early
+);
+
+  logic [31:0]             now_q;
+  logic [31:0]             limit_q;
+  logic [PORTS-1:0][31:0]  previous_key;
+  logic [PORTS-1:0]        previous_valid;
+
+  // Register the window edges
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now_q   <= '0;
+      limit_q <= '0;
+    end else begin
+      now_q   <= now;
+      limit_q <= now + max_transit;
+    end
+  end
+
+  // Compare with wrap
+  logic        late;
+  logic        early;
+  logic        keep_previous;
+  logic [31:0] key;
+
+  assign late = in_tv && (in_ptime - now_q) >= 32'h8000_0000;
+  assign early = in_tv && !late && (limit_q - in_ptime) >= 32'h8000_0000;
+  assign keep_previous = previous_valid[in_port] && (previous_key[in_port] - now_q) < 32'h8000_0000;
+
+  // Clamp the key
+  always_comb begin
+    if (!in_tv) begin
+      key = keep_previous ? previous_key[in_port] : now_q;
+    end else if (late) begin
+      key = now_q;
+    end else if (early) begin
+      key = limit_q;
+    end else begin
+      key = in_ptime;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_key   <= '0;
+      previous_valid <= '0;
+      out_valid      <= 1'b0;
+      out_port       <= '0;
+      out_key        <= '0;
+      out_page       <= '0;
+      out_length     <= '0;
+      out_late       <= 1'b0;
+      out_early      <= 1'b0;
+      out_lost       <= '0;
+      ev_late        <= '0;
+      ev_early       <= '0;
+    end else begin
+      if (in_valid) begin
+        previous_key[in_port]   <= key;
+        previous_valid[in_port] <= 1'b1;
+      end
+      out_valid  <= in_valid;
+      out_port   <= in_port;
+      out_key    <= key;
+      out_page   <= in_page;
+      out_length <= in_length;
+      out_late   <= late;
+      out_early  <= early;
+      out_lost   <= in_lost;
+      ev_late    <= (in_valid && late) ? (PORTS'(1) << in_port) : '0;
+      ev_early   <= (in_valid && early) ? (PORTS'(1) << in_port) : '0;
+    end
+  end
+
+endmodule
