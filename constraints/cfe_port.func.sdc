@@ -11,7 +11,9 @@ set_clock_uncertainty -setup 64 [get_clocks rx_clk]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk rx_clk}]
 
 # Mode
+# Hold the scan controls at 0, so the functional paths are timed.
 set_case_analysis 0 [get_ports scan_en]
+# Hold test_mode with it, so each reset synchronizer is timed as in use.
 set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
@@ -54,6 +56,12 @@ set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
-# Scan ports
-# scan_out carries no functional data while scan_en is held at 0.
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan ports, each in its chain's clock
+set_input_delay -clock rx_clk -max 1350 [get_ports {scan_in[0]}]
+set_input_delay -clock rx_clk -min 0 [get_ports {scan_in[0]}]
+set_output_delay -clock rx_clk -max 1350 [get_ports {scan_out[0]}]
+set_output_delay -clock rx_clk -min 0 [get_ports {scan_out[0]}]
+set_input_delay {*}$core_outside -max 450 [get_ports {scan_in[1]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$core_outside -max 450 [get_ports {scan_out[1]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[1]}]

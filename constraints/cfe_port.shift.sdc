@@ -11,7 +11,9 @@ set_clock_uncertainty -setup 64 [get_clocks rx_clk]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk rx_clk}]
 
 # Mode
+# Hold the scan controls at 1, so only shift paths are timed.
 set_case_analysis 1 [get_ports scan_en]
+# Hold test_mode with it, so each reset synchronizer is timed as in test.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads

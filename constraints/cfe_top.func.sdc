@@ -16,7 +16,9 @@ set_clock_uncertainty -setup 64 $rx_clocks
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Mode
+# Hold the scan controls at 0, so the functional paths are timed.
 set_case_analysis 0 [get_ports scan_en]
+# Hold test_mode with it, so each reset synchronizer is timed as in use.
 set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
@@ -78,6 +80,21 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 2500 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
-# Scan ports
-# scan_out carries no functional data while scan_en is held at 0.
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan ports, each in its chain's clock
+foreach port {0 1 2 3} {
+  set chain [expr {2 * $port}]
+  set_input_delay -clock rx_clk$port -max 1350 [get_ports "scan_in[$chain]"]
+  set_input_delay -clock rx_clk$port -min 0 [get_ports "scan_in[$chain]"]
+  set_output_delay -clock rx_clk$port -max 1350 [get_ports "scan_out[$chain]"]
+  set_output_delay -clock rx_clk$port -min 0 [get_ports "scan_out[$chain]"]
+}
+set core_scan_in [get_ports {scan_in[1] scan_in[3] scan_in[5] scan_in[7] scan_in[8]}]
+set core_scan_out [get_ports {scan_out[1] scan_out[3] scan_out[5] scan_out[7] scan_out[8]}]
+set_input_delay {*}$core_outside -max 450 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 450 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$ahb_outside -max 1350 [get_ports {scan_in[9]}]
+set_input_delay {*}$ahb_outside -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$ahb_outside -max 1250 [get_ports {scan_out[9]}]
+set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[9]}]

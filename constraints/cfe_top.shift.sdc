@@ -16,7 +16,9 @@ set_clock_uncertainty -setup 64 $rx_clocks
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Mode
+# Hold the scan controls at 1, so only shift paths are timed.
 set_case_analysis 1 [get_ports scan_en]
+# Hold test_mode with it, so each reset synchronizer is timed as in test.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
