@@ -1,11 +1,8 @@
 # model targets
 
-# reference model checks
-.PHONY: model-check vectors
+# Reorder protocol models, run outside CI
+.PHONY: model
+model:
+	model/murphi/run_models.sh $(BUILD)/h_murphi
 
-model-check:
-	python3 -B model/check_cases.py
-	python3 -B model/check_cases.py --self-test
-
-vectors:
-	python3 -B model/gen_vectors.py
+# end of reorder protocol models
