@@ -348,9 +348,7 @@ module cfe_reorder
             end else begin
               start_drain = 1'b1;
             end
-          end else if (restart) begin
-            jump = 1'b1;
-          end else begin
+          end else if (!restart) begin
             hole_mark = distance < 8'd4 && r2_state.slot[r2_msg.seq[1:0]] == SLOT_EMPTY;
           end
         end
