@@ -12,6 +12,11 @@ all: signoff
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+-include flow/backend.mk
+-include scripts/scripts.mk
+
+test:
+	BUILD=$(BUILD) THREADS=$(THREADS) scripts/run_tests.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -125,7 +125,8 @@
   "model": "model/cfe_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "cfe_port"
   ],
   "platform": "asap7",
   "flow": {
