@@ -13,7 +13,7 @@ include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 -include flow/backend.mk
--include scripts/scripts.mk
+include scripts/scripts.mk
 
 test:
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/run_tests.sh

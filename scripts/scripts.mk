@@ -1,0 +1,152 @@
+# Project sign-off scripts
+
+# Inputs
+# CHECK_FROM = signoff times the layout and parasitics that signoff extracted. CHECK_FROM = latest takes the newest
+# flow checkpoint of each level with parasitics estimated from placement, and every verdict then says so.
+CHECK_FROM ?= signoff
+CHECK_OUT ?= $(BUILD)/h_scripts
+CHECK_PARTITIONS ?= u_port0 u_port1 u_port2 u_port3
+CHECK_CORNERS := SS FF
+CHECK_MODES := func shift
+CHECK_LEVELS := cfe_port cfe_top
+
+# Cell and SRAM views of a corner, every flavour the flow may use
+check_lib_dir = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+check_libs = $(foreach vt,LVT SLVT RVT,$(check_lib_dir)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(check_lib_dir)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(check_lib_dir)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(check_lib_dir)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(check_lib_dir)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(check_lib_dir)/fakeram_256x64.lib $(check_lib_dir)/fakeram7_256x32.lib
+
+# Netlist and parasitics of a level
+ifeq ($(CHECK_FROM),signoff)
+check_netlist = $(firstword $(wildcard $(BUILD)/signoff/$(1)/layout/final.v) $(BUILD)/$(1)/final.v)
+check_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+check_estimate := 0
+check_sources :=
+else ifeq ($(CHECK_FROM),latest)
+check_netlist = $(CHECK_OUT)/latest/$(1).v
+check_spef = $(CHECK_OUT)/latest/$(1).spef
+check_estimate := 1
+check_sources = $(foreach level,$(CHECK_LEVELS),$(CHECK_OUT)/latest/$(level).v)
+else
+$(error CHECK_FROM must be signoff or latest)
+endif
+
+# Export the newest checkpoint of a level as a netlist with estimated parasitics
+# One SPEF serves both corners, because the kit has one set of wire parasitics.
+check_latest_odb = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[0-9]_*.odb)))
+define check_export
+$(CHECK_OUT)/latest/$(1).v: $(call check_latest_odb,$(1))
+	@mkdir -p $(CHECK_OUT)/latest
+	@test -n "$$<" || { echo "checks: no checkpoint of $(1) under $(BUILD)/$(1)"; exit 1; }
+	@echo "checks: exporting $$< as $$@"
+	@{ for lib in $(call check_libs,SS) $(wildcard $(BUILD)/cfe_port/cfe_port_slow.lib); do echo "read_liberty $$$$lib"; done; \
+	  echo "read_db $$<"; \
+	  echo "source $(FLOW_HOME)/platforms/asap7/setRC.tcl"; \
+	  echo "write_verilog $$@"; \
+	  echo "estimate_parasitics -placement -spef_file $(CHECK_OUT)/latest/$(1).spef"; } > $(CHECK_OUT)/latest/$(1).export.tcl
+	@openroad -exit -no_init -threads 2 $(CHECK_OUT)/latest/$(1).export.tcl > $(CHECK_OUT)/latest/$(1).export.log 2>&1 || \
+	  { tail -n 20 $(CHECK_OUT)/latest/$(1).export.log; exit 1; }
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_export,$(level))))
+
+# Session settings of a level, corner and mode
+check_env = LEVEL=$(1) CORNER=$(2) MODE=$(3) SDC=constraints/$(1).$(3).sdc LIBS="$(call check_libs,$(2))" \
+  PORT_NETLIST=$(call check_netlist,cfe_port) PORT_SPEF=$(call check_spef,cfe_port,$(2)) \
+  TOP_NETLIST=$(call check_netlist,cfe_top) TOP_SPEF=$(call check_spef,cfe_top,$(2)) \
+  PARTITIONS="$(CHECK_PARTITIONS)" ESTIMATE=$(check_estimate)
+
+# Run a script with its log, showing its own lines only
+check_run = @mkdir -p $(CHECK_OUT)/reports && set -o pipefail && \
+  $(1) 2>&1 | tee $(CHECK_OUT)/reports/$(2).log | awk '!/^(Warning|OpenSTA|License|This |under |$$)/'
+
+# Capture skew of each level at each corner
+define check_capture_skew
+check-capture-skew-$(1)-$(2): $(check_sources)
+	$$(call check_run,env $(call check_env,$(1),$(2),func) REPORT=$(CHECK_OUT)/reports/capture_skew_$(1)_$(2).txt \
+	  sta -no_init -exit scripts/capture_skew.tcl,capture_skew_$(1)_$(2))
+check-capture-skew: check-capture-skew-$(1)-$(2)
+endef
+$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),$(eval $(call check_capture_skew,$(level),$(corner)))))
+
+# Clock insertion across the hierarchy at each corner
+define check_clock_insertion
+check-clock-insertion-$(1): $(check_sources)
+	$$(call check_run,env $(call check_env,cfe_top,$(1),func) REPORT=$(CHECK_OUT)/reports/clock_insertion_$(1).txt \
+	  sta -no_init -exit scripts/clock_insertion.tcl,clock_insertion_$(1))
+check-clock-insertion: check-clock-insertion-$(1)
+endef
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call check_clock_insertion,$(corner))))
+
+# Flat timing of the top in each mode and corner
+define check_flat_timing
+check-flat-timing-$(1)-$(2): $(check_sources)
+	$$(call check_run,env $(call check_env,cfe_top,$(2),$(1)) REPORT=$(CHECK_OUT)/reports/flat_timing_$(1)_$(2).txt \
+	  sta -no_init -exit scripts/flat_timing.tcl,flat_timing_$(1)_$(2))
+check-flat-timing: check-flat-timing-$(1)-$(2)
+endef
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call check_flat_timing,$(mode),$(corner)))))
+
+# Vt mix of both levels and the whole
+check-vt-mix: $(check_sources)
+	$(call check_run,env $(call check_env,cfe_top,SS,func) REPORT=$(CHECK_OUT)/reports/vt_mix.txt \
+	  sta -no_init -exit scripts/vt_mix.tcl,vt_mix)
+
+# Reset simulation of the RTL, then of the netlists
+check-reset-sim: $(check_sources)
+	$(call check_run,env PARTITIONS="$(CHECK_PARTITIONS)" TOP_NETLIST=$(call check_netlist,cfe_top) \
+	  PORT_NETLIST=$(call check_netlist,cfe_port) RESET_SIM_OUT=$(CHECK_OUT)/reset_sim scripts/reset_sim.sh rtl netlist,reset_sim)
+
+# Scan shift through every chain of each level
+define check_scan_shift
+check-scan-shift-$(1): $(check_sources)
+	$$(call check_run,env LEVEL=$(1) LIBS="$(call check_libs,SS)" TOP_NETLIST=$(call check_netlist,cfe_top) \
+	  PORT_NETLIST=$(call check_netlist,cfe_port) SCAN_SHIFT_OUT=$(CHECK_OUT)/scan_shift/$(1) scripts/scan_shift.sh,scan_shift_$(1))
+check-scan-shift: check-scan-shift-$(1)
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_scan_shift,$(level))))
+
+checks: check-capture-skew check-clock-insertion check-flat-timing check-vt-mix check-reset-sim check-scan-shift
+
+# Show that each script fails on its bad case
+# The cases have no parasitics, so they run as estimates on an empty SPEF. A case counts only when its script
+# gives a FAIL verdict of its own, not one for an input that it cannot read.
+check_bad_spef = $(CHECK_OUT)/bad/empty.spef
+check_bad_env = LEVEL=$(1) CORNER=SS MODE=func SDC=constraints/$(1).func.sdc LIBS="$(call check_libs,SS)" \
+  PORT_NETLIST=tests/cases/bad_port.v PORT_SPEF=$(check_bad_spef) TOP_NETLIST=tests/cases/bad_top.v \
+  TOP_SPEF=$(check_bad_spef) PARTITIONS="u_port0 u_port1 u_port2 u_port3" ESTIMATE=1
+define check_bad
+	@echo "checks-bad: $(1) on its bad case"
+	@set -o pipefail; if $(2) > $(CHECK_OUT)/bad/$(1).log 2>&1; then \
+	  echo "checks-bad: $(1) passed its bad case"; exit 1; fi; \
+	grep -E '^$(1): .*FAIL' $(CHECK_OUT)/bad/$(1).log | tail -n 1; \
+	if grep -q 'FAIL (cannot run)' $(CHECK_OUT)/bad/$(1).log || ! grep -Eq '^$(1): .*FAIL' $(CHECK_OUT)/bad/$(1).log; then \
+	  echo "checks-bad: $(1) failed for another reason, see $(CHECK_OUT)/bad/$(1).log"; exit 1; fi
+endef
+checks-bad:
+	@mkdir -p $(CHECK_OUT)/bad
+	@printf '%s\n' '*SPEF "ieee 1481-1999"' '*DESIGN "bad"' '*DATE "none"' '*VENDOR "none"' '*PROGRAM "none"' \
+	  '*VERSION "1.0"' '*DESIGN_FLOW "NAME_SCOPE LOCAL"' '*DIVIDER /' '*DELIMITER :' '*BUS_DELIMITER []' \
+	  '*T_UNIT 1 PS' '*C_UNIT 1 FF' '*R_UNIT 1 KOHM' '*L_UNIT 1 HENRY' '' \
+	  '*D_NET low 0' '*CONN' '*I tie_low:L O' '*END' > $(check_bad_spef)
+	$(call check_bad,capture_skew,env $(call check_bad_env,cfe_port) REPORT=$(CHECK_OUT)/bad/capture_skew.txt \
+	  sta -no_init -exit scripts/capture_skew.tcl)
+	$(call check_bad,clock_insertion,env $(call check_bad_env,cfe_top) REPORT=$(CHECK_OUT)/bad/clock_insertion.txt \
+	  sta -no_init -exit scripts/clock_insertion.tcl)
+	$(call check_bad,flat_timing,env $(call check_bad_env,cfe_top) REPORT=$(CHECK_OUT)/bad/flat_timing.txt \
+	  sta -no_init -exit scripts/flat_timing.tcl)
+	$(call check_bad,vt_mix,env $(call check_bad_env,cfe_top) REPORT=$(CHECK_OUT)/bad/vt_mix.txt \
+	  sta -no_init -exit scripts/vt_mix.tcl)
+	$(call check_bad,reset_sim,env TOP_NETLIST=tests/cases/bad_top.v PORT_NETLIST=tests/cases/bad_port.v \
+	  RESET_SIM_OUT=$(CHECK_OUT)/bad/reset_sim scripts/reset_sim.sh netlist)
+	$(call check_bad,scan_shift,env LEVEL=cfe_port LIBS="$(call check_libs,SS)" PORT_NETLIST=tests/cases/bad_port.v \
+	  SCAN_SHIFT_OUT=$(CHECK_OUT)/bad/scan_shift scripts/scan_shift.sh)
+	@echo "checks-bad: every script failed its bad case, as it must"
+
+.PHONY: checks checks-bad check-capture-skew check-clock-insertion check-flat-timing check-vt-mix check-reset-sim \
+  check-scan-shift $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level)) \
+  $(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),check-capture-skew-$(level)-$(corner))) \
+  $(foreach corner,$(CHECK_CORNERS),check-clock-insertion-$(corner)) \
+  $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),check-flat-timing-$(mode)-$(corner)))
