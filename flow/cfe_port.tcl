@@ -1,0 +1,74 @@
+# cfe_port settings
+
+# Outline
+# The core is sized for 58% once the tree, repair and hold buffers have grown the scan netlist by a sixth.
+set utilization 0.58
+set growth 0.16
+set core_margin 1.08
+set partition_master {}
+
+# Pins, each edge in data-flow order from west to east
+# The north pins at three tracks apiece set the width.
+set pin_layer M5
+set north_pitch_tracks 3
+set north_pins {
+  cfg_req cfg_write cfg_addr cfg_wdata cfg_ack cfg_rdata
+  time_ns core_rst_n core_clk
+  desc_valid desc_stream desc_seq desc_ptime desc_tv desc_arrival
+  cell_ready cell_valid cell_last cell_bytes cell_status cell_data
+  scan_en test_mode scan_in scan_out
+}
+set south_pitch_tracks 29
+set south_pins {
+  rx_rst_n
+  rx_data[0:7] rx_ctrl[0]
+  rx_clk
+  rx_ctrl[1] rx_data[8:15]
+}
+set side_pin_layer M4
+set side_pitch_tracks 4
+set east_pins {}
+set west_pins {}
+set port_buffer BUFx4_ASAP7_75t_L
+
+# Capture row behind the rx pins
+set capture_inputs {rx_data rx_ctrl}
+set capture_rise_pattern {u_capture.rise_*}
+set capture_fall_pattern {u_capture.fall_*}
+set capture_flops 36
+
+# Taps and macros
+set tap_cell TAPCELL_ASAP7_75t_L
+set macro_halo 2
+set row_min_width 14
+
+# Power grid
+# M5 straps are the partition's supply pins, so the top's M6 straps can land on them anywhere.
+set grid_pins M5
+set straps {
+  {M5 0.12 0.072 2.88 1.2}
+}
+set grid_connects {
+  {M1 M2}
+  {M2 M5}
+}
+set macro_grids {}
+
+# Placement
+set signal_layers {M2 M5}
+set place_density 0.62
+# Repair may fill the core up to the partition limit.
+set repair_utilization 58
+
+# Scan chains, by clock port and chain index
+set scan_chains {
+  {rx_clk 0}
+  {core_clk 1}
+}
+set partition_chains 0
+set sync_first_stage {*_sync.stage1*}
+
+# Checks
+set unchecked_endpoints {}
+set macro_orientations {}
+set channel_limit 12

@@ -1,0 +1,107 @@
+# cfe_top settings
+
+# Outline
+# The partitions sit flush in a row along the south edge, so the row sets the width. The rows above them
+# hold the top's cells at 55%, once the tree, repair and hold buffers have grown them by a sixth.
+set partition_master cfe_port
+set channel 10.8
+set utilization 0.55
+set growth 0.16
+set core_margin 1.08
+
+# Macros
+# Bank b sits above partition b with its low SRAM on the west, mirrored so that both SRAMs' pins face the
+# registers in the channel between them. The descriptor SRAMs face each other at the centre in the same way.
+set ingress_band 16.2
+set sram_channel 17.28
+set bank_srams {u_pool.u_bank(\d+).u_sram_(lo|hi).u_ram}
+set descriptor_srams {u_reorder.u_desc_sram([01]).u_ram}
+set macro_halo 1.08
+set macro_orientations {
+  u_port* R0
+  *u_sram_lo.u_ram MY
+  *u_sram_hi.u_ram R0
+  *u_desc_sram0.u_ram MY
+  *u_desc_sram1.u_ram R0
+}
+
+# Pins
+# The rx pins lie under their partition's own rx pins. Side pins are centred on the band above the partitions.
+set pin_layer M5
+set north_pitch_tracks 4
+set north_pins {
+  out_ready out_valid out_last out_data
+  core_rst_n core_clk
+}
+set south_pins {
+  rx_rst_n0 rx_clk0 rx_ctrl0 rx_data0
+  rx_rst_n1 rx_clk1 rx_ctrl1 rx_data1
+  rx_rst_n2 rx_clk2 rx_ctrl2 rx_data2
+  rx_rst_n3 rx_clk3 rx_ctrl3 rx_data3
+}
+set side_pin_layer M4
+set side_pitch_tracks 4
+set west_pins {
+  hclk hresetn hsel hwrite htrans hsize haddr hwdata hready
+  hreadyout hresp hrdata irq
+}
+set east_pins {
+  scan_en test_mode scan_in scan_out
+}
+set port_buffer BUFx4_ASAP7_75t_L
+
+# Capture row
+set capture_inputs {}
+set capture_rise_pattern {}
+set capture_fall_pattern {}
+set capture_flops 0
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set row_min_width 14
+
+# Power grid
+# M6 straps land on the partitions' M5 pins, M5 straps cross the SRAMs' M4 rails, and M8 and M9 carry only power.
+set grid_pins M9
+set straps {
+  {M5 0.12 0.072 10.8 2.0}
+  {M6 0.288 0.096 5.4 1.0}
+  {M7 0.544 0.096 21.6 4.0}
+  {M8 1.6 0.4 43.2 8.0}
+  {M9 1.6 0.4 43.2 8.0}
+}
+# pdngen's default via arrays break the kit's V6 and V8 spacing, so those joins get a cut pitch.
+set grid_connects {
+  {M1 M2}
+  {M2 M5}
+  {M5 M6}
+  {M6 M7 0.078}
+  {M7 M8}
+  {M8 M9 0.114}
+}
+# Each SRAM gets M5 straps of its own, since the narrow ones can fall between the core's.
+set macro_grids {
+  {partitions cfe_port {1.08 1.08 1.08 1.08} {{M5 M6}} {}}
+  {srams fakeram* {1.08 1.08 1.08 1.08} {{M4 M5} {M5 M6}} {{M5 0.12 0.072 2.88 0.96}}}
+}
+
+# Placement
+set signal_layers {M2 M7}
+set place_density 0.60
+# The macros already take over 70% of the core, so repair may go well beyond the placement density.
+set repair_utilization 90
+
+# Scan chains, by clock port and chain index
+# Chains 0 to 7 run inside the partitions and leave through their scan_out pins.
+set scan_chains {
+  {core_clk 8}
+  {hclk 9}
+}
+set partition_chains 2
+set sync_first_stage {*_sync.stage1*}
+
+# Checks
+# The partitions' timing models carry no recovery arc for rx_rst_n, so the top sees those pins as unconstrained
+# endpoints. The partition's own run checks the path from the pin to its reset synchronizer.
+set unchecked_endpoints {u_port*/rx_rst_n}
+set channel_limit 12

@@ -1,0 +1,84 @@
+# Global route
+
+# Read the slow and fast views
+# Hold is repaired at both corners, so each list is read for its own corner and setup.tcl is left none to read.
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach lib $::env(LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+set ::env(LIB_FILES) {}
+source [file dirname [info script]]/setup.tcl
+puts "$design: global route"
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Set routing layers
+# M2 carries the cells' pin access and M1 and M2 rails, so it gives up half its tracks; the upper layers
+# give up less. Clocks route on M4 and above.
+set top_layer [lindex $signal_layers 1]
+set_routing_layers -signal [join $signal_layers -] -clock M4-$top_layer
+set adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
+foreach {layer adjustment} $adjustments {
+  if {[[ord::get_db_tech] findLayer $layer] ne "NULL" &&
+      [[[ord::get_db_tech] findLayer $layer] getRoutingLevel] <= [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# Route
+# global_route stops on congestion that its iterations can't clear, so a finished route has no overflow.
+pin_access
+global_route -congestion_report_file $build/reports/grt_congestion.rpt -congestion_iterations 50 -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+
+# Repair against routed parasitics
+# A repaired cell is legalized and its nets routed again, so the route stays free of overflow.
+repair_design -max_utilization [expr {100 * $place_density}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $place_density}]
+repair_timing -hold -hold_margin 5 -max_utilization [expr {100 * $place_density}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# Check supplies and constraints
+global_connect
+check_supplies 1
+check_constraints
+
+# Report timing per clock
+# Setup is judged at the slow corner, hold at the fast one.
+set summary [open $build/reports/grt_summary.txt w]
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  set total 0.0
+  foreach path [find_timing_paths -path_delay max -path_group $name -corner slow -group_path_count 100000 -slack_max 0] {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  set worst [get_property [find_timing_paths -path_delay max -path_group $name -corner slow] slack]
+  set hold [get_property [find_timing_paths -path_delay min -path_group $name -corner fast] slack]
+  puts $summary [format "clock %s wns_ps %.1f tns_ps %.1f hold_ps %.1f" $name $worst $total $hold]
+  puts [format "%s: %s setup %.1f ps, TNS %.1f ps at slow, hold %.1f ps at fast" $design $name $worst $total $hold]
+}
+close $summary
+report_clock_latency -scenes slow > $build/reports/grt_latency_slow.txt
+report_clock_latency -scenes fast > $build/reports/grt_latency_fast.txt
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew capacitance fanout} -digits 1 \
+  > $build/reports/grt_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 1 > $build/reports/grt_hold.txt
+
+write_db $::env(RESULT)
+stage_done "global route"

@@ -1,0 +1,125 @@
+# Libraries and level settings
+set design $::env(DESIGN)
+set platform $::env(PLATFORM_DIR)
+set build $::env(LEVEL_DIR)
+file mkdir $build/reports
+
+# Read timing views at the slow corner
+source $platform/liberty_suppressions.tcl
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+# Load the netlist or the previous checkpoint
+if {[info exists ::env(NETLIST)]} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  read_verilog $::env(NETLIST)
+  link_design $design
+} else {
+  read_db $::env(INPUT)
+}
+
+# Set wire parasitics
+# The platform gives M8 and M9 no resistance, which stops any grid analysis, so they get the extraction rules' values.
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Bar cells that the flow must not choose
+# Flops with Q have no scan twin, and the R flavour is loaded only for the clock gate that the RTL names.
+foreach pattern $::env(DONT_USE) {
+  set_dont_use [get_lib_cells -quiet */$pattern]
+}
+
+# Read the level's settings
+source [file dirname [info script]]/$design.tcl
+
+# List the partition instances in port order
+proc partition_instances {} {
+  global partition_master
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+      regexp {(\d+)} [$inst getName] -> index
+      lappend found [list $index $inst]
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
+}
+
+# Report a stage's run time
+proc stage_done {stage} {
+  global design
+  puts [format "%s: %s done after %.0f s" $design $stage [expr {[clock seconds] - $::stage_start}]]
+}
+set stage_start [clock seconds]
+
+# Read the constraints, with any warning taken as a failure
+# A name that matches nothing is only a warning in OpenSTA.
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set log [utl::teeStringEnd]
+  if {$failed || [regexp {(WARNING|ERROR) STA} $log]} {
+    error "constraints in $sdc do not read cleanly: $message"
+  }
+  puts "read $sdc"
+}
+
+# Fail on unconstrained endpoints, missing clocks and loops
+# Endpoints listed in the level's settings as unchecked are left out, each with its reason there.
+proc check_constraints {} {
+  global unchecked_endpoints
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock
+  set log [utl::teeStringEnd]
+  set problems {}
+  foreach line [split $log \n] {
+    set item [string trim $line]
+    if {$item eq "" || [regexp {^Warning: There (is|are) \d+ } $item]} {
+      continue
+    }
+    set listed 0
+    foreach pattern $unchecked_endpoints {
+      if {[string match $pattern $item]} {
+        set listed 1
+      }
+    }
+    if {!$listed} {
+      lappend problems $item
+    }
+  }
+  if {$problems ne ""} {
+    error "check_setup found [llength $problems] problems, first [lindex $problems 0]"
+  }
+  puts "check_setup is clean"
+}
+
+# Fail on a supply pin that is on no net, and on a grid that does not reach its pins
+proc check_supplies {placed} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        if {[$iterm getNet] eq "NULL"} {
+          incr open
+        }
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are on no net"
+  }
+  foreach net {VDD VSS} {
+    if {$placed} {
+      check_power_grid -net $net
+    } else {
+      check_power_grid -net $net -floorplanning
+    }
+  }
+  puts "every supply pin is connected"
+}
