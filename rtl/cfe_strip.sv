@@ -158,8 +158,14 @@ module cfe_strip
       end
 
       // Pack four bytes at their place in the cell
+      // Write each word slot with a constant select, because Yosys reads a variable select target
+      // as a shift by a negative amount, which Verilator gets wrong in the Verilog that Yosys writes.
       if (pack) begin
-        cell_contents[32*base_bytes[3:2] +: 32] <= kept_data;
+        for (int word = 0; word < 4; word++) begin
+          if (base_bytes[3:2] == 2'(word)) begin
+            cell_contents[32*word +: 32] <= kept_data;
+          end
+        end
         cell_bytes <= packed_bytes;
         remaining <= remaining - {13'd0, keep_bytes};
         cell_full <= packed_bytes == 5'd16 && remaining != {13'd0, keep_bytes};
