@@ -39,9 +39,10 @@ mkdir -p "$BUILD/ci"
 step "reference model cases" make -s model-check
 step "signoff cfe_port function" verdict "$BUILD/ci/port_function.log" run signoff/cfe_port.toml -j "$THREADS" --only lock,design,bench --out "$BUILD/ci/port_function"
 step "signoff cfe_top function" verdict "$BUILD/ci/top_function.log" run signoff/cfe_top.toml -j "$THREADS" --only lock,design,bench --out "$BUILD/ci/top_function"
-step "cfe_port flow to global placement" make -s flow-ci THREADS="$THREADS"
-step "floorplan and scan targets" make -s check-floorplan
-step "signoff cfe_port early" verdict "$BUILD/ci/port_early.log" run signoff/cfe_port.toml -j "$THREADS" --early "$BUILD/cfe_port/3_place.odb" --out "$BUILD/ci/port_early"
+step "signoff cfe_top mutants and coverage" verdict "$BUILD/ci/top_mutants.log" run signoff/cfe_top.toml -j "$THREADS" --only mutants,coverage --out "$BUILD/ci/top_mutants"
+step "cfe_port flow to global placement, floorplan and scan targets" make -s flow-ci THREADS="$THREADS"
+step "signoff cfe_port early" verdict "$BUILD/ci/port_early.log" run signoff/cfe_port.toml -j "$THREADS" --early "$BUILD/cfe_port/5_scan.odb" --out "$BUILD/ci/port_early"
+step "cfe_top synthesis" make -s cfe_top-synth THREADS="$THREADS"
 step "signoff cfe_top early" verdict "$BUILD/ci/top_early.log" run signoff/cfe_top.toml -j "$THREADS" --early "$BUILD/cfe_top/1_synth.v" --out "$BUILD/ci/top_early"
 
 for name in "${failures[@]}"; do
