@@ -1,0 +1,85 @@
+# Alyara-CFE
+
+Alyara-CFE is the capture front end for four tapped 10 Gb/s IEEE 1722 camera links of an automotive logger
+chip. Each link arrives from the PHY die on a forwarded-clock DDR bus. The block checks and parses each frame,
+matches its stream, stamps its arrival time, strips the headers, reorders the fragments of each stream in a
+16 KB cell pool, and merges the four ports by presentation time onto one 64-bit valid/ready output. Firmware
+reaches it over AHB-Lite. It is built in ASAP7 at a 1.0625 GHz core clock, in two levels: the port partition
+`cfe_port`, hardened once and placed four times, and the top `cfe_top` with ten SRAMs.
+
+![cfe_top placed](runs/cfe_top_place.png)
+
+The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
+[doc/interface.rst](doc/interface.rst), and integration notes in [doc/integration.rst](doc/integration.rst).
+
+## Status
+
+The RTL, testbench, reference model, protocol models, constraints and the flow through placement are in place
+at full size. Both levels are placed. Clock trees, routing, GDS and the full sign-off are not done yet, so the
+design is **not signed off**. The RTL is not frozen.
+
+## Targets and measured results
+
+Figures marked *placed* come from the placement stage at SS with ideal clocks and placement parasitics, not
+from sign-off. Figures that include the SRAMs rest on their abstract models and are estimates.
+
+| target | limit | cfe_port | cfe_top | commit, run |
+|---|---|---|---|---|
+| core_clk setup, placed | 941 ps, no worse than -47 ps this round | +134.1 ps | -94.6 ps (u_reorder stage 2) | 6f6d72b, runs/placement-1.rst |
+| rx_clk setup, placed | 3.2 ns | +123.9 ps | +128.6 ps | 6f6d72b, runs/placement-1.rst |
+| hclk setup, placed | 2.5 ns | | +760.7 ps | 6f6d72b, runs/placement-1.rst |
+| cells, placed | 22,000 and 16,000 (estimates) | 19,114 | 53,465 of its own | 6f6d72b, runs/placement-1.rst |
+| utilization | 58% in the partition | 52.2% placed | 73.8% of the core with macros | 6f6d72b, runs/placement-1.rst |
+| channels between partitions | at most 12 um | | 10.82 um | 6f6d72b, runs/placement-1.rst |
+| SLVT share | at most 25% | 0.0% | 4.1% | 6f6d72b, runs/placement-1.rst |
+| output throughput | 1,000 words per 1,000 cycles | | 1,000 | 1f5678b, bench workload run |
+| frames of known streams dropped | 0 | | 0 | 1f5678b, bench workload run |
+| bench runs | all pass | 12 of 12 | 12 of 12 | 1f5678b, signoff --only bench |
+| mutants caught | 85% of 30, 70% of 20 | | 26 of 30, 14 of 20 | 1f5678b, signoff --only mutants |
+| coverage | 90% of lines and branches | | 99.3% lines, 98.7% branches | bc6146b, signoff --only coverage |
+| setup and hold at SS and FF, signed off | no negative slack | not run | not run | |
+| capture skew per port | 40 ps at SS and FF | not run (needs the rx tree) | not run | |
+| core_clk insertion and skew | 350, 595, 80 and 100 ps | not run (needs the trees) | not run | |
+| static IR drop | 0.5% and 1.5% | not run | not run | |
+| DRC and LVS | clean | not run | not run | |
+
+## What is open
+
+- `cfe_top` misses the placed core_clk target in `cfe_reorder`, whose stream-state update loop is about 30
+  logic levels. The stage is being split so that no operation pick shares a cycle with the state update.
+- `cfe_top` has about 3.4 times the planned 16,000 cells of its own logic. The ingress contexts, the reorder
+  state of 64 streams, the merge output buffer and the 28 register counters make up most of it. The partition
+  is 19,114 placed cells against 22,000 with `STREAM_ENTRIES` at its maximum of 16.
+- Clock trees, routing, GDS, the partition's hand-off views and the full `signoff run` at both levels.
+
+## Building and testing
+
+The project needs these tools on the machine: the `signoff` command (the project's sign-off), Yosys with
+`read_slang`, OpenROAD with OpenSTA, Verilator, Icarus Verilog, KLayout, SBY with Z3, and rumur for the
+protocol models. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7` where it lies.
+
+| command | what it does |
+|---|---|
+| `make test` | the CI suite: reference model cases, bench at both levels, mutants and coverage, `cfe_port` through placement with its floorplan check, and early constraint runs at both levels |
+| `make bench` | the 12 bench runs under Verilator |
+| `make model` | the Murphi models of the reorder protocol (outside CI) |
+| `make model-check` | the reference model against the directed cases in tests/cases |
+| `make place` | both levels from synthesis through placement |
+| `make checks` | the project's own checks: flat timing, capture skew, clock insertion, Vt mix, reset and scan simulations |
+
+Set `THREADS` to pin the thread count of the flow (default 8). Results go to `build/`.
+
+## Layout
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | the self-checking testbench and its vectors |
+| model/ | the reference model, its case checker, and the Murphi models |
+| constraints/ | SDC per level and mode |
+| flow/ | Yosys and OpenROAD stage scripts and their make targets |
+| scripts/ | the project's own checks |
+| signoff/ | sign-off configurations and the specification's limits |
+| formal/ | the proof of the gPTP time counter |
+| runs/ | the run table, run records and layout pictures |
+| doc/ | specification, interface, review table, integration notes |

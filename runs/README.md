@@ -1,0 +1,8 @@
+# Runs
+
+| run | commit | level | stage reached | WNS core_clk (ps) | TNS (ps) | hold (ps) | overflow | DRC | area (um2) |
+|---|---|---|---|---|---|---|---|---|---|
+| placement-1 | 6f6d72b | cfe_port | placement | +134.1 | 0 | not run | not run | not run | 2,939 cells |
+| placement-1 | 6f6d72b | cfe_top | placement | -94.6 | -1,399 | not run | not run | not run | 8,192 cells |
+
+Each run that decided something has a record beside this table.
