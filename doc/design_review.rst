@@ -33,7 +33,7 @@ Findings of the first reading
      - Decode in the word stage, match the stream ID while the next word crosses, and load the
        descriptor straight from the FIFO read of that word. Worst case 3 rx plus 5 core cycles
        (14.3 ns).
-     - the latency assertion in ``cfe_port``, ``+test=stamp``
+     - the latency assertion in ``cfe_port``, and the arrival-stamp check of every bench run
    * - The record had no byte length, so a 958-byte payload could not be told from 960, and a
        padded 64-byte frame with a 12-byte ``stream_data_length`` stored 10 bytes of padding.
      - serious
@@ -125,7 +125,7 @@ Findings of the first reading
    * - The bench cannot see ``desc_valid`` inside ``u_port0``.
      - minor
      - The latency is checked by an RTL assertion and by the arrival stamp at the output.
-     - the latency assertion in ``cfe_port``, ``+test=stamp``
+     - the latency assertion in ``cfe_port``, and the arrival-stamp check of every bench run
 
 Findings of the second reading
 ------------------------------

@@ -554,9 +554,9 @@ interface* by an engineer other than the RTL's author. ``cfe_port`` is tested wh
      - Parsing and stripping, with payload lengths 1 to 16 mod 16, padded minimum frames with and
        without VLAN, a maximum frame, bad FCS, XGMII errors, unknown stream, bad format, short and
        over-long frames.
-   * - ``+test=stamp``
-     - Arrival stamps with and without VLAN, with the rx phase swept across a core period and rx at
-       plus and minus 100 ppm.
+   * - ``+test=model``
+     - Replays the frames that the reference model generated (``tb/vectors``) and checks every
+       record and port counter against the model's expected results.
    * - ``+test=out_ready``
      - Random ``out_ready`` with single-cycle lows and a low in the first valid cycle of a record.
    * - ``+test=pool_full``
