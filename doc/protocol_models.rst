@@ -65,13 +65,16 @@ The model leaves out the counters, the presentation-time keys, the cell contents
 Pipeline model
 --------------
 
-``reorder_pipeline.m`` steps ``cfe_reorder`` one clock at a time. Its state is the per-stream flops (base, filled and committed bits as an empty, hole or committed state a slot, and an expired age bit), the descriptor SRAM with one word a slot, the SRAM output register and three stages:
+``reorder_pipeline.m`` steps ``cfe_reorder`` one clock at a time. Its state is the per-stream flops (base, filled and committed bits as an empty, hole or committed state a slot, and an expired age bit), the descriptor SRAM with one word a slot, the SRAM output register and four stages:
 
-#. Stage 1 picks one op, a report from an ingress or a release of a stream whose head can move, and reads the stream's flops.
-#. Stage 2 executes the op on the value read, writes the flops back and does the one SRAM access of the cycle. A commit writes its slot, a release or a pass over a committed head reads the head slot.
-#. Stage 3 captures the SRAM data, which is valid for that cycle only, and puts the record in the release queue.
+#. The pick stage chooses one op, a report from an ingress or a release of a stream whose head can move, and registers its kind and stream.
+#. The read stage reads the stream's flops.
+#. The decide stage executes the op on the value read, writes the flops back and does the one SRAM access of the cycle. A commit writes its slot, a release or a pass over a committed head reads the head slot.
+#. The capture stage takes the SRAM data, which is valid for that cycle only, and puts the record in the release queue.
 
-The checks are that no committed record is overwritten in the SRAM, that every committed bit names a record that is stored and not yet read, that a released record is the one for its head number, that no record is released twice, that each stream is released in order, and that a drained model has released or dropped every record. As in the message model, a state with no enabled rule is an error unless the model has drained. The model leaves out pages (a record's serial number stands for them), the ingress and merge, and the counters.
+A stream whose op is in the read or decide stage is not picked again, and its next report or release waits in the pick stage. Every read therefore sees the flops that the stream's previous op left, and no write-back is forwarded, so the pick and the decision never share a cycle. One stream takes an op at most every third cycle, while ops of different streams follow each other in every cycle. A commit ahead of the window stays in the decide stage and passes one head a cycle, and the pick and read stages stall until it has written its slot. In the RTL the pick also counts the releases in flight against the port's queue credits and the messages in flight against the pool's free queue.
+
+The checks are that no stream is in the read and decide stages at once, that no committed record is overwritten in the SRAM, that every committed bit names a record that is stored and not yet read, that a released record is the one for its head number, that no record is released twice, that each stream is released in order, and that a drained model has released or dropped every record. As in the message model, a state with no enabled rule is an error unless the model has drained. The model leaves out pages (a record's serial number stands for them), the ingress and merge, the queue credits and the counters.
 
 Decisions
 ---------
@@ -86,13 +89,13 @@ The following rules were decided while the models were written. The specificatio
 #. A restart empties the whole window, holes included, before it takes the new base.
 #. A restart takes any number as the new base, even one older than the last record released, so a copy that arrives after ``REORDER_TIMEOUT`` of silence is delivered again. Order holds between restarts only. ``REORDER_TIMEOUT`` must therefore be longer than a copy can be delayed in the network.
 #. The window is empty when no slot is committed. A window with holes only can restart.
-#. A commit ahead of the window holds stage 2 and stalls stage 1. It passes one head a cycle, reading and releasing the head when it is committed, and writes its own slot in the first cycle in which its number is in the window.
-#. Stage 2 forwards its write-back to the op that reads the flops of the same stream in the same cycle, for every kind of op. Without it a commit, lost report or release works on the flops as they were before the op ahead of it.
+#. A commit ahead of the window holds the decide stage and stalls the pick and read stages. It passes one head a cycle, reading and releasing the head when it is committed, and writes its own slot in the first cycle in which its number is in the window.
+#. No op of any kind is picked for a stream that is in the read or decide stage. Without this stall a commit, lost report or release works on the flops as they were before the op ahead of it.
 
 Counterexamples
 ---------------
 
-Each counterexample was found by a run of the model, led to the rule named, and became a testbench case in ``tests/cases``. Message model cases 4 and 5 were found again on the final model with the rule taken out. The pipeline cases come from the final model with the forwarding taken out, first in full, then only after a release, then only between ops of different kinds.
+Each counterexample was found by a run of the model, led to the rule named, and became a testbench case in ``tests/cases``. Message model cases 4 and 5 were found again on the final model with the rule taken out. The pipeline cases come from the final model with the stall taken out, first in full, then only between two releases, then only for a report behind a release.
 
 .. list-table::
    :header-rows: 1
@@ -134,12 +137,12 @@ Each counterexample was found by a run of the model, led to the rule named, and 
      - 10
      - ``murphi_release_then_report.txt``
 
-You can reproduce the pipeline cases by setting ``BYPASS`` to false in ``reorder_pipeline.m``. The RTL should also assert that no commit writes a slot whose committed bit is set, since the testbench can steer only the order of frames and not the cycle in which two ops of one stream meet.
+You can reproduce the first pipeline case by setting ``STALL`` to false in ``reorder_pipeline.m``. The RTL also asserts that no commit writes a slot whose committed bit is set, since the testbench can steer only the order of frames and not the cycle in which two ops of one stream meet.
 
 Results
 -------
 
-The figures are from one ``make model`` run on two threads. The pipeline model also reached the cover point of a commit waiting behind a release of its own stream (1,285,056 states).
+The figures are from one ``make model`` run on two threads. The pipeline model also reached the cover points of a commit waiting behind a release of its own stream (1,641,024 states) and of a read stalled behind a commit ahead of the window (626,040 states).
 
 .. list-table::
    :header-rows: 1
@@ -152,10 +155,10 @@ The figures are from one ``make model`` run on two threads. The pipeline model a
    * - ``reorder_messages``
      - 4,428,702
      - 24,679,596
-     - 78 s
+     - 76 s
      - no error
    * - ``reorder_pipeline``
-     - 16,315,884
-     - 71,868,576
-     - 111 s
+     - 28,548,676
+     - 94,355,302
+     - 157 s
      - no error

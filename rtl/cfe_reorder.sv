@@ -101,15 +101,22 @@ module cfe_reorder
   logic [STREAMS-1:0][8:0]           stamps;
   logic [STREAMS-1:0]                expired;
 
-  logic                              r2_valid;
-  logic [1:0]                        r2_op;
-  logic [STREAM_BITS-1:0]            r2_stream;
-  stream_t                           r2_state;
-  logic                              r2_expired;
-  message_t                          r2_msg;
-  stream_t                           r2_next;
-  logic                              r2_write;
-  logic                              r2_refresh;
+  logic                              read_valid;
+  logic [1:0]                        read_op;
+  logic [STREAM_BITS-1:0]            read_stream;
+  message_t                          read_msg;
+
+  logic                              decide_valid;
+  logic [1:0]                        decide_op;
+  logic [STREAM_BITS-1:0]            decide_stream;
+  stream_t                           decide_state;
+  logic                              decide_expired;
+  message_t                          decide_msg;
+  logic [7:0]                        decide_distance;
+  logic [7:0]                        decide_gap;
+  stream_t                           decide_next;
+  logic                              decide_refresh;
+  logic                              decide_hold;
 
   logic [8:0]                        tick_count;
 
@@ -120,7 +127,7 @@ module cfe_reorder
 
     cfe_clock_gate u_gate (
       .clk        (clk),
-      .enable     ((r2_write && r2_stream == 6'(s)) || !rst_n),
+      .enable     ((decide_valid && decide_stream == 6'(s)) || !rst_n),
       .test_enable(test_enable),
       .gated_clk  (stream_clk)
     );
@@ -130,7 +137,7 @@ module cfe_reorder
         state <= '0;
         stamp <= '0;
       end else begin
-        state <= r2_next;
+        state <= decide_next;
         stamp <= tick_count;
       end
     end
@@ -139,14 +146,30 @@ module cfe_reorder
     assign stamps[s] = stamp;
   end
 
+  // Mark streams in flight
+  // A stream in the read or decide stage is not picked again, so every read sees the state that
+  // its previous op left and no write-back needs forwarding.
+  logic [STREAMS-1:0] in_flight;
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      in_flight[s] = (read_valid && read_stream == 6'(s)) || (decide_valid && decide_stream == 6'(s));
+    end
+  end
+
   // Count release queue credits
+  // Every step in flight may still take a credit, so a port's streams are picked for a release
+  // only while its credits outnumber its steps in flight.
   logic [PORTS-1:0][CREDIT_BITS-1:0] credit;
+  logic [PORTS-1:0][1:0] steps_in_flight;
   logic [PORTS-1:0]      credit_room;
   logic [PORTS-1:0]      release_port;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      credit_room[p] = credit[p] > CREDIT_BITS'(r2_valid && r2_op != OP_MSG && r2_stream[5:4] == 2'(p));
+      steps_in_flight[p] = 2'(read_valid && read_op != OP_MSG && read_stream[5:4] == 2'(p))
+                           + 2'(decide_valid && decide_op != OP_MSG && decide_stream[5:4] == 2'(p));
+      credit_room[p] = credit[p] > steps_in_flight[p];
     end
   end
 
@@ -175,15 +198,11 @@ module cfe_reorder
       step_needed[s] = ((head == SLOT_COMMITTED && credit_room[s / 16])
                         || head == SLOT_HOLE
                         || (head == SLOT_EMPTY && any_committed && expired[s]))
-                       && !(r2_valid && r2_stream == 6'(s));
+                       && !in_flight[s];
     end
   end
 
-  // Pick the next operation
-  logic                   draining;
-  logic [STREAM_BITS-1:0] pending_stream;
-  message_t               pending_msg;
-
+  // Pick a stream to step
   logic [5:0]             step_last;
   logic [63:0]            step_after;
   logic [6:0]             step_first_after;
@@ -197,14 +216,29 @@ module cfe_reorder
   assign step_any = step_first[6];
   assign step_pick = step_first_after[6] ? step_first_after[5:0] : step_first[5:0];
 
+  // Pick a message round robin
+  // Every message in flight may still free pages, and so may the free request in its register,
+  // so all of them are counted against the free queue.
   logic [1:0]       msg_last;
+  logic [PORTS-1:0] msg_busy;
   logic [PORTS-1:0] msg_open;
   logic             msg_any;
   logic [1:0]       msg_pick;
+  logic [2:0]       frees_in_flight;
   logic             msg_allowed;
 
-  assign msg_open = msg_valid & ~msg_ack;
-  assign msg_allowed = !(r2_valid && r2_op == OP_MSG) && free_space >= 3'd2;
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      msg_busy[p] = (read_valid && read_stream == msg_stream[p])
+                    || (decide_valid && decide_stream == msg_stream[p]);
+    end
+  end
+
+  assign msg_open = msg_valid & ~msg_ack & ~msg_busy;
+  assign frees_in_flight = 3'(free_valid)
+                           + 3'(read_valid && read_op == OP_MSG)
+                           + 3'(decide_valid && decide_op == OP_MSG);
+  assign msg_allowed = free_space > frees_in_flight;
 
   always_comb begin
     msg_any = 1'b0;
@@ -217,85 +251,114 @@ module cfe_reorder
     end
   end
 
-  logic                   s_valid;
-  logic [1:0]             s_op;
-  logic [STREAM_BITS-1:0] s_stream;
-  message_t               s_msg;
-  stream_t                s_state;
-  logic                   s_expired;
-  logic                   s_take_msg;
+  // Prefer steps to messages
+  logic                   pick_valid;
+  logic [1:0]             pick_op;
+  logic [STREAM_BITS-1:0] pick_stream;
+  message_t               pick_msg;
+  logic                   pick_take_msg;
+
+  assign pick_msg.good   = msg_good[msg_pick];
+  assign pick_msg.seq    = msg_seq[msg_pick];
+  assign pick_msg.page   = msg_page[msg_pick];
+  assign pick_msg.pages  = msg_pages[msg_pick];
+  assign pick_msg.length = msg_length[msg_pick];
+  assign pick_msg.tv     = msg_tv[msg_pick];
+  assign pick_msg.ptime  = msg_ptime[msg_pick];
 
   always_comb begin
-    s_take_msg = 1'b0;
-    s_msg = pending_msg;
-    if (draining) begin
-      s_valid = 1'b1;
-      s_op = OP_DRAIN;
-      s_stream = pending_stream;
-    end else if (step_any) begin
-      s_valid = 1'b1;
-      s_op = OP_STEP;
-      s_stream = step_pick;
+    pick_take_msg = 1'b0;
+    if (step_any) begin
+      pick_valid = 1'b1;
+      pick_op = OP_STEP;
+      pick_stream = step_pick;
     end else begin
-      s_valid = msg_any && msg_allowed;
-      s_take_msg = s_valid;
-      s_op = OP_MSG;
-      s_stream = msg_stream[msg_pick];
-      s_msg.good = msg_good[msg_pick];
-      s_msg.seq = msg_seq[msg_pick];
-      s_msg.page = msg_page[msg_pick];
-      s_msg.pages = msg_pages[msg_pick];
-      s_msg.length = msg_length[msg_pick];
-      s_msg.tv = msg_tv[msg_pick];
-      s_msg.ptime = msg_ptime[msg_pick];
+      pick_valid = msg_any && msg_allowed;
+      pick_take_msg = pick_valid;
+      pick_op = OP_MSG;
+      pick_stream = msg_stream[msg_pick];
     end
   end
 
-  // Read state, bypassing the write
-  always_comb begin
-    if (r2_write && r2_stream == s_stream) begin
-      s_state = r2_next;
-      s_expired = r2_expired && !r2_refresh;
+  // Register the pick
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid  <= 1'b0;
+      read_op     <= '0;
+      read_stream <= '0;
+      read_msg    <= '0;
+      msg_ack     <= '0;
+      msg_last    <= '0;
+      step_last   <= '0;
     end else begin
-      s_state = streams[s_stream];
-      s_expired = expired[s_stream];
+      msg_ack <= (pick_take_msg && !decide_hold) ? (PORTS'(1) << msg_pick) : '0;
+      if (!decide_hold) begin
+        read_valid  <= pick_valid;
+        read_op     <= pick_op;
+        read_stream <= pick_stream;
+        read_msg    <= pick_msg;
+        if (pick_take_msg) begin
+          msg_last <= msg_pick;
+        end
+        if (step_any) begin
+          step_last <= step_pick;
+        end
+      end
     end
   end
+
+  // Read the stream state
+  stream_t    read_state;
+  logic       read_expired;
+  logic [7:0] read_target;
+  logic [7:0] read_distance;
+  logic [7:0] read_gap;
+
+  assign read_state = streams[read_stream];
+  assign read_expired = expired[read_stream];
+  assign read_target = read_msg.seq - 8'd3;
+  assign read_distance = read_msg.seq - read_state.base;
+  assign read_gap = read_target - read_state.base;
+
+  // Advance the decide stage
+  // A commit ahead of the window stays here and passes one head a cycle while the earlier stages
+  // stall. Its gap to the new base counts down with each head passed, so the decide stage never
+  // subtracts the base.
+  logic head_passed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r2_valid   <= 1'b0;
-      r2_op      <= '0;
-      r2_stream  <= '0;
-      r2_state   <= '0;
-      r2_expired <= 1'b0;
-      r2_msg     <= '0;
-      msg_ack    <= '0;
-      msg_last   <= '0;
-      step_last  <= '0;
+      decide_valid    <= 1'b0;
+      decide_op       <= '0;
+      decide_stream   <= '0;
+      decide_state    <= '0;
+      decide_expired  <= 1'b0;
+      decide_msg      <= '0;
+      decide_distance <= '0;
+      decide_gap      <= '0;
+    end else if (decide_hold) begin
+      decide_op    <= OP_DRAIN;
+      decide_state <= decide_next;
+      if (head_passed) begin
+        decide_gap <= decide_gap - 8'd1;
+      end
     end else begin
-      r2_valid   <= s_valid;
-      r2_op      <= s_op;
-      r2_stream  <= s_stream;
-      r2_state   <= s_state;
-      r2_expired <= s_expired;
-      r2_msg     <= s_msg;
-      msg_ack    <= s_take_msg ? (PORTS'(1) << msg_pick) : '0;
-      if (s_take_msg) begin
-        msg_last <= msg_pick;
-      end
-      if (!draining && step_any) begin
-        step_last <= step_pick;
-      end
+      decide_valid    <= read_valid;
+      decide_op       <= read_op;
+      decide_stream   <= read_stream;
+      decide_state    <= read_state;
+      decide_expired  <= read_expired;
+      decide_msg      <= read_msg;
+      decide_distance <= read_distance;
+      decide_gap      <= read_gap;
     end
   end
 
   // Work out the operation
-  logic [7:0]           distance;
   logic [7:0]           target;
-  logic [7:0]           drain_distance;
   logic [1:0]           head_slot;
   logic [1:0]           head;
+  logic [1:0]           seq_state;
   logic                 any_committed;
   logic                 restart;
   logic                 store;
@@ -309,20 +372,19 @@ module cfe_reorder
   logic [7:0]           lost_now;
   logic                 hole_mark;
 
-  assign distance = r2_msg.seq - r2_state.base;
-  assign target = r2_msg.seq - 8'd3;
-  assign drain_distance = target - r2_state.base;
-  assign head_slot = r2_state.base[1:0];
-  assign head = r2_state.slot[head_slot];
+  assign target = decide_msg.seq - 8'd3;
+  assign head_slot = decide_state.base[1:0];
+  assign head = decide_state.slot[head_slot];
+  assign seq_state = decide_state.slot[decide_msg.seq[1:0]];
 
   always_comb begin
     any_committed = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      any_committed = any_committed | (r2_state.slot[i] == SLOT_COMMITTED);
+      any_committed = any_committed | (decide_state.slot[i] == SLOT_COMMITTED);
     end
   end
 
-  assign restart = r2_expired && !any_committed;
+  assign restart = decide_expired && !any_committed;
 
   always_comb begin
     store        = 1'b0;
@@ -334,104 +396,89 @@ module cfe_reorder
     start_drain  = 1'b0;
     end_drain    = 1'b0;
     hole_mark    = 1'b0;
-    if (r2_valid) begin
-      case (r2_op)
+    if (decide_valid) begin
+      case (decide_op)
         OP_MSG: begin
-          if (r2_msg.good) begin
+          if (decide_msg.good) begin
             if (restart) begin
               jump = 1'b1;
-            end else if (distance < 8'd4) begin
-              duplicate = r2_state.slot[r2_msg.seq[1:0]] != SLOT_EMPTY;
+            end else if (decide_distance < 8'd4) begin
+              duplicate = seq_state != SLOT_EMPTY;
               store = !duplicate;
-            end else if (distance[7]) begin
+            end else if (decide_distance[7]) begin
               duplicate = 1'b1;
             end else begin
               start_drain = 1'b1;
             end
           end else if (!restart) begin
-            hole_mark = distance < 8'd4 && r2_state.slot[r2_msg.seq[1:0]] == SLOT_EMPTY;
+            hole_mark = decide_distance < 8'd4 && seq_state == SLOT_EMPTY;
           end
         end
         OP_STEP: begin
           if (head == SLOT_COMMITTED) begin
-            release_head = credit[r2_stream[5:4]] != '0;
+            release_head = credit[decide_stream[5:4]] != '0;
           end else if (head == SLOT_HOLE) begin
             skip_head = 1'b1;
           end else begin
-            timeout_skip = any_committed && r2_expired;
+            timeout_skip = any_committed && decide_expired;
           end
         end
         default: begin
-          if (draining) begin
-            if (drain_distance == 8'd0) begin
-              store = 1'b1;
-              end_drain = 1'b1;
-            end else if (drain_distance >= 8'd4 && !any_committed) begin
-              jump = 1'b1;
-              end_drain = 1'b1;
-            end else if (head == SLOT_COMMITTED) begin
-              release_head = credit[r2_stream[5:4]] != '0;
-            end else begin
-              skip_head = 1'b1;
-            end
+          if (decide_gap == 8'd0) begin
+            store = 1'b1;
+            end_drain = 1'b1;
+          end else if (decide_gap >= 8'd4 && !any_committed) begin
+            jump = 1'b1;
+            end_drain = 1'b1;
+          end else if (head == SLOT_COMMITTED) begin
+            release_head = credit[decide_stream[5:4]] != '0;
+          end else begin
+            skip_head = 1'b1;
           end
         end
       endcase
     end
   end
 
+  assign head_passed = release_head || skip_head;
+  assign decide_hold = start_drain || (decide_valid && decide_op == OP_DRAIN && !end_drain);
+
   // New stream state
   always_comb begin
-    r2_next = r2_state;
+    decide_next = decide_state;
     lost_now = '0;
     if (jump) begin
-      r2_next.base = (r2_op == OP_MSG) ? r2_msg.seq : target;
-      r2_next.slot = '0;
-      r2_next.slot[r2_msg.seq[1:0]] = r2_msg.good ? SLOT_COMMITTED : SLOT_HOLE;
-      if (r2_op == OP_MSG) begin
-        r2_next.lost = '0;
+      decide_next.base = (decide_op == OP_MSG) ? decide_msg.seq : target;
+      decide_next.slot = '0;
+      decide_next.slot[decide_msg.seq[1:0]] = decide_msg.good ? SLOT_COMMITTED : SLOT_HOLE;
+      if (decide_op == OP_MSG) begin
+        decide_next.lost = '0;
       end else begin
-        lost_now = drain_distance;
-        r2_next.lost = saturate_lost(r2_state.lost, drain_distance);
+        lost_now = decide_gap;
+        decide_next.lost = saturate_lost(decide_state.lost, decide_gap);
       end
     end else if (store) begin
-      r2_next.slot[r2_msg.seq[1:0]] = SLOT_COMMITTED;
+      decide_next.slot[decide_msg.seq[1:0]] = SLOT_COMMITTED;
     end else if (hole_mark) begin
-      r2_next.slot[r2_msg.seq[1:0]] = SLOT_HOLE;
+      decide_next.slot[decide_msg.seq[1:0]] = SLOT_HOLE;
     end else if (release_head) begin
-      r2_next.slot[head_slot] = SLOT_EMPTY;
-      r2_next.base = r2_state.base + 8'd1;
-      r2_next.lost = '0;
+      decide_next.slot[head_slot] = SLOT_EMPTY;
+      decide_next.base = decide_state.base + 8'd1;
+      decide_next.lost = '0;
     end else if (skip_head || timeout_skip) begin
-      r2_next.slot[head_slot] = SLOT_EMPTY;
-      r2_next.base = r2_state.base + 8'd1;
+      decide_next.slot[head_slot] = SLOT_EMPTY;
+      decide_next.base = decide_state.base + 8'd1;
       lost_now = 8'd1;
-      r2_next.lost = saturate_lost(r2_state.lost, 8'd1);
+      decide_next.lost = saturate_lost(decide_state.lost, 8'd1);
     end
   end
 
-  assign r2_write = r2_valid && (r2_op != OP_DRAIN || draining);
-  assign r2_refresh = jump || store || release_head || start_drain;
+  assign decide_refresh = jump || store || release_head || start_drain;
 
   always_comb begin
     release_port = '0;
     if (release_head) begin
-      release_port[r2_stream[5:4]] = 1'b1;
-    end
-  end
-
-  // Hold a fragment ahead of the window
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      draining       <= 1'b0;
-      pending_stream <= '0;
-      pending_msg    <= '0;
-    end else if (start_drain) begin
-      draining       <= 1'b1;
-      pending_stream <= r2_stream;
-      pending_msg    <= r2_msg;
-    end else if (end_drain) begin
-      draining       <= 1'b0;
+      release_port[decide_stream[5:4]] = 1'b1;
     end
   end
 
@@ -458,8 +505,8 @@ module cfe_reorder
       if (scan_age > {1'b0, reorder_timeout}) begin
         expired[scan_index] <= 1'b1;
       end
-      if (r2_write && r2_refresh) begin
-        expired[r2_stream] <= 1'b0;
+      if (decide_valid && decide_refresh) begin
+        expired[decide_stream] <= 1'b0;
       end
     end
   end
@@ -474,7 +521,7 @@ module cfe_reorder
   logic [31:0]          sram_rdata1;
   logic                 sram_write;
 
-  assign sram_write = store || (jump && r2_msg.good);
+  assign sram_write = store || (jump && decide_msg.good);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -486,9 +533,18 @@ module cfe_reorder
     end else begin
       sram_ce     <= sram_write || release_head;
       sram_we     <= sram_write;
-      sram_addr   <= {r2_stream, sram_write ? r2_msg.seq[1:0] : head_slot};
-      sram_wdata0 <= {13'd0, r2_msg.tv, r2_msg.length, r2_msg.page};
-      sram_wdata1 <= r2_msg.ptime;
+      sram_addr   <= {decide_stream, sram_write ? decide_msg.seq[1:0] : head_slot};
+      sram_wdata0 <= {13'd0, decide_msg.tv, decide_msg.length, decide_msg.page};
+      sram_wdata1 <= decide_msg.ptime;
+    end
+  end
+
+  // Check for overwritten commits
+  // A commit to a committed slot would lose a waiting record. The stall on streams in flight
+  // rules it out, and the testbench cannot steer two ops of one stream into adjacent cycles.
+  always_ff @(posedge clk) begin
+    if (rst_n && sram_write) begin
+      assert (seq_state != SLOT_COMMITTED);
     end
   end
 
@@ -535,8 +591,8 @@ module cfe_reorder
       rel_ptime  <= '0;
     end else begin
       tag1_valid <= release_head;
-      tag1_port  <= r2_stream[5:4];
-      tag1_lost  <= r2_state.lost;
+      tag1_port  <= decide_stream[5:4];
+      tag1_lost  <= decide_state.lost;
       tag2_valid <= tag1_valid;
       tag2_port  <= tag1_port;
       tag2_lost  <= tag1_lost;
@@ -560,15 +616,15 @@ module cfe_reorder
       ev_timeout   <= '0;
       lost_add     <= '0;
     end else begin
-      free_valid   <= (duplicate || (r2_valid && r2_op == OP_MSG && !r2_msg.good)) && r2_msg.pages != 3'd0;
-      free_page    <= r2_msg.page;
-      free_count   <= r2_msg.pages;
+      free_valid   <= (duplicate || (decide_valid && decide_op == OP_MSG && !decide_msg.good)) && decide_msg.pages != 3'd0;
+      free_page    <= decide_msg.page;
+      free_count   <= decide_msg.pages;
       ev_duplicate <= '0;
       ev_timeout   <= '0;
       lost_add     <= '0;
-      ev_duplicate[r2_stream[5:4]] <= duplicate;
-      ev_timeout[r2_stream[5:4]]   <= timeout_skip;
-      lost_add[r2_stream[5:4]]     <= lost_now;
+      ev_duplicate[decide_stream[5:4]] <= duplicate;
+      ev_timeout[decide_stream[5:4]]   <= timeout_skip;
+      lost_add[decide_stream[5:4]]     <= lost_now;
     end
   end
 

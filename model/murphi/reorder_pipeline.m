@@ -8,9 +8,9 @@ const
   RECORD_COUNT: 3;
   NUMBER_COUNT: 4;
 
-  -- Forward the stage 2 write-back to the op that reads the table in the
-  -- same cycle. Set it false to reproduce the stale-table counterexamples.
-  BYPASS: true;
+  -- Pick no op for a stream that is in the read or decide stage. Set it
+  -- false to reproduce the stale-table counterexamples.
+  STALL: true;
 
 type
   stream_t: 0..STREAM_COUNT-1;
@@ -44,7 +44,15 @@ type
     serial: serial_t;
   end;
 
-  stage2_t: record
+  read_stage_t: record
+    valid: boolean;
+    kind: op_kind_t;
+    stream: stream_t;
+    seq: seq_t;
+    serial: serial_t;
+  end;
+
+  decide_stage_t: record
     valid: boolean;
     kind: op_kind_t;
     stream: stream_t;
@@ -53,7 +61,7 @@ type
     table: entry_t;
   end;
 
-  stage3_t: record
+  capture_stage_t: record
     valid: boolean;
     stream: stream_t;
     seq: seq_t;
@@ -71,8 +79,9 @@ var
   offer: array [stream_t] of offer_t;
 
   -- pipeline registers
-  stage2: stage2_t;
-  stage3: stage3_t;
+  reading: read_stage_t;
+  deciding: decide_stage_t;
+  capture: capture_stage_t;
 
   -- ghost state for the checks
   sent: array [stream_t] of sent_t;
@@ -113,7 +122,7 @@ begin
        | (e.expired & e.state[next_slot(e)] = COMMITTED));
 end;
 
--- Stage 2 work
+-- Decide stage work
 
 procedure pass_head(s: stream_t; var e: entry_t);
 var
@@ -128,9 +137,9 @@ begin
     assert status[s][d.serial] = STORED "record released twice";
     status[s][d.serial] := READING;
     sram_out := d;
-    stage3.valid := true;
-    stage3.stream := s;
-    stage3.seq := e.base;
+    capture.valid := true;
+    capture.stream := s;
+    capture.seq := e.base;
   end;
   e.state[i] := EMPTY;
   e.base := (e.base + 1) % SEQ_SPAN;
@@ -152,7 +161,7 @@ begin
   status[s][serial] := STORED;
 end;
 
--- Set hold while an ahead commit still needs stage 2.
+-- Set hold while an ahead commit still needs the decide stage.
 procedure execute_commit(s: stream_t; var e: entry_t; seq: seq_t; serial: serial_t; var hold: boolean);
 var
   d: seq_t;
@@ -207,7 +216,7 @@ end;
 
 function drained(): boolean;
 begin
-  if stage2.valid | stage3.valid then
+  if reading.valid | deciding.valid | capture.valid then
     return false;
   end;
   for s: stream_t do
@@ -241,9 +250,17 @@ invariant "no record left behind"
       end
     end;
 
+invariant "no stream in two stages"
+  STALL -> !(reading.valid & deciding.valid & reading.stream = deciding.stream);
+
 cover "commit behind a release of its stream"
-  stage2.valid & stage2.kind = RELEASE
-  & exists s: stream_t do offer[s].valid & offer[s].kind = COMMIT & s = stage2.stream end;
+  deciding.valid & deciding.kind = RELEASE
+  & exists s: stream_t do offer[s].valid & offer[s].kind = COMMIT & s = deciding.stream end;
+
+cover "read behind an ahead commit"
+  reading.valid & deciding.valid & deciding.kind = COMMIT & deciding.table.based
+  & distance(deciding.table, deciding.seq) >= WINDOW
+  & distance(deciding.table, deciding.seq) < HALF_SPAN;
 
 -- Ingress
 
@@ -275,90 +292,100 @@ endruleset;
 
 -- Clock edge
 
--- Pick the op that reads the table this cycle: none, a report of port p,
--- or a release of stream p.
+function idle(s: stream_t): boolean;
+begin
+  return !STALL
+    | ((!reading.valid | reading.stream != s) & (!deciding.valid | deciding.stream != s));
+end;
+
+-- Pick the op that enters the read stage this cycle: none, a report of
+-- port p, or a release of stream p.
 ruleset p: stream_t do
   ruleset pick: 0..2 do
     rule "clock"
-      (pick = 0 & p = 0 & (stage2.valid | stage3.valid))
-      | (pick = 1 & offer[p].valid)
-      | (pick = 2 & releasable(table[p]))
+      (pick = 0 & p = 0 & (reading.valid | deciding.valid | capture.valid))
+      | (pick = 1 & offer[p].valid & idle(p))
+      | (pick = 2 & releasable(table[p]) & idle(p))
     ==>
     var
       before: array [stream_t] of entry_t;
       written: entry_t;
-      written_stream: stream_t;
-      written_valid: boolean;
       hold: boolean;
       d: descriptor_t;
       n: number_t;
     begin
       before := table;
-      written_valid := false;
       hold := false;
       undefine written;
-      undefine written_stream;
 
       -- Capture SRAM data
-      if stage3.valid then
+      if capture.valid then
         d := sram_out;
-        assert d.seq = stage3.seq "released record carries another slot's data";
-        assert status[stage3.stream][d.serial] = READING "released record was not read";
-        status[stage3.stream][d.serial] := RELEASED;
-        n := number[stage3.stream][d.serial];
-        assert n + 1 > next_mark[stage3.stream] "stream released out of order";
-        next_mark[stage3.stream] := n + 1;
+        assert d.seq = capture.seq "released record carries another slot's data";
+        assert status[capture.stream][d.serial] = READING "released record was not read";
+        status[capture.stream][d.serial] := RELEASED;
+        n := number[capture.stream][d.serial];
+        assert n + 1 > next_mark[capture.stream] "stream released out of order";
+        next_mark[capture.stream] := n + 1;
         undefine sram_out;
-        stage3.valid := false;
-        undefine stage3.stream;
-        undefine stage3.seq;
+        capture.valid := false;
+        undefine capture.stream;
+        undefine capture.seq;
       end;
 
-      -- Execute and write back
-      if stage2.valid then
-        written := stage2.table;
-        switch stage2.kind
+      -- Decide and write back
+      if deciding.valid then
+        written := deciding.table;
+        switch deciding.kind
         case COMMIT:
-          execute_commit(stage2.stream, written, stage2.seq, stage2.serial, hold);
+          execute_commit(deciding.stream, written, deciding.seq, deciding.serial, hold);
         case LOST:
-          execute_lost(written, stage2.seq);
+          execute_lost(written, deciding.seq);
         case RELEASE:
-          execute_release(stage2.stream, written);
+          execute_release(deciding.stream, written);
         else
           error "unexpected op";
         end;
-        table[stage2.stream] := written;
-        written_stream := stage2.stream;
-        written_valid := true;
+        table[deciding.stream] := written;
 
-        -- Keep an ahead commit in stage 2 until its number is in the window.
+        -- Keep an ahead commit in the decide stage until its number is in the window.
         if hold then
-          stage2.table := written;
+          deciding.table := written;
         else
-          undefine stage2;
-          stage2.valid := false;
+          undefine deciding;
+          deciding.valid := false;
         end;
       end;
 
-      -- Read the table
-      if !hold & pick != 0 then
-        stage2.valid := true;
-        stage2.stream := p;
-        if BYPASS & written_valid & written_stream = p then
-          stage2.table := written;
-        else
-          stage2.table := before[p];
+      -- Stall the read and pick stages while the decide stage holds
+      if !hold then
+        -- Read the table as it was at the clock edge
+        if reading.valid then
+          deciding.valid := true;
+          deciding.kind := reading.kind;
+          deciding.stream := reading.stream;
+          if reading.kind != RELEASE then
+            deciding.seq := reading.seq;
+            deciding.serial := reading.serial;
+          end;
+          deciding.table := before[reading.stream];
         end;
-        if pick = 1 then
-          stage2.kind := offer[p].kind;
-          stage2.seq := offer[p].seq;
-          stage2.serial := offer[p].serial;
-          undefine offer[p];
-          offer[p].valid := false;
-        else
-          stage2.kind := RELEASE;
-          undefine stage2.seq;
-          undefine stage2.serial;
+
+        -- Register the pick
+        undefine reading;
+        reading.valid := false;
+        if pick != 0 then
+          reading.valid := true;
+          reading.stream := p;
+          if pick = 1 then
+            reading.kind := offer[p].kind;
+            reading.seq := offer[p].seq;
+            reading.serial := offer[p].serial;
+            undefine offer[p];
+            offer[p].valid := false;
+          else
+            reading.kind := RELEASE;
+          end;
         end;
       end;
     end;
@@ -387,10 +414,12 @@ begin
   end;
   undefine sram;
   undefine sram_out;
-  undefine stage2;
-  stage2.valid := false;
-  undefine stage3;
-  stage3.valid := false;
+  undefine reading;
+  reading.valid := false;
+  undefine deciding;
+  deciding.valid := false;
+  undefine capture;
+  capture.valid := false;
   undefine number;
   undefine status;
 end;
