@@ -138,7 +138,9 @@ module cfe_reorder
         stamp <= '0;
       end else begin
         state <= decide_next;
-        stamp <= tick_count;
+        if (decide_refresh) begin
+          stamp <= tick_count;
+        end
       end
     end
 
