@@ -22,16 +22,18 @@ module cfe_bank (
   // Register the command, reads first
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ce_q    <= 1'b0;
-      we_q    <= 1'b0;
-      addr_q  <= '0;
-      wdata_q <= '0;
+      ce_q <= 1'b0;
+      we_q <= 1'b0;
     end else begin
-      ce_q    <= rd_valid | wr_valid;
-      we_q    <= !rd_valid && wr_valid;
-      addr_q  <= rd_valid ? rd_row : wr_row;
-      wdata_q <= wr_data;
+      ce_q <= rd_valid | wr_valid;
+      we_q <= !rd_valid && wr_valid;
     end
+  end
+
+  // The SRAM reads address and data only with ce_q, so they have no reset.
+  always_ff @(posedge clk) begin
+    addr_q  <= rd_valid ? rd_row : wr_row;
+    wdata_q <= wr_data;
   end
 
   // Cell halves
@@ -54,18 +56,20 @@ module cfe_bank (
   );
 
   // Capture the SRAM output in the one cycle that it is valid.
-  // The register loads every cycle, so it holds no data between reads and
-  // only rdata_valid marks the cycle to use.
+  // The data register loads every cycle and has no reset, so it holds no
+  // data between reads and only rdata_valid marks the cycle to use.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       rdata_valid  <= 1'b0;
-      rdata        <= '0;
     end else begin
       read_pending <= ce_q && !we_q;
       rdata_valid  <= read_pending;
-      rdata        <= {sram_hi, sram_lo};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rdata <= {sram_hi, sram_lo};
   end
 
 endmodule

@@ -80,20 +80,13 @@ module cfe_ingress
     .gated_clk  (desc_clk)
   );
 
+  // The fields are read only while desc_pending is set, so they have no reset.
   always_ff @(posedge desc_clk) begin
-    if (!rst_n) begin
-      desc_stream_q  <= '0;
-      desc_seq_q     <= '0;
-      desc_ptime_q   <= '0;
-      desc_tv_q      <= 1'b0;
-      desc_arrival_q <= '0;
-    end else begin
-      desc_stream_q  <= desc_stream;
-      desc_seq_q     <= desc_seq;
-      desc_ptime_q   <= desc_ptime;
-      desc_tv_q      <= desc_tv;
-      desc_arrival_q <= desc_arrival;
-    end
+    desc_stream_q  <= desc_stream;
+    desc_seq_q     <= desc_seq;
+    desc_ptime_q   <= desc_ptime;
+    desc_tv_q      <= desc_tv;
+    desc_arrival_q <= desc_arrival;
   end
 
   // Prefetched free pages
@@ -106,19 +99,21 @@ module cfe_ingress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prefetch0      <= '0;
-      prefetch1      <= '0;
       prefetch_count <= '0;
     end else begin
       prefetch_count <= prefetch_count + 2'(alloc_grant) - 2'(page_take);
-      if (page_take) begin
-        prefetch0 <= (prefetch_count == 2'd2) ? prefetch1 : alloc_page;
-      end else if (prefetch_count == 2'd0) begin
-        prefetch0 <= alloc_page;
-      end
-      if (alloc_grant) begin
-        prefetch1 <= alloc_page;
-      end
+    end
+  end
+
+  // Hold the pages that prefetch_count marks
+  always_ff @(posedge clk) begin
+    if (page_take) begin
+      prefetch0 <= (prefetch_count == 2'd2) ? prefetch1 : alloc_page;
+    end else if (prefetch_count == 2'd0) begin
+      prefetch0 <= alloc_page;
+    end
+    if (alloc_grant) begin
+      prefetch1 <= alloc_page;
     end
   end
 
@@ -139,6 +134,7 @@ module cfe_ingress
   assign context_new.page     = prefetch0;
   assign context_new.has_page = prefetch_count != 2'd0;
 
+  // A context is read only between its push and its pop, so the entries have no reset.
   for (genvar e = 0; e < CONTEXTS; e++) begin : g_context
     logic     entry_clk;
     context_t entry;
@@ -151,11 +147,7 @@ module cfe_ingress
     );
 
     always_ff @(posedge entry_clk) begin
-      if (!rst_n) begin
-        entry <= '0;
-      end else begin
-        entry <= context_new;
-      end
+      entry <= context_new;
     end
 
     assign contexts[e] = entry;
@@ -209,20 +201,13 @@ module cfe_ingress
     .gated_clk  (skid1_clk)
   );
 
+  // Load the skid entries, which skid_count qualifies
   always_ff @(posedge skid0_clk) begin
-    if (!rst_n) begin
-      skid0 <= '0;
-    end else begin
-      skid0 <= (req_pop && skid_count == 2'd2) ? skid1 : skid_data;
-    end
+    skid0 <= (req_pop && skid_count == 2'd2) ? skid1 : skid_data;
   end
 
   always_ff @(posedge skid1_clk) begin
-    if (!rst_n) begin
-      skid1 <= '0;
-    end else begin
-      skid1 <= skid_data;
-    end
+    skid1 <= skid_data;
   end
 
   always_ff @(posedge clk) begin
@@ -296,7 +281,6 @@ module cfe_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cell_index   <= 7'd1;
-      current_page <= '0;
       extra_pages  <= '0;
       length       <= '0;
       dropped      <= 1'b0;
@@ -310,8 +294,16 @@ module cfe_ingress
       length     <= length_next;
       dropped    <= drop_now;
       if (need_page && !drop_now) begin
+        extra_pages <= extra_pages + 3'd1;
+      end
+    end
+  end
+
+  // Follow the page of the open fragment
+  always_ff @(posedge clk) begin
+    if (transfer && !cell_last) begin
+      if (need_page && !drop_now) begin
         current_page <= prefetch0;
-        extra_pages  <= extra_pages + 3'd1;
       end else if (cell_index == 7'd1) begin
         current_page <= context_head.page;
       end
@@ -322,14 +314,17 @@ module cfe_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_valid <= 1'b0;
-      link_from  <= '0;
-      link_to    <= '0;
     end else if (transfer && need_page && !drop_now) begin
       link_valid <= 1'b1;
-      link_from  <= current_page;
-      link_to    <= prefetch0;
     end else if (link_ack) begin
       link_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer && need_page && !drop_now) begin
+      link_from <= current_page;
+      link_to   <= prefetch0;
     end
   end
 
@@ -345,28 +340,14 @@ module cfe_ingress
     if (!rst_n) begin
       msg_pending  <= 1'b0;
       msg_barrier  <= '0;
-      msg_good     <= 1'b0;
       msg_stream   <= '0;
-      msg_seq      <= '0;
-      msg_page     <= '0;
-      msg_pages    <= '0;
-      msg_length   <= '0;
-      msg_tv       <= 1'b0;
-      msg_ptime    <= '0;
       ev_pool_drop <= 1'b0;
     end else begin
       ev_pool_drop <= close && !close_good;
       if (close) begin
         msg_pending <= 1'b1;
         msg_barrier <= skid_count_next;
-        msg_good    <= close_good;
         msg_stream  <= {2'(PORT), context_head.stream};
-        msg_seq     <= context_head.seq;
-        msg_page    <= context_head.page;
-        msg_pages   <= close_pages;
-        msg_length  <= length_next;
-        msg_tv      <= context_head.tv;
-        msg_ptime   <= context_head.ptime;
       end else begin
         if (msg_ack) begin
           msg_pending <= 1'b0;
@@ -375,6 +356,21 @@ module cfe_ingress
           msg_barrier <= msg_barrier - 2'd1;
         end
       end
+    end
+  end
+
+  // Hold the message fields
+  // msg_stream keeps its reset, because the reorder unit loads it into its read stage in every cycle,
+  // and an unknown stream number there would spread into the port events of a four-state simulation.
+  always_ff @(posedge clk) begin
+    if (close) begin
+      msg_good   <= close_good;
+      msg_seq    <= context_head.seq;
+      msg_page   <= context_head.page;
+      msg_pages  <= close_pages;
+      msg_length <= length_next;
+      msg_tv     <= context_head.tv;
+      msg_ptime  <= context_head.ptime;
     end
   end
 

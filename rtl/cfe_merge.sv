@@ -65,6 +65,7 @@ module cfe_merge
   logic [PORTS-1:0]                    pop;
   logic [PORTS-1:0]                    settled;
 
+  // Queue entries have no reset, because queue_count and settled qualify every read of them.
   for (genvar q = 0; q < PORTS; q++) begin : g_queue
     assign push[q] = in_valid && in_port == 2'(q);
 
@@ -85,9 +86,7 @@ module cfe_merge
       );
 
       always_ff @(posedge entry_clk) begin
-        if (!rst_n) begin
-          entry <= '0;
-        end else if (load_push || i == QUEUE_DEPTH - 1) begin
+        if (load_push || i == QUEUE_DEPTH - 1) begin
           entry <= in_entry;
         end else begin
           entry <= queue[q][(i + 1) % QUEUE_DEPTH];
@@ -208,31 +207,30 @@ module cfe_merge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active      <= 1'b0;
-      page        <= '0;
       cell_number <= '0;
-      last_cell   <= '0;
-      final_two   <= 1'b0;
-      overlay     <= '0;
-      final_bytes <= '0;
-      next_page_q <= '0;
     end else begin
-      next_page_q <= next_page;
       if (take) begin
         active      <= 1'b1;
-        page        <= record_page;
         cell_number <= '0;
-        last_cell   <= 7'((record_length + 12'd15) >> 4);
-        final_two   <= ((record_length + 12'd7) & 12'd8) == 12'd0;
-        overlay     <= {record_length, record_late, record_early, record_lost};
-        final_bytes <= record_length[2:0];
       end else if (issue_last) begin
         active <= 1'b0;
       end else if (issue) begin
         cell_number <= cell_number + 7'd1;
-        if (cell_number[3:0] == 4'd15) begin
-          page <= next_page_q;
-        end
       end
+    end
+  end
+
+  // Hold the record that active qualifies
+  always_ff @(posedge clk) begin
+    next_page_q <= next_page;
+    if (take) begin
+      page        <= record_page;
+      last_cell   <= 7'((record_length + 12'd15) >> 4);
+      final_two   <= ((record_length + 12'd7) & 12'd8) == 12'd0;
+      overlay     <= {record_length, record_late, record_early, record_lost};
+      final_bytes <= record_length[2:0];
+    end else if (issue && !issue_last && cell_number[3:0] == 4'd15) begin
+      page <= next_page_q;
     end
   end
 
@@ -243,26 +241,25 @@ module cfe_merge
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_valid        <= 1'b0;
-      rd_bank         <= '0;
-      rd_row          <= '0;
-      free_early      <= 1'b0;
-      free_early_page <= '0;
-      free_valid      <= 1'b0;
-      free_page       <= '0;
-      queue_pop       <= '0;
-      ev_record       <= '0;
+      rd_valid   <= 1'b0;
+      free_early <= 1'b0;
+      free_valid <= 1'b0;
+      queue_pop  <= '0;
+      ev_record  <= '0;
     end else begin
-      rd_valid        <= issue;
-      rd_bank         <= cell_number[1:0];
-      rd_row          <= {page, cell_number[3:2]};
-      free_early      <= issue_last || (issue && cell_number[3:0] == 4'd15);
-      free_early_page <= page;
-      free_valid      <= free_early;
-      free_page       <= free_early_page;
-      queue_pop       <= pop;
-      ev_record       <= pop;
+      rd_valid   <= issue;
+      free_early <= issue_last || (issue && cell_number[3:0] == 4'd15);
+      free_valid <= free_early;
+      queue_pop  <= pop;
+      ev_record  <= pop;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_bank         <= cell_number[1:0];
+    rd_row          <= {page, cell_number[3:2]};
+    free_early_page <= page;
+    free_page       <= free_early_page;
   end
 
   // Reserve a buffer entry for each read, because the SRAM output is
@@ -294,6 +291,7 @@ module cfe_merge
   assign issue_meta.overlay     = overlay;
   assign issue_meta.final_bytes = final_bytes;
 
+  // Buffer entries have no reset, because reserved and buffer_filled qualify every read of them.
   for (genvar e = 0; e < BUFFER_CELLS; e++) begin : g_buffer
     logic                 data_clk;
     logic                 meta_clk;
@@ -315,19 +313,11 @@ module cfe_merge
     );
 
     always_ff @(posedge data_clk) begin
-      if (!rst_n) begin
-        data <= '0;
-      end else begin
-        data <= rd_data;
-      end
+      data <= rd_data;
     end
 
     always_ff @(posedge meta_clk) begin
-      if (!rst_n) begin
-        meta <= '0;
-      end else begin
-        meta <= issue_meta;
-      end
+      meta <= issue_meta;
     end
 
     assign buffer_data[e] = data;
@@ -401,7 +391,9 @@ module cfe_merge
   end
 
   // Output skid
-  logic [1:0][64:0] skid;
+  // The last flags keep their reset, because out_last loads from them even while the skid is empty.
+  logic [1:0][63:0] skid_word;
+  logic [1:0]       skid_last;
   logic             skid_write;
   logic             skid_read;
   logic [1:0]       skid_count;
@@ -414,13 +406,13 @@ module cfe_merge
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid       <= '0;
+      skid_last  <= '0;
       skid_write <= 1'b0;
       skid_read  <= 1'b0;
       skid_count <= '0;
     end else begin
       if (word_push) begin
-        skid[skid_write] <= {word_last, word};
+        skid_last[skid_write] <= word_last;
         skid_write <= !skid_write;
       end
       if (skid_pop) begin
@@ -430,15 +422,27 @@ module cfe_merge
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (word_push) begin
+      skid_word[skid_write] <= word;
+    end
+  end
+
   // Output register
+  // out_data has no reset, because out_valid qualifies every word.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_data  <= '0;
       out_last  <= 1'b0;
     end else if (out_load) begin
       out_valid <= skid_count != 2'd0;
-      {out_last, out_data} <= skid[skid_read];
+      out_last  <= skid_last[skid_read];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_data <= skid_word[skid_read];
     end
   end
 

@@ -151,15 +151,18 @@ module cfe_pool
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_grant <= '0;
-      alloc_page  <= '0;
       alloc_last  <= '0;
     end else begin
       alloc_grant <= alloc_fire ? (PORTS'(1) << alloc_pick) : '0;
-      alloc_page  <= first_free;
       if (alloc_fire) begin
         alloc_last <= alloc_pick;
       end
     end
+  end
+
+  // Offer the lowest free page with each grant
+  always_ff @(posedge clk) begin
+    alloc_page <= first_free;
   end
 
   // Page free walker
@@ -177,33 +180,39 @@ module cfe_pool
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_queue       <= '0;
       free_queue_count <= '0;
       walk_active      <= 1'b0;
-      walk_page        <= '0;
-      walk_left        <= '0;
     end else begin
-      // Shift the request queue
-      for (int i = 0; i < FREE_QUEUE; i++) begin
-        if (walk_load) begin
-          free_queue[i] <= (i == FREE_QUEUE - 1) ? '0 : free_queue[i+1];
-        end
-      end
-      if (free_valid) begin
-        free_queue[3'(free_queue_count - 3'(walk_load))] <= {free_page, free_count};
-      end
       free_queue_count <= free_queue_count + 3'(free_valid) - 3'(walk_load);
-
-      // Step one page a cycle
       if (walk_load) begin
         walk_active <= 1'b1;
-        walk_page   <= free_queue[0][PAGE_BITS+2:3];
-        walk_left   <= free_queue[0][2:0];
       end else if (walk_active) begin
         walk_active <= !walk_done;
-        walk_page   <= link_table[walk_page];
-        walk_left   <= walk_left - 3'd1;
       end
+    end
+  end
+
+  // Shift the request queue
+  // The entries and the walk have no reset, because free_queue_count and walk_active qualify them.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FREE_QUEUE; i++) begin
+      if (walk_load) begin
+        free_queue[i] <= (i == FREE_QUEUE - 1) ? '0 : free_queue[i+1];
+      end
+    end
+    if (free_valid) begin
+      free_queue[3'(free_queue_count - 3'(walk_load))] <= {free_page, free_count};
+    end
+  end
+
+  // Step one page a cycle
+  always_ff @(posedge clk) begin
+    if (walk_load) begin
+      walk_page <= free_queue[0][PAGE_BITS+2:3];
+      walk_left <= free_queue[0][2:0];
+    end else if (walk_active) begin
+      walk_page <= link_table[walk_page];
+      walk_left <= walk_left - 3'd1;
     end
   end
 
@@ -254,15 +263,21 @@ module cfe_pool
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      link_table <= '0;
-      link_ack   <= '0;
-      link_last  <= '0;
+      link_ack  <= '0;
+      link_last <= '0;
     end else begin
       link_ack <= link_any ? (PORTS'(1) << link_pick) : '0;
       if (link_any) begin
         link_last <= link_pick;
-        link_table[link_from[link_pick]] <= link_to[link_pick];
       end
+    end
+  end
+
+  // A page's link is written when the ingress adds the next page, before the close message that lets
+  // the walker or the merge follow it, so the table has no reset.
+  always_ff @(posedge clk) begin
+    if (link_any) begin
+      link_table[link_from[link_pick]] <= link_to[link_pick];
     end
   end
 

@@ -34,14 +34,18 @@ module cfe_ptime_check
   logic [PORTS-1:0]        previous_valid;
 
   // Register the window edges
+  // now_q keeps its reset, because it equals the top's registered time, and synthesis then shares one
+  // register for both. limit_q loads in every cycle and a reset lasts many cycles, so it has no reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      now_q   <= '0;
-      limit_q <= '0;
+      now_q <= '0;
     end else begin
-      now_q   <= now;
-      limit_q <= now + max_transit;
+      now_q <= now;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    limit_q <= now + max_transit;
   end
 
   // Compare with wrap
@@ -69,34 +73,32 @@ module cfe_ptime_check
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      previous_key   <= '0;
       previous_valid <= '0;
       out_valid      <= 1'b0;
-      out_port       <= '0;
-      out_key        <= '0;
-      out_page       <= '0;
-      out_length     <= '0;
-      out_late       <= 1'b0;
-      out_early      <= 1'b0;
-      out_lost       <= '0;
       ev_late        <= '0;
       ev_early       <= '0;
     end else begin
       if (in_valid) begin
-        previous_key[in_port]   <= key;
         previous_valid[in_port] <= 1'b1;
       end
-      out_valid  <= in_valid;
-      out_port   <= in_port;
-      out_key    <= key;
-      out_page   <= in_page;
-      out_length <= in_length;
-      out_late   <= late;
-      out_early  <= early;
-      out_lost   <= in_lost;
-      ev_late    <= (in_valid && late) ? (PORTS'(1) << in_port) : '0;
-      ev_early   <= (in_valid && early) ? (PORTS'(1) << in_port) : '0;
+      out_valid <= in_valid;
+      ev_late   <= (in_valid && late) ? (PORTS'(1) << in_port) : '0;
+      ev_early  <= (in_valid && early) ? (PORTS'(1) << in_port) : '0;
     end
+  end
+
+  // Pass the record and hold the port keys
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      previous_key[in_port] <= key;
+    end
+    out_port   <= in_port;
+    out_key    <= key;
+    out_page   <= in_page;
+    out_length <= in_length;
+    out_late   <= late;
+    out_early  <= early;
+    out_lost   <= in_lost;
   end
 
 endmodule

@@ -118,8 +118,6 @@ module cfe_regs
       hreadyout_q <= 1'b1;
       hresp_q <= 1'b0;
       hrdata_q <= 32'd0;
-      ahb_addr_q <= '0;
-      ahb_write_q <= 1'b0;
       request_h <= 1'b0;
     end else begin
       case (ahb_state_q)
@@ -127,8 +125,6 @@ module cfe_regs
           if (ahb_select) begin
             hreadyout_q <= 1'b0;
             hresp_q <= ahb_bad;
-            ahb_addr_q <= haddr[11:2];
-            ahb_write_q <= hwrite;
             if (ahb_bad) begin
               ahb_state_q <= AHB_ERROR;
             end else begin
@@ -168,6 +164,14 @@ module cfe_regs
           ahb_state_q <= AHB_IDLE;
         end
       endcase
+    end
+  end
+
+  // Capture the address phase
+  always_ff @(posedge hclk) begin
+    if (ahb_state_q == AHB_IDLE && ahb_select) begin
+      ahb_addr_q <= haddr[11:2];
+      ahb_write_q <= hwrite;
     end
   end
 
@@ -437,13 +441,13 @@ module cfe_regs
   end
 
   // Select counter a cycle ahead
-  // The counter select takes its own cycle because the address fans out to every counter bit.
+  // The counter select takes its own cycle because the address fans out to every counter bit. The
+  // register loads in every cycle and is read only after it has loaded from the captured address, so it
+  // has no reset.
   logic [31:0] counter_read_q;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n_sync) begin
-      counter_read_q <= 32'd0;
-    end else if (core_addr_q[4:2] == 3'd7) begin
+    if (core_addr_q[4:2] == 3'd7) begin
       counter_read_q <= 32'd0;
     end else begin
       counter_read_q <= counter_q[core_addr_q[6:5]][core_addr_q[4:2]];

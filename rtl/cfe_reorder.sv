@@ -135,12 +135,16 @@ module cfe_reorder
     always_ff @(posedge stream_clk) begin
       if (!rst_n) begin
         state <= '0;
-        stamp <= '0;
       end else begin
         state <= decide_next;
-        if (decide_refresh) begin
-          stamp <= tick_count;
-        end
+      end
+    end
+
+    // The stamp has no reset. It is read only to set expired, which the reset sets, and expired is
+    // cleared only in the cycle that writes the stamp.
+    always_ff @(posedge stream_clk) begin
+      if (decide_refresh) begin
+        stamp <= tick_count;
       end
     end
 
@@ -288,7 +292,6 @@ module cfe_reorder
       read_valid  <= 1'b0;
       read_op     <= '0;
       read_stream <= '0;
-      read_msg    <= '0;
       msg_ack     <= '0;
       msg_last    <= '0;
       step_last   <= '0;
@@ -298,7 +301,6 @@ module cfe_reorder
         read_valid  <= pick_valid;
         read_op     <= pick_op;
         read_stream <= pick_stream;
-        read_msg    <= pick_msg;
         if (pick_take_msg) begin
           msg_last <= msg_pick;
         end
@@ -306,6 +308,13 @@ module cfe_reorder
           step_last <= step_pick;
         end
       end
+    end
+  end
+
+  // Hold the message that read_valid qualifies
+  always_ff @(posedge clk) begin
+    if (!decide_hold) begin
+      read_msg <= pick_msg;
     end
   end
 
@@ -330,24 +339,26 @@ module cfe_reorder
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      decide_valid    <= 1'b0;
-      decide_op       <= '0;
-      decide_stream   <= '0;
-      decide_state    <= '0;
-      decide_expired  <= 1'b0;
-      decide_msg      <= '0;
-      decide_distance <= '0;
-      decide_gap      <= '0;
+      decide_valid  <= 1'b0;
+      decide_op     <= '0;
+      decide_stream <= '0;
     end else if (decide_hold) begin
-      decide_op    <= OP_DRAIN;
+      decide_op <= OP_DRAIN;
+    end else begin
+      decide_valid  <= read_valid;
+      decide_op     <= read_op;
+      decide_stream <= read_stream;
+    end
+  end
+
+  // Hold the operands that decide_valid qualifies
+  always_ff @(posedge clk) begin
+    if (decide_hold) begin
       decide_state <= decide_next;
       if (head_passed) begin
         decide_gap <= decide_gap - 8'd1;
       end
     end else begin
-      decide_valid    <= read_valid;
-      decide_op       <= read_op;
-      decide_stream   <= read_stream;
       decide_state    <= read_state;
       decide_expired  <= read_expired;
       decide_msg      <= read_msg;
@@ -527,18 +538,18 @@ module cfe_reorder
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sram_ce     <= 1'b0;
-      sram_we     <= 1'b0;
-      sram_addr   <= '0;
-      sram_wdata0 <= '0;
-      sram_wdata1 <= '0;
+      sram_ce <= 1'b0;
+      sram_we <= 1'b0;
     end else begin
-      sram_ce     <= sram_write || release_head;
-      sram_we     <= sram_write;
-      sram_addr   <= {decide_stream, sram_write ? decide_msg.seq[1:0] : head_slot};
-      sram_wdata0 <= {13'd0, decide_msg.tv, decide_msg.length, decide_msg.page};
-      sram_wdata1 <= decide_msg.ptime;
+      sram_ce <= sram_write || release_head;
+      sram_we <= sram_write;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    sram_addr   <= {decide_stream, sram_write ? decide_msg.seq[1:0] : head_slot};
+    sram_wdata0 <= {13'd0, decide_msg.tv, decide_msg.length, decide_msg.page};
+    sram_wdata1 <= decide_msg.ptime;
   end
 
   // Check for overwritten commits
@@ -579,48 +590,42 @@ module cfe_reorder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag1_valid <= 1'b0;
-      tag1_port  <= '0;
-      tag1_lost  <= '0;
       tag2_valid <= 1'b0;
-      tag2_port  <= '0;
-      tag2_lost  <= '0;
       rel_valid  <= 1'b0;
-      rel_port   <= '0;
-      rel_lost   <= '0;
-      rel_page   <= '0;
-      rel_length <= '0;
-      rel_tv     <= 1'b0;
-      rel_ptime  <= '0;
     end else begin
       tag1_valid <= release_head;
-      tag1_port  <= decide_stream[5:4];
-      tag1_lost  <= decide_state.lost;
       tag2_valid <= tag1_valid;
-      tag2_port  <= tag1_port;
-      tag2_lost  <= tag1_lost;
       rel_valid  <= tag2_valid;
-      rel_port   <= tag2_port;
-      rel_lost   <= tag2_lost;
-      rel_page   <= sram_rdata0[PAGE_BITS-1:0];
-      rel_length <= sram_rdata0[PAGE_BITS +: 12];
-      rel_tv     <= sram_rdata0[PAGE_BITS + 12];
-      rel_ptime  <= sram_rdata1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    tag1_port  <= decide_stream[5:4];
+    tag1_lost  <= decide_state.lost;
+    tag2_port  <= tag1_port;
+    tag2_lost  <= tag1_lost;
+    rel_port   <= tag2_port;
+    rel_lost   <= tag2_lost;
+    rel_page   <= sram_rdata0[PAGE_BITS-1:0];
+    rel_length <= sram_rdata0[PAGE_BITS +: 12];
+    rel_tv     <= sram_rdata0[PAGE_BITS + 12];
+    rel_ptime  <= sram_rdata1;
   end
 
   // Send page frees and events
   always_ff @(posedge clk) begin
+    free_page  <= decide_msg.page;
+    free_count <= decide_msg.pages;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_valid   <= 1'b0;
-      free_page    <= '0;
-      free_count   <= '0;
       ev_duplicate <= '0;
       ev_timeout   <= '0;
       lost_add     <= '0;
     end else begin
       free_valid   <= (duplicate || (decide_valid && decide_op == OP_MSG && !decide_msg.good)) && decide_msg.pages != 3'd0;
-      free_page    <= decide_msg.page;
-      free_count   <= decide_msg.pages;
       ev_duplicate <= '0;
       ev_timeout   <= '0;
       lost_add     <= '0;
