@@ -73,7 +73,7 @@ Clocks at the block pins
      - from the fabric, asynchronous to ``core_clk``
 
 Every clock is asynchronous to every other, and every clock must run while its domain's reset is
-asserted, because the functional flops reset synchronously. In shift mode every clock runs at
+asserted, because the flops that have a reset reset synchronously. In shift mode every clock runs at
 10 ns. Inputs other than the rx group are timed from the mean clock arrival at the block's
 registers. ``out_ready`` may arrive up to 380 ps after the clock edge and ``out_*`` are valid 425 ps
 before the next. The AHB-Lite inputs may arrive 1.35 ns after the edge and its outputs are valid

@@ -166,8 +166,11 @@ Each domain has its own active-low reset pin, asserted asynchronously and releas
 from a ``core_clk`` flop, and the partition registers it once more beside its pin. Each partition
 synchronizes its own ``rx_rst_n``.
 
-ASAP7 scan flops have no asynchronous reset, so every functional flop resets synchronously. Every
-clock must therefore run while its reset is asserted. Only the flops of ``cfe_reset_sync`` have
+ASAP7 scan flops have no asynchronous reset, so every flop that has a reset resets synchronously.
+Every clock must therefore run while its reset is asserted. Control state, counters and configuration
+are reset. Data registers that are always written before they are read, such as queue entries, skid
+words, fragment contexts and SRAM command data, carry no reset, because their valid bits and pointers
+are reset instead. Only the flops of ``cfe_reset_sync`` have
 an asynchronous clear, and they stay out of the scan chains. In ``test_mode`` each synchronized
 reset follows its pin. The enable of every clock gate includes its domain's reset, so gated
 registers get clock edges during reset and are cleared by it.
