@@ -25,19 +25,19 @@ from sign-off. Figures that include the SRAMs rest on their abstract models and 
 
 | target | limit | cfe_port | cfe_top | commit, run |
 |---|---|---|---|---|
-| core_clk setup, placed | 941 ps, no worse than -47 ps this round | +124.0 ps | +3.8 ps | 426dbb5, runs/placement-2.rst |
-| rx_clk setup, placed | 3.2 ns | +123.9 ps | +128.6 ps | 426dbb5, runs/placement-2.rst |
-| hclk setup, placed | 2.5 ns | | +752.2 ps | 426dbb5, runs/placement-2.rst |
-| cells, placed | 22,000 and 16,000 (estimates) | 19,145 | 52,611 of its own | 426dbb5, runs/placement-2.rst |
-| logic cells after synthesis | at most 48,000 at the top (1.5 x 32,000) | 18,140 | 49,723 (over) | 426dbb5, runs/placement-2.rst |
-| utilization | 58% in the partition | 52.2% placed | 73% of the core with macros | 426dbb5, runs/placement-2.rst |
+| core_clk setup, placed | 941 ps, no worse than -47 ps this round | +124.0 ps | +3.2 ps | 5fb5633, runs/placement-3.rst |
+| rx_clk setup, placed | 3.2 ns | +123.9 ps | +128.6 ps | 5fb5633, runs/placement-3.rst |
+| hclk setup, placed | 2.5 ns | | +762.7 ps | 5fb5633, runs/placement-3.rst |
+| cells, placed | 22,000 and 16,000 (estimates) | 19,145 | 49,555 of its own | 5fb5633, runs/placement-3.rst |
+| logic cells after synthesis | at most 48,000 at the top (1.5 x 32,000) | 18,140 | 46,849 | 5fb5633, runs/placement-3.rst |
+| utilization | 58% in the partition | 52.2% placed | 74% of the core with macros | 5fb5633, runs/placement-3.rst |
 | channels between partitions | at most 12 um | | 10.82 um | 6f6d72b, runs/placement-1.rst |
-| SLVT share | at most 25% | 0.0% | 0.1% | 426dbb5, runs/placement-2.rst |
+| SLVT share | at most 25% | 0.0% | 0.1% | 5fb5633, runs/placement-3.rst |
 | output throughput | 1,000 words per 1,000 cycles | | 1,000 | 1f5678b, bench workload run |
 | frames of known streams dropped | 0 | | 0 | 1f5678b, bench workload run |
 | bench runs | all pass | 12 of 12 | 12 of 12 | 1f5678b, signoff --only bench |
-| mutants caught | 85% of 30, 70% of 20 | | 28 of 30, 16 of 20 | 6467583 bench on 9fbcb21 RTL, signoff --only mutants |
-| coverage | 90% of lines and branches | | 99.3% lines, 98.9% branches | same run |
+| mutants caught | 85% of 30, 70% of 20 | | 27 of 30, 16 of 20 | 5fb5633, signoff --only mutants |
+| coverage | 90% of lines and branches | | 99.3% lines, 98.9% branches | 5fb5633, signoff --only coverage |
 | setup and hold at SS and FF, signed off | no negative slack | not run | not run | |
 | capture skew per port | 40 ps at SS and FF | not run (needs the rx tree) | not run | |
 | core_clk insertion and skew | 350, 595, 80 and 100 ps | not run (needs the trees) | not run | |
@@ -46,11 +46,10 @@ from sign-off. Figures that include the SRAMs rest on their abstract models and 
 
 ## What is open
 
-- `cfe_top` synthesizes to 49,723 logic cells, over the 48,000 that the sign-off's size check allows. Most
-  of the top's flops carry a synchronous reset that their data does not need.
-- `cfe_top` has about 3.4 times the planned 16,000 cells of its own logic. The ingress contexts, the reorder
-  state of 64 streams, the merge output buffer and the 28 register counters make up most of it. The partition
-  is 19,114 placed cells against 22,000 with `STREAM_ENTRIES` at its maximum of 16.
+- `cfe_top` synthesizes to 46,849 logic cells, close to the 48,000 that the sign-off's size check allows,
+  and about three times the planned 16,000 of its own. The ingress contexts, the reorder state of 64
+  streams, the merge output buffer and the 28 register counters make up most of it.
+- The partition is 19,145 placed cells against 22,000 with `STREAM_ENTRIES` at its maximum of 16.
 - Clock trees, routing, GDS, the partition's hand-off views and the full `signoff run` at both levels.
 
 ## Building and testing

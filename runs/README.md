@@ -6,5 +6,6 @@
 | placement-1 | 6f6d72b | cfe_top | placement | -94.6 | -1,399 | not run | not run | not run | 8,192 cells |
 | placement-2 | 426dbb5 | cfe_port | placement | +124.0 | 0 | not run | not run | not run | 2,940 cells |
 | placement-2 | 426dbb5 | cfe_top | placement | +3.8 | 0 | not run | not run | not run | 8,143 cells |
+| placement-3 | 5fb5633 | cfe_top | placement | +3.2 | 0 | not run | not run | not run | 7,844 cells |
 
 Each run that decided something has a record beside this table.
