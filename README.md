@@ -52,6 +52,23 @@ from sign-off. Figures that include the SRAMs rest on their abstract models and 
 - The partition is 19,145 placed cells against 22,000 with `STREAM_ENTRIES` at its maximum of 16.
 - Clock trees, routing, GDS, the partition's hand-off views and the full `signoff run` at both levels.
 
+## Known weaknesses
+
+- Surviving mutants of the last mutant run (27 of 30 and 16 of 20 caught): a reset stuck off on the previous
+  key in `cfe_ptime_check` (no bench run sends a tv = 0 record right after a core reset that follows records
+  keyed ahead of the new time), the zeroing of unused cell bytes in `cfe_strip` (the merge masks the same bytes
+  by length, so they never reach the outputs), a FIFO pointer clear one cycle early and FIFO entries loaded on
+  every write in `cfe_async_fifo` (the core side reads each word before the next rx write at the
+  specification's clock rates), and `hrdata` loading during wait states in `cfe_regs` (the specification sets
+  no value for `hrdata` before an access ends).
+- The ingress FIFO's reset handshake has no formal proof. It rests on the minimum reset length of 32 ns and on
+  the bench's reset runs.
+- The latency assertion in `cfe_port` can fire in the first cycles of a run from a random start state, before
+  reset has acted. Sign-off's bench starts from zeros, where it does not fire.
+- With the output stalled, the split of lost fragments between the partition's OVERFLOW counter and the top's
+  POOL_DROP counter depends on timing, so the bench checks both as ranges in its back-up phases.
+- Gate-level simulation, equivalence, crossings and every layout check have not been run yet.
+
 ## Building and testing
 
 The project needs these tools on the machine: the `signoff` command (the project's sign-off), Yosys with
