@@ -54,13 +54,14 @@ from sign-off. Figures that include the SRAMs rest on their abstract models and 
 
 ## Known weaknesses
 
-- Surviving mutants of the last mutant run (27 of 30 and 16 of 20 caught): a reset stuck off on the previous
-  key in `cfe_ptime_check` (no bench run sends a tv = 0 record right after a core reset that follows records
-  keyed ahead of the new time), the zeroing of unused cell bytes in `cfe_strip` (the merge masks the same bytes
-  by length, so they never reach the outputs), a FIFO pointer clear one cycle early and FIFO entries loaded on
-  every write in `cfe_async_fifo` (the core side reads each word before the next rx write at the
-  specification's clock rates), and `hrdata` loading during wait states in `cfe_regs` (the specification sets
-  no value for `hrdata` before an access ends).
+- Surviving mutants of the last mutant run (27 of 30 and 16 of 20 caught): a lost reset on the one-cycle
+  early-event register of `cfe_ptime_check` (it can differ only in the first reset cycle, while everything
+  that reads it is still held in reset), the zeroing of unused cell bytes in `cfe_strip` (the merge masks the
+  same bytes by length, so they never reach the outputs), a FIFO pointer clear one cycle early and FIFO
+  entries loaded on every write in `cfe_async_fifo` (the core side reads each word before the next rx write
+  at the specification's clock rates), the reset of `cfe_strip`'s abort counter pulse (shown only by a core
+  reset shorter than the 32 ns minimum), and `hrdata` loading during wait states in `cfe_regs` (the
+  specification sets no value for `hrdata` before an access ends).
 - The ingress FIFO's reset handshake has no formal proof. It rests on the minimum reset length of 32 ns and on
   the bench's reset runs.
 - The latency assertion in `cfe_port` can fire in the first cycles of a run from a random start state, before
