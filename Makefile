@@ -12,7 +12,7 @@ all: signoff
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
--include flow/backend.mk
+include flow/backend.mk
 include scripts/scripts.mk
 
 test:

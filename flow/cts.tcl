@@ -10,6 +10,7 @@ foreach lib $::env(LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
+set slow_libs $::env(LIB_FILES)
 set ::env(LIB_FILES) {}
 source [file dirname [info script]]/setup.tcl
 puts "$design: clock trees"
@@ -49,8 +50,8 @@ proc reconnect {iterm net} {
   $inst setDoNotTouch $held
 }
 
-# List the clock nets below a net, through buffers, and the clock pins that they reach
-proc tree_below {net} {
+# List the clock nets below a net, through buffers and gates, and the register and macro clock pins that they reach
+proc tree_below {net {through_gates 1}} {
   set nets [list $net]
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -58,8 +59,11 @@ proc tree_below {net} {
       continue
     }
     set output [[$iterm getInst] findITerm Y]
+    if {$output eq "NULL" && $through_gates} {
+      set output [[$iterm getInst] findITerm GCLK]
+    }
     if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      lassign [tree_below [$output getNet]] below_nets below_sinks
+      lassign [tree_below [$output getNet] $through_gates] below_nets below_sinks
       lappend nets {*}$below_nets
       lappend sinks {*}$below_sinks
     } else {
@@ -94,34 +98,156 @@ proc timer_pin {iterm} {
 
 # Give each clock port's buffer the drive of a root
 # BUFx16f stays off the tree builder's list, because the builder skips a net that a listed buffer already drives
-# (CTS-0105).
+# (CTS-0105). A port without a buffer feeds a partition's own pin, which needs no tree.
 set roots {}
-set port_buffers {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set root [clock_root [get_name $source]]
     set driver [$root getFirstOutput]
     if {$driver ne "NULL"} {
       [$driver getInst] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-      dict set port_buffers [$driver getInst] [[$driver getInst] getLocation]
+      dict set roots [get_name $clock] $root
     }
-    lappend roots $root
   }
 }
 
+# Create a clock buffer and its output net
+proc clock_buffer {master name x y input} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  if {$input ne ""} {
+    [$inst findITerm A] connect $input
+  }
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Take the partitions' and SRAMs' clock pins off the top's core_clk root
+# The tree builder would put them on a macro tree of its own, apart from the registers. The root net is the
+# trunk from the north pin to the tree's root buffer at the registers' centre, and the tree builder's H-tree
+# spreads from there to the banks, the ingress and merge registers. The SRAMs hang on that register tree and
+# each partition pin on its own branch once the tree is built.
+set partitions [partition_instances]
+set partition_pins {}
+set sram_pins {}
+if {$partitions ne ""} {
+  set core_root [dict get $roots core_clk]
+  foreach inst $partitions {
+    dict set partition_pins $inst [$inst findITerm core_clk]
+    reconnect [$inst findITerm core_clk] ""
+  }
+  foreach iterm [$core_root getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend sram_pins $iterm
+      reconnect $iterm ""
+    }
+  }
+  puts "$design: [llength $sram_pins] SRAM and [dict size $partition_pins] partition clock pins taken off the tree"
+}
+set roots [dict values $roots]
+
+# Find the roots whose clock gates spread wide
+# A gate adds about 100 to 150 ps of its own before its registers. Gates that lie within 100 um of each other
+# hang on their root itself, beside the free tree. Spread wider, they would make the root a long, slow net.
+proc spread {iterms axis} {
+  set values [lmap iterm $iterms {lindex [$iterm getAvgXY] $axis}]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+proc centre {iterms} {
+  set x [expr {round([tcl::mathop::+ {*}[lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]] / [llength $iterms])}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]] / [llength $iterms])}]
+  return [list $x $y]
+}
+set wide_roots {}
+foreach root $roots {
+  set pins {}
+  foreach iterm [$root getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  if {$pins ne "" && max([spread $pins 1], [spread $pins 2]) > 100 * $dbu} {
+    lappend wide_roots $root
+  }
+}
+
+# Split the gates of wide roots whose registers lie far apart
+# The registers of a gate are halved at the median of their longer spread until no part spreads over more than
+# 40 um. The gate drives the first part from that part's centre, and a copy of it drives each other part, so no
+# gate's own tree has to cross the die.
+set clones 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch $wide_roots [[$inst findITerm CLK] getNet]] < 0} {
+    continue
+  }
+  set open [list [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+  set parts {}
+  while {$open ne ""} {
+    set part [lindex $open 0]
+    set open [lrange $open 1 end]
+    set axis [expr {[spread $part 1] >= [spread $part 2] ? 1 : 2}]
+    if {[llength $part] < 2 || [spread $part $axis] <= 40 * $dbu} {
+      lappend parts $part
+      continue
+    }
+    set ordered [lmap item [lsort -integer -index 1 [lmap iterm $part {list $iterm [lindex [$iterm getAvgXY] $axis]}]] {lindex $item 0}]
+    set half [expr {[llength $ordered] / 2}]
+    lappend open [lrange $ordered 0 $half-1] [lrange $ordered $half end]
+  }
+  if {[llength $parts] < 2} {
+    continue
+  }
+  $inst setLocation {*}[centre [lindex $parts 0]]
+  foreach part [lrange $parts 1 end] {
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_part[incr clones]"]
+    $clone setLocation {*}[centre $part]
+    $clone setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$clone getName]_clk"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach sink $part {
+      reconnect $sink $net
+    }
+  }
+}
+puts "$design: $clones clock gate copies for registers far apart"
+
 # Take the clock gates off their roots
-# Each gate gets its own tree and is hung back on its clock's register tree where the arrival matches the gate's
-# own insertion delay, so gated and free registers arrive together.
+# The gates of a wide root move to a net of their own, which the tree builder spreads to them; the others come
+# off the tree. Both join their root only once the trees stand, because the tree builder would otherwise delay
+# the free registers to match them.
 set gates {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
   if {[string match ICG* [[$inst getMaster] getName]] && [lsearch $roots [$clock_pin getNet]] >= 0} {
     dict set gates $inst [$clock_pin getNet]
-    reconnect $clock_pin ""
   }
 }
+set gate_trees {}
+foreach root [lsort -unique [dict values $gates]] {
+  set members [dict keys [dict filter $gates value $root]]
+  set pins [lmap gate $members {$gate findITerm CLK}]
+  if {[lsearch $wide_roots $root] < 0} {
+    foreach pin $pins {
+      reconnect $pin ""
+    }
+    continue
+  }
+  set gate_net [clock_buffer BUFx16f_ASAP7_75t_L clock_gates_[$root getId] {*}[centre $pins] ""]
+  foreach pin $pins {
+    reconnect $pin $gate_net
+  }
+  dict set gate_trees $root $gate_net
+}
 set gated_nets [lmap inst [dict keys $gates] {[$inst findITerm GCLK] getNet}]
-puts "$design: [dict size $gates] clock gates taken off their roots"
+puts "$design: [dict size $gates] clock gates, [dict size $gate_trees] roots with a gate tree"
 
 # Take the capture flops off the rx tree
 # They get their own spine once the tree is built, so the tree builder must not cluster them.
@@ -144,83 +270,97 @@ if {$capture_pins ne ""} {
   puts "$design: [llength $capture_pins] capture flops taken off [$rx_root getName]"
 }
 
-# Build the register trees and one tree behind each gate
+# Build the register trees, the gate trees and the trees behind each gate
 # Wide rules go on the trunks after repair, since repair_timing can stop on a tree built with them (ODB-0445).
-clock_tree_synthesis -clk_nets [join [lmap net [concat $roots $gated_nets] {$net getName}]] \
+# The tree builder moves the driver of a net that it is given by name to the tree's root, so each driver is
+# put back in its place. It also runs once a session: a second run stops on its own characterization (CTS-0065).
+set nets [concat $roots [dict values $gate_trees] $gated_nets]
+set drivers [dict create]
+foreach net $nets {
+  dict set drivers [[$net getFirstOutput] getInst] [[[$net getFirstOutput] getInst] getLocation]
+}
+clock_tree_synthesis -clk_nets [join [lmap net $nets {$net getName}]] \
   -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
   -repair_clock_nets -apply_ndr none
-
-# Return the port buffers to their pins
-# The tree builder moves the driver of a net that it is given by name to the tree's root.
-dict for {inst location} $port_buffers {
+dict for {inst location} $drivers {
   $inst setLocation {*}$location
+}
+dict for {root gate_net} $gate_trees {
+  [[[$gate_net getFirstOutput] getInst] findITerm A] connect $root
+}
+dict for {gate root} $gates {
+  if {![dict exists $gate_trees $root]} {
+    reconnect [$gate findITerm CLK] $root
+  }
 }
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Balance the gated and free registers of each root
-# Every gate hangs on its root beside the free tree's top buffers. The latest group at the start, the free
-# registers or the registers behind one gate, sets the target, and each group that arrives more than 12 ps before
-# it gets one more buffer in front of its gate or top buffers, until none does. A buffer adds about 24 ps, so the
-# target stays fixed: a moving one would chase the latest group upwards.
-set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# Delay groups of clock pins until their registers arrive together
+# Each group is a list of pins on the tree whose cells lead to its registers. The latest group at the start, or a
+# given arrival, sets the target, and each group whose registers arrive more than 12 ps before it gets one more
+# buffer in front of its pins, until none does. A buffer adds about 24 ps, so the target stays fixed: a moving
+# one would chase the latest group upwards.
 set pad_count 0
-proc mean_arrival {nets} {
+proc mean_arrival {iterms} {
   set arrivals {}
-  foreach net $nets {
-    foreach sink [lindex [tree_below $net] 1] {
+  foreach iterm $iterms {
+    set output [[$iterm getInst] findITerm Y]
+    if {$output eq "NULL"} {
+      set output [[$iterm getInst] findITerm GCLK]
+    }
+    set sinks [expr {$output eq "NULL" ? [list $iterm] : [lindex [tree_below [$output getNet]] 1]}]
+    foreach sink $sinks {
       lappend arrivals [clock_arrival [timer_pin $sink] slow]
     }
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
-foreach root [lsort -unique [dict values $gates]] {
-  set groups [dict create free {}]
-  foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      dict lappend groups free $iterm
-    }
-  }
-  dict for {gate net} $gates {
-    if {$net eq $root} {
-      reconnect [$gate findITerm CLK] $root
-      dict set groups [$gate getName] [list [$gate findITerm CLK]]
-    }
-  }
+proc balance {label groups {target ""}} {
+  global design pad_count
   for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
-    set means {}
-    dict for {name iterms} $groups {
-      dict set means $name [mean_arrival [lmap iterm $iterms {[[$iterm getInst] findITerm [expr {$name eq "free" ? "Y" : "GCLK"}]] getNet}]]
-    }
-    if {$round == 1} {
+    set means [dict map {name iterms} $groups {mean_arrival $iterms}]
+    if {$target eq ""} {
       set target [tcl::mathfunc::max {*}[dict values $means]]
     }
     set early [dict keys [dict filter $means script {name mean} {expr {$mean < $target - 12}}]]
-    puts [format "%s: %s round %d, groups from %.1f to %.1f ps for %.1f ps, %d early" $design [$root getName] \
-      $round [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target \
-      [llength $early]]
+    set order [lsort -real -stride 2 -index 1 $means]
+    puts [format "%s: %s round %d, groups from %.1f ps (%s) to %.1f ps (%s) for %.1f ps, %d early" $design $label \
+      $round [lindex $order 1] [lindex $order 0] [lindex $order end] [lindex $order end-1] $target [llength $early]]
     if {$early eq ""} {
       break
     }
     foreach name $early {
       set iterms [dict get $groups $name]
-      set net [[lindex $iterms 0] getNet]
       lassign [[lindex $iterms 0] getAvgXY] -> x y
-      set pad [odb::dbInst_create $block $pad_master "clock_pad_[incr pad_count]"]
-      $pad setLocation $x $y
-      $pad setPlacementStatus PLACED
-      set pad_net [odb::dbNet_create $block "[$pad getName]_clk"]
-      $pad_net setSigType CLOCK
-      [$pad findITerm A] connect $net
-      [$pad findITerm Y] connect $pad_net
+      set pad_net [clock_buffer BUFx4_ASAP7_75t_L clock_pad_[incr pad_count] $x $y [[lindex $iterms 0] getNet]]
       foreach iterm $iterms {
         reconnect $iterm $pad_net
       }
     }
   }
+  return $target
+}
+
+# Balance the gated and free registers of each root
+foreach root [lsort -unique [dict values $gates]] {
+  set groups [dict create free {}]
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
+        !([dict exists $gate_trees $root] && [[$inst findITerm Y] getNet] eq [dict get $gate_trees $root])} {
+      dict lappend groups free $iterm
+    }
+  }
+  dict for {gate net} $gates {
+    if {$net eq $root} {
+      dict set groups [$gate getName] [list [$gate findITerm CLK]]
+    }
+  }
+  balance [$root getName] $groups
 }
 puts "$design: $pad_count balancing buffers"
 
@@ -247,6 +387,62 @@ if {$capture_pins ne ""} {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Feed each partition's clock pin so that its registers arrive with the top's
+# Each pin gets a branch buffer beside it on the trunk, and buffers in front of the pin until it arrives at the
+# top registers' mean less the partition's own insertion delay, the late clock tree path of its Liberty view.
+if {$partitions ne ""} {
+  set internal ""
+  foreach lib $slow_libs {
+    if {[string match "*${partition_master}*.lib" [file tail $lib]]} {
+      set view [open $lib]
+      set text [read $view]
+      close $view
+      regexp -indices {pin\("?core_clk"?\)} $text pin_at
+      set path_at [string first max_clock_tree_path $text [lindex $pin_at 1]]
+      regexp -start $path_at {values\("([-0-9.]+)} $text -> internal
+    }
+  }
+  if {$internal eq ""} {
+    error "no late clock tree path for core_clk in the views of $partition_master"
+  }
+  set top_target [mean_arrival [list [$core_root getFirstOutput]]]
+  dict for {inst pin} $partition_pins {
+    lassign [$pin getAvgXY] -> x y
+    set branch [clock_buffer BUFx12f_ASAP7_75t_L clock_branch_[$inst getName] $x $y $core_root]
+    reconnect $pin $branch
+    balance "[$inst getName] clock pin" [dict create [$inst getName] [list $pin]] [expr {$top_target - $internal}]
+  }
+  puts [format "%s: partition pins aim at %.1f ps, %.1f ps before the top's registers" $design \
+    [expr {$top_target - $internal}] $internal]
+
+  # Hang each SRAM's clock pin on the nearest leaf of free registers
+  set leaves {}
+  foreach net [lindex [tree_below $core_root 0] 0] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        dict set leaves $net 1
+      }
+    }
+  }
+  foreach pin $sram_pins {
+    lassign [$pin getAvgXY] -> x y
+    set best ""
+    foreach net [dict keys $leaves] {
+      lassign [[$net getFirstOutput] getAvgXY] -> leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $net]
+      }
+    }
+    reconnect $pin [lindex $best 1]
+  }
+  estimate_parasitics -placement
+  foreach pin $sram_pins {
+    puts [format "%s: %s on %s at %.1f ps" $design [[$pin getInst] getName] [[$pin getNet] getName] \
+      [clock_arrival [timer_pin $pin] slow]]
+  }
+}
 
 # Regroup each scan chain by clock leaf
 # A scan link between two leaves of the tree sees the derate on both unshared branches, and nearly every link
@@ -322,8 +518,8 @@ report_clock_latency -scenes slow
 report_clock_latency -scenes fast
 
 # Repair setup, then hold at both corners
-repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $place_density}]
-repair_timing -hold -hold_margin 5 -max_utilization [expr {100 * $place_density}]
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -378,6 +574,40 @@ foreach clock [get_clocks *] {
 }
 report_clock_latency -scenes slow > $build/reports/cts_latency_slow.txt
 report_clock_latency -scenes fast > $build/reports/cts_latency_fast.txt
+
+# Report insertion delay and skew per clock at each corner
+foreach clock [get_clocks *] {
+  foreach corner {slow fast} {
+    set arrivals {}
+    foreach edge {rise fall} {
+      foreach pin [all_registers -clock_pins -${edge}_clock $clock] {
+        set arrival [clock_arrival $pin $corner $edge]
+        if {$arrival ne ""} {
+          lappend arrivals $arrival
+        }
+      }
+    }
+    if {$arrivals eq ""} {
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $summary [format "insertion %s %s min_ps %.1f mean_ps %.1f max_ps %.1f skew_ps %.1f" [get_name $clock] $corner \
+      $low $mean $high [expr {$high - $low}]]
+    puts [format "%s: %s at %s reaches %d registers from %.1f to %.1f ps, mean %.1f ps" $design [get_name $clock] \
+      $corner [llength $arrivals] $low $high $mean]
+  }
+}
+dict for {inst pin} $partition_pins {
+  set arrival [clock_arrival [timer_pin $pin] slow]
+  puts $summary [format "partition %s pin_ps %.1f registers_ps %.1f" [$inst getName] $arrival [expr {$arrival + $internal}]]
+  puts [format "%s: %s clock pin at %.1f ps, its registers at about %.1f ps at slow" $design [$inst getName] \
+    $arrival [expr {$arrival + $internal}]]
+}
+foreach pin $sram_pins {
+  puts $summary [format "sram %s pin_ps %.1f" [[$pin getInst] getName] [clock_arrival [timer_pin $pin] slow]]
+}
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew capacitance fanout} -digits 1 \
   > $build/reports/cts_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1 > $build/reports/cts_hold.txt

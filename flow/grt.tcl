@@ -31,28 +31,47 @@ foreach {layer adjustment} $adjustments {
   }
 }
 
+# Run a global route step and return its total overflow
+# global_route stops on congestion that its iterations can't clear, and its last report line gives the total.
+proc route {args} {
+  utl::teeStringBegin
+  set failed [catch {global_route {*}$args} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "global route failed: $message"
+  }
+  set overflow 0
+  foreach {line total} [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log] {
+    set overflow $total
+  }
+  return $overflow
+}
+
 # Route
-# global_route stops on congestion that its iterations can't clear, so a finished route has no overflow.
 pin_access
-global_route -congestion_report_file $build/reports/grt_congestion.rpt -congestion_iterations 50 -verbose
+set overflow [route -congestion_report_file $build/reports/grt_congestion.rpt -congestion_iterations 50 -verbose]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 
 # Repair against routed parasitics
-# A repaired cell is legalized and its nets routed again, so the route stays free of overflow.
-repair_design -max_utilization [expr {100 * $place_density}]
+# A repaired cell is legalized and its nets routed again.
+repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
+incr overflow [route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt]
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $place_density}]
-repair_timing -hold -hold_margin 5 -max_utilization [expr {100 * $place_density}]
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_timing.rpt
+incr overflow [route -end_incremental -congestion_report_file $build/reports/grt_congestion_timing.rpt]
 check_placement -verbose
 estimate_parasitics -global_routing
+puts "$design: global route overflow $overflow"
+if {$overflow > 0} {
+  error "global route left $overflow overflow"
+}
 
 # Check supplies and constraints
 global_connect
@@ -62,6 +81,7 @@ check_constraints
 # Report timing per clock
 # Setup is judged at the slow corner, hold at the fast one.
 set summary [open $build/reports/grt_summary.txt w]
+puts $summary "overflow $overflow"
 foreach clock [get_clocks *] {
   set name [get_name $clock]
   set total 0.0

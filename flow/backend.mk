@@ -1,0 +1,91 @@
+# Back-end targets
+
+# Views of the other corner
+# Setup is repaired at the slow corner and hold at both, so every stage that repairs reads the fast views too.
+# The SRAMs have a typical view only, which serves both corners. The top reads the routed partition's views.
+backend_kit_libs = $(filter-out $(BUILD)/%,$($(1)_LIBS))
+cfe_port_VIEW_LIBS_slow :=
+cfe_port_VIEW_LIBS_fast :=
+cfe_top_VIEW_LIBS_slow := $(BUILD)/cfe_port/views/cfe_port_ss.lib
+cfe_top_VIEW_LIBS_fast := $(BUILD)/cfe_port/views/cfe_port_ff.lib
+backend_slow_libs = $(call backend_kit_libs,$(1)) $($(1)_VIEW_LIBS_slow)
+backend_fast_libs = $(subst _SS_,_FF_,$(call backend_kit_libs,$(1))) $($(1)_VIEW_LIBS_fast)
+
+# Fill and stream
+# The platform's fill list in the LVT flavour, and the cells' layouts of every flavour that the flow places.
+BACKEND_FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+BACKEND_CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+cfe_port_GDS := $(BACKEND_CELL_GDS)
+cfe_top_GDS := $(BACKEND_CELL_GDS) $(BUILD)/cfe_port/final.gds
+
+# Tool environment of a back-end stage
+backend_env = $(call flow_env,$(1)) LIB_FILES="$(call backend_slow_libs,$(1))" \
+  FAST_LIB_FILES="$(call backend_fast_libs,$(1))"
+backend_final_env = $(call flow_env,$(1)) FILL_CELLS="$(BACKEND_FILL_CELLS)" GDS_FILES="$($(1)_GDS)" \
+  FLOW_HOME=$(FLOW_HOME)
+backend_views_env = $(call flow_env,$(1)) LIB_FILES="$(call backend_$(2)_libs,$(1))" CORNER=$(2)
+
+# Stage inputs beyond the previous checkpoint
+backend_IN = flow/setup.tcl flow/$(2).tcl flow/$(1).tcl $($(1)_SDC) $($(1)_VIEW_LIBS_slow) $($(1)_VIEW_LIBS_fast)
+backend_VIEWS = $(foreach file,$(1).lef $(1)_ss.lib $(1)_ff.lib $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc,\
+  $(BUILD)/$(1)/views/$(file))
+
+# Stage rules of a level
+define backend_level
+$(BUILD)/$(1)/7_cts.sha256: $(BUILD)/$(1)/6_place.odb $(call backend_IN,$(1),cts) FORCE
+	$$(call flow_stamp,$(call backend_env,$(1)))
+$(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/7_cts.sha256
+	$$(call flow_run,$(1),7_cts,env $(call backend_env,$(1)) INPUT=$(BUILD)/$(1)/6_place.odb RESULT=$$@ \
+	  openroad -exit -no_init -threads $(THREADS) flow/cts.tcl)
+$(1)-cts: $(BUILD)/$(1)/7_cts.odb
+
+$(BUILD)/$(1)/8_grt.sha256: $(BUILD)/$(1)/7_cts.odb $(call backend_IN,$(1),grt) FORCE
+	$$(call flow_stamp,$(call backend_env,$(1)))
+$(BUILD)/$(1)/8_grt.odb: $(BUILD)/$(1)/8_grt.sha256
+	$$(call flow_run,$(1),8_grt,env $(call backend_env,$(1)) INPUT=$(BUILD)/$(1)/7_cts.odb RESULT=$$@ \
+	  openroad -exit -no_init -threads $(THREADS) flow/grt.tcl)
+$(1)-grt: $(BUILD)/$(1)/8_grt.odb
+
+$(BUILD)/$(1)/9_drt.sha256: $(BUILD)/$(1)/8_grt.odb $(call backend_IN,$(1),drt) FORCE
+	$$(call flow_stamp,$(call backend_env,$(1)))
+$(BUILD)/$(1)/9_drt.odb: $(BUILD)/$(1)/9_drt.sha256
+	$$(call flow_run,$(1),9_drt,env $(call backend_env,$(1)) INPUT=$(BUILD)/$(1)/8_grt.odb RESULT=$$@ \
+	  openroad -exit -no_init -threads $(THREADS) flow/drt.tcl)
+$(1)-route: $(BUILD)/$(1)/9_drt.odb
+
+$(BUILD)/$(1)/final.sha256: $(BUILD)/$(1)/9_drt.odb flow/setup.tcl flow/finish.tcl flow/$(1).tcl \
+    $(filter $(BUILD)/%,$($(1)_GDS)) FORCE
+	$$(call flow_stamp,$(call backend_final_env,$(1)))
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/final.sha256
+	$$(call flow_run,$(1),10_final,env $(call backend_final_env,$(1)) INPUT=$(BUILD)/$(1)/9_drt.odb \
+	  openroad -exit -no_init -threads $(THREADS) flow/finish.tcl)
+$(1)-final: $(BUILD)/$(1)/final.gds
+
+$(BUILD)/$(1)/views.sha256: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v flow/setup.tcl flow/views.tcl flow/$(1).tcl \
+    $(wildcard constraints/$(1).*.sdc) $($(1)_VIEW_LIBS_slow) $($(1)_VIEW_LIBS_fast) FORCE
+	$$(call flow_stamp,$(call backend_views_env,$(1),slow) $(call backend_views_env,$(1),fast))
+$(call backend_VIEWS,$(1)) &: $(BUILD)/$(1)/views.sha256
+	$$(call flow_run,$(1),11_views_slow,env $(call backend_views_env,$(1),slow) INPUT=$(BUILD)/$(1)/final.odb \
+	  openroad -exit -no_init -threads $(THREADS) flow/views.tcl)
+	$$(call flow_run,$(1),11_views_fast,env $(call backend_views_env,$(1),fast) INPUT=$(BUILD)/$(1)/final.odb \
+	  openroad -exit -no_init -threads $(THREADS) flow/views.tcl)
+$(1)-views: $(call backend_VIEWS,$(1))
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call backend_level,$(level))))
+
+# Pictures of the routed levels
+runs/%_route.png: $(BUILD)/%/final.odb flow/picture.tcl
+	@mkdir -p -m 700 $(BUILD)/flow/xdg
+	$(call flow_run,$*,picture_route,env INPUT=$< RESULT=$(BUILD)/$*/final.png QT_QPA_PLATFORM=offscreen \
+	  XDG_RUNTIME_DIR=$(abspath $(BUILD)/flow/xdg) openroad -no_init -gui -threads $(THREADS) flow/picture.tcl)
+	convert $(BUILD)/$*/final.png -colors 16 PNG8:$@
+
+# Targets across levels
+gds: $(BUILD)/cfe_port/final.gds $(BUILD)/cfe_top/final.gds
+views: cfe_port-views cfe_top-views
+route-pictures: runs/cfe_port_route.png runs/cfe_top_route.png
+
+.PHONY: gds views route-pictures
