@@ -15,8 +15,9 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 ## Status
 
 The RTL, testbench, reference model, protocol models, constraints and the flow through placement are in place
-at full size. Both levels are placed. Clock trees, routing, GDS and the full sign-off are not done yet, so the
-design is **not signed off**. The RTL is not frozen.
+at full size. Both levels are placed, and `cfe_port` has its clock trees and a global route with no overflow. Detailed
+routing, GDS and the full sign-off are not done yet, so the design is **not signed off**. The RTL is not
+frozen.
 
 ## Targets and measured results
 
@@ -39,7 +40,7 @@ from sign-off. Figures that include the SRAMs rest on their abstract models and 
 | mutants caught | 85% of 30, 70% of 20 | | 27 of 30, 16 of 20 | 5fb5633, signoff --only mutants |
 | coverage | 90% of lines and branches | | 99.3% lines, 98.9% branches | 5fb5633, signoff --only coverage |
 | setup and hold at SS and FF, signed off | no negative slack | not run | not run | |
-| capture skew per port | 40 ps at SS and FF | not run (needs the rx tree) | not run | |
+| capture skew per port | 40 ps at SS and FF | 4.5 ps SS, 3.0 ps FF (estimate, clock-tree stage) | not run | 69c4746, runs/route-1.rst |
 | core_clk insertion and skew | 350, 595, 80 and 100 ps | not run (needs the trees) | not run | |
 | static IR drop | 0.5% and 1.5% | not run | not run | |
 | DRC and LVS | clean | not run | not run | |
@@ -50,7 +51,8 @@ from sign-off. Figures that include the SRAMs rest on their abstract models and 
   and about three times the planned 16,000 of its own. The ingress contexts, the reorder state of 64
   streams, the merge output buffer and the 28 register counters make up most of it.
 - The partition is 19,145 placed cells against 22,000 with `STREAM_ENTRIES` at its maximum of 16.
-- Clock trees, routing, GDS, the partition's hand-off views and the full `signoff run` at both levels.
+- Detailed routing of `cfe_port` does not converge yet (runs/route-1.rst). The top's clock tree, routing, GDS,
+  the partition's hand-off views and the full `signoff run` at both levels are still to come.
 
 ## Known weaknesses
 

@@ -7,5 +7,6 @@
 | placement-2 | 426dbb5 | cfe_port | placement | +124.0 | 0 | not run | not run | not run | 2,940 cells |
 | placement-2 | 426dbb5 | cfe_top | placement | +3.8 | 0 | not run | not run | not run | 8,143 cells |
 | placement-3 | 5fb5633 | cfe_top | placement | +3.2 | 0 | not run | not run | not run | 7,844 cells |
+| route-1 | 69c4746 | cfe_port | global route (detailed route stopped) | +53.6 | 0 | +6.4 | 0 | not converged | 2,940 cells placed |
 
 Each run that decided something has a record beside this table.
