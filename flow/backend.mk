@@ -12,10 +12,13 @@ backend_slow_libs = $(call backend_kit_libs,$(1)) $($(1)_VIEW_LIBS_slow)
 backend_fast_libs = $(subst _SS_,_FF_,$(call backend_kit_libs,$(1))) $($(1)_VIEW_LIBS_fast)
 
 # Fill and stream
-# The platform's fill list in the LVT flavour, and the cells' layouts of every flavour that the flow places.
-BACKEND_FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
-BACKEND_CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The platform's fill list in every flavour that the flow places, since the filler beside a cell must share its
+# implant, and the cells' layouts of those flavours.
+BACKEND_FLAVOURS := L SL R
+BACKEND_FILL_CELLS := $(foreach vt,$(BACKEND_FLAVOURS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) \
+  DECAPx10_ASAP7_75t_$(vt))
+BACKEND_CELL_GDS := $(foreach vt,$(BACKEND_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 cfe_port_GDS := $(BACKEND_CELL_GDS)
 cfe_top_GDS := $(BACKEND_CELL_GDS) $(BUILD)/cfe_port/final.gds
 

@@ -271,7 +271,7 @@ if {$capture_pins ne ""} {
 }
 
 # Build the register trees, the gate trees and the trees behind each gate
-# Wide rules go on the trunks after repair, since repair_timing can stop on a tree built with them (ODB-0445).
+# Wide rules go on the trunks at global route, since repair_timing can stop on a tree built with them (ODB-0445).
 # The tree builder moves the driver of a net that it is given by name to the tree's root, so each driver is
 # put back in its place. It also runs once a session: a second run stops on its own characterization (CTS-0065).
 set nets [concat $roots [dict values $gate_trees] $gated_nets]
@@ -297,6 +297,19 @@ dict for {gate root} $gates {
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Find the net whose driver lies nearest to a point
+proc nearest {nets x y} {
+  set best ""
+  foreach net $nets {
+    lassign [[$net getFirstOutput] getAvgXY] -> net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  return [lindex $best 1]
+}
 
 # Delay groups of clock pins until their registers arrive together
 # Each group is a list of pins on the tree whose cells lead to its registers. The latest group at the start, or a
@@ -416,31 +429,22 @@ if {$partitions ne ""} {
   puts [format "%s: partition pins aim at %.1f ps, %.1f ps before the top's registers" $design \
     [expr {$top_target - $internal}] $internal]
 
-  # Hang each SRAM's clock pin on the nearest leaf of free registers
-  set leaves {}
+  # Feed each SRAM's clock pin with the top's registers
+  # An SRAM's clock pin is a heavy load, which made it arrive 100 ps after the registers on a leaf of theirs. Each
+  # gets a buffer beside the pin instead, fed from the nearest net of the free tree that arrives at least 40 ps
+  # before the registers' mean, and buffers in front of the pin until it arrives with them.
+  set feeds {}
   foreach net [lindex [tree_below $core_root 0] 0] {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        dict set leaves $net 1
-      }
+    set arrival [clock_arrival [timer_pin [$net getFirstOutput]] slow]
+    if {$arrival <= $top_target - 40} {
+      lappend feeds $net
     }
   }
   foreach pin $sram_pins {
     lassign [$pin getAvgXY] -> x y
-    set best ""
-    foreach net [dict keys $leaves] {
-      lassign [[$net getFirstOutput] getAvgXY] -> leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $net]
-      }
-    }
-    reconnect $pin [lindex $best 1]
-  }
-  estimate_parasitics -placement
-  foreach pin $sram_pins {
-    puts [format "%s: %s on %s at %.1f ps" $design [[$pin getInst] getName] [[$pin getNet] getName] \
-      [clock_arrival [timer_pin $pin] slow]]
+    set branch [clock_buffer BUFx12f_ASAP7_75t_L clock_branch_[$pin getId] $x $y [nearest $feeds $x $y]]
+    reconnect $pin $branch
+    balance "[[$pin getInst] getName] clock pin" [dict create [[$pin getInst] getName] [list $pin]] $top_target
   }
 }
 
@@ -524,33 +528,6 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
-
-# Widen and space the trunks
-# A trunk net drives only clock buffers, no register.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set trunks 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getITermCount] < 2} {
-    continue
-  }
-  set sinks 0
-  set buffers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        incr buffers
-      } else {
-        incr sinks
-      }
-    }
-  }
-  if {$sinks == 0 && $buffers > 0} {
-    $net setNonDefaultRule $trunk_rule
-    incr trunks
-  }
-}
-puts "$design: $trunks trunk nets on the wide rule"
 
 # Check supplies and constraints
 global_connect

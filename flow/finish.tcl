@@ -15,7 +15,7 @@ foreach row [$block getRows] {
 foreach inst [$block getInsts] {
   set cell [$inst getBBox]
   if {![[$inst getMaster] isBlock] && [dict exists $free [$cell yMin]]} {
-    dict incr free [$cell yMin] [expr {-[$cell dx]}]
+    dict incr free [$cell yMin] [expr {-[$cell getDX]}]
   }
 }
 set empty [llength [dict keys [dict filter $free value {[1-9]*}]]]

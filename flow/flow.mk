@@ -43,9 +43,9 @@ cfe_top_SDC = $(CFE_TOP_SDC)
 cfe_top_BLACKBOXES := cfe_port
 cfe_top_SYNTH_EXTRA := $(FLOW_SYNTH_EXTRA) $(foreach sram,$(FLOW_SRAMS),$(FLOW_LIB_DIR)/$(sram).lib)
 cfe_top_LEFS := $(FLOW_CELL_LEFS) $(foreach sram,$(FLOW_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
-  $(BUILD)/cfe_port/cfe_port.lef
+  $(BUILD)/cfe_port/views/cfe_port.lef
 cfe_top_LIBS := $(FLOW_PLACE_LIBS) $(foreach sram,$(FLOW_SRAMS),$(FLOW_LIB_DIR)/$(sram).lib) \
-  $(BUILD)/cfe_port/cfe_port_slow.lib
+  $(BUILD)/cfe_port/views/cfe_port_ss.lib
 
 # Stage inputs beyond the previous checkpoint
 # The views built by an earlier level count as inputs of every stage that reads them.

@@ -31,6 +31,39 @@ foreach {layer adjustment} $adjustments {
   }
 }
 
+# Space the trunks wide, and widen them on M6 and M7
+# A trunk net drives only clock buffers and gates, no register. Wires of twice the width on M2 to M5 broke
+# the kit's rect-only rule at their vias and jogs (282 markers left after ten router iterations), so they
+# keep their width there.
+set tech [ord::get_db_tech]
+set widths {}
+set spacings {}
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  set width [expr {[[$tech findLayer $layer] getWidth] / double([$tech getDbUnitsPerMicron])}]
+  set spacing [expr {[[$tech findLayer $layer] getSpacing] / double([$tech getDbUnitsPerMicron])}]
+  lappend widths $layer [expr {$layer in {M6 M7} ? 2 * $width : $width}]
+  lappend spacings $layer [expr {2 * $spacing}]
+}
+create_ndr -name clock_trunk -width $widths -spacing $spacings
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getITermCount] < 2} {
+    continue
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers == 0} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunks
+  }
+}
+puts "$design: $trunks trunk nets on the wide rule"
+
 # Run a global route step and return its total overflow
 # global_route stops on congestion that its iterations can't clear, and its last report line gives the total.
 proc route {args} {

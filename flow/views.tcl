@@ -15,13 +15,13 @@ puts "$design: views at the $corner corner"
 # Extract the routed wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/views/$design.$corner.spef
+write_spef $build/reports/views_$corner.spef
 
 # Time against the built tree
 # The parasitics are read again after the constraints, because a load set after them is timed wrongly otherwise.
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $build/views/$design.$corner.spef
+read_spef $build/reports/views_$corner.spef
 report_worst_slack -max
 report_worst_slack -min
 report_clock_latency
@@ -36,7 +36,7 @@ puts "wrote $views/${design}_$suffix.lib"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   file copy -force $build/final.v $views/$design.v
-  file copy -force $build/views/$design.$corner.spef $views/$design.spef
+  file copy -force $build/reports/views_$corner.spef $views/$design.spef
   foreach mode {func shift} {
     file copy -force constraints/$design.$mode.sdc $views/$design.$mode.sdc
   }
