@@ -18,5 +18,18 @@ include scripts/scripts.mk
 test:
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/run_tests.sh
 
+# Every level to GDS, the sign-off of each, then the project's own checks
+# The partition is signed off first, since the top's run reads its verdict. Every step runs even when an earlier
+# one fails, and the target fails at the end if any did.
+signoff:
+	$(MAKE) gds cfe_port-views
+	@status=0; \
+	  signoff run signoff/cfe_port.toml || status=1; \
+	  signoff run signoff/cfe_top.toml || status=1; \
+	  $(MAKE) cfe_port-check-final cfe_top-check-final || status=1; \
+	  $(MAKE) checks CHECK_FROM=signoff || status=1; \
+	  $(MAKE) checks-bad || status=1; \
+	  echo "signoff: make signoff ends with status $$status"; exit $$status
+
 clean:
 	rm -rf $(BUILD)/*

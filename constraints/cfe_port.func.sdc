@@ -57,10 +57,11 @@ set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # Scan ports, each in its chain's clock
-set_input_delay -clock rx_clk -max 1350 [get_ports {scan_in[0]}]
-set_input_delay -clock rx_clk -min 0 [get_ports {scan_in[0]}]
-set_output_delay -clock rx_clk -max 1350 [get_ports {scan_out[0]}]
-set_output_delay -clock rx_clk -min 0 [get_ports {scan_out[0]}]
+set rx_outside [at_mean_arrival rx_clk]
+set_input_delay {*}$rx_outside -max 1350 [get_ports {scan_in[0]}]
+set_input_delay {*}$rx_outside -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$rx_outside -max 1350 [get_ports {scan_out[0]}]
+set_output_delay {*}$rx_outside -min 0 [get_ports {scan_out[0]}]
 set_input_delay {*}$core_outside -max 450 [get_ports {scan_in[1]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[1]}]
 set_output_delay {*}$core_outside -max 450 [get_ports {scan_out[1]}]

@@ -35,30 +35,54 @@ set_timing_derate -cell_delay -early 0.90 [get_cells -hierarchical -filter "ref_
 set_timing_derate -cell_delay -late 1.10 [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
 
 # rx domain ports
+# The rx pins go straight to the partitions, whose views time them against their rx_clk pins.
 foreach port {0 1 2 3} {
   set chain [expr {2 * $port}]
-  set rx_inputs [get_ports "rx_rst_n${port} rx_data${port}[*] rx_ctrl${port}[*] scan_in[$chain]"]
+  set rx_inputs [get_ports "rx_data${port}[*] rx_ctrl${port}[*] scan_in[$chain]"]
   set_input_delay -clock rx_clk$port -max 5000 $rx_inputs
   set_input_delay -clock rx_clk$port -min 0 $rx_inputs
   set_output_delay -clock rx_clk$port -max 5000 [get_ports "scan_out[$chain]"]
   set_output_delay -clock rx_clk$port -min 0 [get_ports "scan_out[$chain]"]
 }
 
+# Ingress data into the falling-edge capture flops
+# While scan_en is high every capture flop loads its scan input, so a half-cycle path from rx_data or rx_ctrl to a
+# falling-edge flop carries nothing. The scan shift simulation drives random data on these pins through the shift
+# and checks every bit read out of the chain, which would fail if a D input were loaded.
+set_false_path -setup -from [get_ports {rx_data*[*] rx_ctrl*[*]}] -fall_to $rx_clocks
+
 # Core domain ports
-set core_inputs [get_ports {core_rst_n out_ready scan_in[1] scan_in[3] scan_in[5] scan_in[7] scan_in[8]}]
+# Shift budgets count from the registers' mean clock arrival, as the functional ones do.
+set core_outside [at_mean_arrival core_clk]
+set core_inputs [get_ports {out_ready scan_in[1] scan_in[3] scan_in[5] scan_in[7] scan_in[8]}]
 set core_outputs [get_ports {out_valid out_data[*] out_last scan_out[1] scan_out[3] scan_out[5] scan_out[7] scan_out[8]}]
-set_input_delay -clock core_clk -max 5000 $core_inputs
-set_input_delay -clock core_clk -min 0 $core_inputs
-set_output_delay -clock core_clk -max 5000 $core_outputs
-set_output_delay -clock core_clk -min 0 $core_outputs
+set_input_delay {*}$core_outside -max 5000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 5000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # hclk domain ports
-set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[9]}]
+set ahb_outside [at_mean_arrival hclk]
+set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[9]}]
 set ahb_outputs [get_ports {hreadyout hresp hrdata[*] irq scan_out[9]}]
-set_input_delay -clock hclk -max 5000 $ahb_inputs
-set_input_delay -clock hclk -min 0 $ahb_inputs
-set_output_delay -clock hclk -max 5000 $ahb_outputs
-set_output_delay -clock hclk -min 0 $ahb_outputs
+set_input_delay {*}$ahb_outside -max 5000 $ahb_inputs
+set_input_delay {*}$ahb_outside -min 0 $ahb_inputs
+set_output_delay {*}$ahb_outside -max 5000 $ahb_outputs
+set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
+
+# Asynchronous resets
+# With test_mode high each reset pin drives its domain's register resets directly, so it is bounded by one shift
+# period and its removal check is dropped, as in the functional mode.
+set_input_delay {*}$core_outside -max 5000 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$ahb_outside -max 5000 [get_ports hresetn]
+set_input_delay {*}$ahb_outside -min 0 [get_ports hresetn]
+foreach port {0 1 2 3} {
+  set_input_delay -clock rx_clk$port -max 5000 [get_ports rx_rst_n$port]
+  set_input_delay -clock rx_clk$port -min 0 [get_ports rx_rst_n$port]
+}
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n hresetn rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
+set_false_path -hold -from [get_ports {core_rst_n hresetn rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
 
 # Functional crossings
 # Chains stay inside one clock, so the paths between clocks are synchronizer inputs, bounded by the shift period.

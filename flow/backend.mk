@@ -10,6 +10,7 @@ cfe_top_VIEW_LIBS_slow := $(BUILD)/cfe_port/views/cfe_port_ss.lib
 cfe_top_VIEW_LIBS_fast := $(BUILD)/cfe_port/views/cfe_port_ff.lib
 backend_slow_libs = $(call backend_kit_libs,$(1)) $($(1)_VIEW_LIBS_slow)
 backend_fast_libs = $(subst _SS_,_FF_,$(call backend_kit_libs,$(1))) $($(1)_VIEW_LIBS_fast)
+backend_typical_libs = $(subst _SS_,_TT_,$(call backend_kit_libs,$(1)))
 
 # Fill and stream
 # The platform's fill list in every flavour that the flow places, since the filler beside a cell must share its
@@ -31,7 +32,7 @@ backend_views_env = $(call flow_env,$(1)) LIB_FILES="$(call backend_$(2)_libs,$(
 
 # Stage inputs beyond the previous checkpoint
 backend_IN = flow/setup.tcl flow/$(2).tcl flow/$(1).tcl $($(1)_SDC) $($(1)_VIEW_LIBS_slow) $($(1)_VIEW_LIBS_fast)
-backend_VIEWS = $(foreach file,$(1).lef $(1)_ss.lib $(1)_ff.lib $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc,\
+backend_VIEWS = $(foreach file,$(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc,\
   $(BUILD)/$(1)/views/$(file))
 
 # Stage rules of a level
@@ -57,25 +58,34 @@ $(BUILD)/$(1)/9_drt.odb: $(BUILD)/$(1)/9_drt.sha256
 	  openroad -exit -no_init -threads $(THREADS) flow/drt.tcl)
 $(1)-route: $(BUILD)/$(1)/9_drt.odb
 
-$(BUILD)/$(1)/final.sha256: $(BUILD)/$(1)/9_drt.odb flow/setup.tcl flow/finish.tcl flow/$(1).tcl \
+$(BUILD)/$(1)/9_eco.sha256: $(BUILD)/$(1)/9_drt.odb $(call backend_IN,$(1),eco) FORCE
+	$$(call flow_stamp,$(call backend_env,$(1)))
+$(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/9_eco.sha256
+	$$(call flow_run,$(1),9_eco,env $(call backend_env,$(1)) INPUT=$(BUILD)/$(1)/9_drt.odb RESULT=$$@ \
+	  openroad -exit -no_init -threads $(THREADS) flow/eco.tcl)
+$(1)-eco: $(BUILD)/$(1)/9_eco.odb
+
+$(BUILD)/$(1)/final.sha256: $(BUILD)/$(1)/9_eco.odb flow/setup.tcl flow/finish.tcl flow/$(1).tcl \
     $(filter $(BUILD)/%,$($(1)_GDS)) FORCE
 	$$(call flow_stamp,$(call backend_final_env,$(1)))
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/final.sha256
-	$$(call flow_run,$(1),10_final,env $(call backend_final_env,$(1)) INPUT=$(BUILD)/$(1)/9_drt.odb \
+	$$(call flow_run,$(1),10_final,env $(call backend_final_env,$(1)) INPUT=$(BUILD)/$(1)/9_eco.odb \
 	  openroad -exit -no_init -threads $(THREADS) flow/finish.tcl)
 $(1)-final: $(BUILD)/$(1)/final.gds
 
 $(BUILD)/$(1)/views.sha256: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v flow/setup.tcl flow/views.tcl flow/$(1).tcl \
     $(wildcard constraints/$(1).*.sdc) $($(1)_VIEW_LIBS_slow) $($(1)_VIEW_LIBS_fast) FORCE
-	$$(call flow_stamp,$(call backend_views_env,$(1),slow) $(call backend_views_env,$(1),fast))
+	$$(call flow_stamp,$(foreach corner,slow typical fast,$(call backend_views_env,$(1),$(corner))))
 $(call backend_VIEWS,$(1)) &: $(BUILD)/$(1)/views.sha256
 	$$(call flow_run,$(1),11_views_slow,env $(call backend_views_env,$(1),slow) INPUT=$(BUILD)/$(1)/final.odb \
+	  openroad -exit -no_init -threads $(THREADS) flow/views.tcl)
+	$$(call flow_run,$(1),11_views_typical,env $(call backend_views_env,$(1),typical) INPUT=$(BUILD)/$(1)/final.odb \
 	  openroad -exit -no_init -threads $(THREADS) flow/views.tcl)
 	$$(call flow_run,$(1),11_views_fast,env $(call backend_views_env,$(1),fast) INPUT=$(BUILD)/$(1)/final.odb \
 	  openroad -exit -no_init -threads $(THREADS) flow/views.tcl)
 $(1)-views: $(call backend_VIEWS,$(1))
 
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-views
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call backend_level,$(level))))
 

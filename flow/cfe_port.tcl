@@ -37,6 +37,10 @@ set capture_rise_pattern {u_capture.rise_*}
 set capture_fall_pattern {u_capture.fall_*}
 set capture_flops 36
 
+# Clock tree balancing
+# The latest group of registers sets the arrival that the others are delayed to.
+set balance_quantile 1.0
+
 # Taps and macros
 set tap_cell TAPCELL_ASAP7_75t_L
 set macro_halo 2

@@ -56,6 +56,14 @@ set capture_rise_pattern {}
 set capture_fall_pattern {}
 set capture_flops 0
 
+# Clock tree balancing
+# Where the groups of a root are balanced among themselves, they are delayed to the arrival that nine in ten of
+# them reach, not to the latest, so that a few far gates do not set every register's insertion delay.
+set balance_quantile 0.9
+# The hub is delayed towards the partitions' registers until the top's mean reaches 300 ps at SS, which leaves
+# 50 ps for the spread below the 350 ps insertion limit.
+set top_register_cap 300.0
+
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_L
 set row_min_width 14

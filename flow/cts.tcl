@@ -112,12 +112,13 @@ foreach clock [all_clocks] {
 }
 
 # Create a clock buffer and its output net
+# The net takes a suffix, since a net and a cell of one name can't both stand in the Verilog netlist.
 proc clock_buffer {master name x y input} {
   global block
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
   if {$input ne ""} {
     [$inst findITerm A] connect $input
@@ -270,6 +271,15 @@ if {$capture_pins ne ""} {
   puts "$design: [llength $capture_pins] capture flops taken off [$rx_root getName]"
 }
 
+# Give every clock gate the drive of a tree root
+# The RTL names the weakest gate, whose slow edge into the first buffer of its tree cost about 20 ps at the
+# top's latest registers.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+  }
+}
+
 # Build the register trees, the gate trees and the trees behind each gate
 # Wide rules go on the trunks at global route, since repair_timing can stop on a tree built with them (ODB-0445).
 # The tree builder moves the driver of a net that it is given by name to the tree's root, so each driver is
@@ -280,7 +290,7 @@ foreach net $nets {
   dict set drivers [[$net getFirstOutput] getInst] [[[$net getFirstOutput] getInst] getLocation]
 }
 clock_tree_synthesis -clk_nets [join [lmap net $nets {$net getName}]] \
-  -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
   -repair_clock_nets -apply_ndr none
 dict for {inst location} $drivers {
@@ -293,6 +303,44 @@ dict for {gate root} $gates {
   if {![dict exists $gate_trees $root]} {
     reconnect [$gate findITerm CLK] $root
   }
+}
+
+# Carry a clock net to a point through repeaters at most 60 um apart
+# The repeaters run down from the net's driver and then across, as the trunk is routed.
+set trunk_count 0
+proc trunk {net x y} {
+  global dbu trunk_count
+  lassign [[$net getFirstOutput] getAvgXY] -> from_x from_y
+  set rise [expr {abs($y - $from_y)}]
+  set length [expr {$rise + abs($x - $from_x)}]
+  set steps [expr {int(ceil($length / (60.0 * $dbu)))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set distance [expr {double($length) * $step / $steps}]
+    if {$distance <= $rise} {
+      set point [list $from_x [expr {$from_y + ($y > $from_y ? $distance : -$distance)}]]
+    } else {
+      set point [list [expr {$from_x + ($x > $from_x ? $distance - $rise : $rise - $distance)}] $y]
+    }
+    set net [clock_buffer BUFx16f_ASAP7_75t_L clock_trunk_[incr trunk_count] {*}$point $net]
+  }
+  return $net
+}
+
+# Feed the top's core_clk trees from a hub at their roots
+# The port buffer stands at the north pin, and its one net reached the register tree, the gate tree and the
+# partition branches over up to 200 um of wire, which took 75 to 145 ps. A hub buffer amid the tree roots takes
+# them over, fed by a trunk of repeaters from the pin, and the partition branches leave from the hub.
+set hubs {}
+if {$partitions ne ""} {
+  set loads [lmap iterm [$core_root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [centre $loads] hub_x hub_y
+  set hub_net [clock_buffer BUFx16f_ASAP7_75t_L clock_hub $hub_x $hub_y [trunk $core_root $hub_x $hub_y]]
+  foreach iterm $loads {
+    reconnect $iterm $hub_net
+  }
+  dict set hubs $core_root $hub_net
+  puts [format "%s: core_clk hub at (%.1f, %.1f) um with %d loads, %d trunk repeaters" $design \
+    [expr {$hub_x / double($dbu)}] [expr {$hub_y / double($dbu)}] [llength $loads] $trunk_count]
 }
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -332,12 +380,13 @@ proc mean_arrival {iterms} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 proc balance {label groups {target ""}} {
-  global design pad_count
+  global design pad_count balance_quantile
   for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
     set means [dict map {name iterms} $groups {mean_arrival $iterms}]
     if {$target eq ""} {
-      set target [tcl::mathfunc::max {*}[dict values $means]]
+      set sorted [lsort -real [dict values $means]]
+      set target [lindex $sorted [expr {int(ceil($balance_quantile * [llength $sorted])) - 1}]]
     }
     set early [dict keys [dict filter $means script {name mean} {expr {$mean < $target - 12}}]]
     set order [lsort -real -stride 2 -index 1 $means]
@@ -361,7 +410,8 @@ proc balance {label groups {target ""}} {
 # Balance the gated and free registers of each root
 foreach root [lsort -unique [dict values $gates]] {
   set groups [dict create free {}]
-  foreach iterm [$root getITerms] {
+  set feed [expr {[dict exists $hubs $root] ? [dict get $hubs $root] : $root}]
+  foreach iterm [$feed getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
         !([dict exists $gate_trees $root] && [[$inst findITerm Y] getNet] eq [dict get $gate_trees $root])} {
@@ -419,11 +469,34 @@ if {$partitions ne ""} {
   if {$internal eq ""} {
     error "no late clock tree path for core_clk in the views of $partition_master"
   }
-  set top_target [mean_arrival [list [$core_root getFirstOutput]]]
+
+  # Run a trunk from the pin's buffer to each partition pin, beside the hub
   dict for {inst pin} $partition_pins {
     lassign [$pin getAvgXY] -> x y
-    set branch [clock_buffer BUFx12f_ASAP7_75t_L clock_branch_[$inst getName] $x $y $core_root]
+    set branch [clock_buffer BUFx12f_ASAP7_75t_L clock_branch_[$inst getName] $x $y [trunk $core_root $x $y]]
     reconnect $pin $branch
+  }
+  estimate_parasitics -placement
+  set latest [tcl::mathfunc::max {*}[lmap pin [dict values $partition_pins] {clock_arrival [timer_pin $pin] slow}]]
+
+  # Delay the hub until the top's registers arrive with the latest partition's
+  # The partitions' registers may then arrive up to 30 ps after the top's mean, which leaves room in the 100 ps
+  # skew across the hierarchy for the spread at each level. The top's mean stays at the level's cap, so that its
+  # latest registers keep within the 350 ps insertion limit, where both can't be met.
+  set hub [[$hub_net getFirstOutput] getInst]
+  lassign [[$hub_net getFirstOutput] getAvgXY] -> hub_x hub_y
+  set top_target [mean_arrival [list [$hub findITerm A]]]
+  set wanted [expr {min($latest + $internal - 30, $top_register_cap)}]
+  set delays [expr {max(0, int(ceil(($wanted - $top_target) / 24.0)))}]
+  for {set delay 0} {$delay < $delays} {incr delay} {
+    reconnect [$hub findITerm A] [clock_buffer BUFx4_ASAP7_75t_L clock_hub_delay_$delay $hub_x $hub_y \
+      [[$hub findITerm A] getNet]]
+  }
+  estimate_parasitics -placement
+  set top_target [mean_arrival [list [$hub findITerm A]]]
+  puts [format "%s: latest partition pin at %.1f ps, %d buffers before the hub, top registers at %.1f ps" $design \
+    $latest $delays $top_target]
+  dict for {inst pin} $partition_pins {
     balance "[$inst getName] clock pin" [dict create [$inst getName] [list $pin]] [expr {$top_target - $internal}]
   }
   puts [format "%s: partition pins aim at %.1f ps, %.1f ps before the top's registers" $design \
@@ -434,7 +507,7 @@ if {$partitions ne ""} {
   # gets a buffer beside the pin instead, fed from the nearest net of the free tree that arrives at least 40 ps
   # before the registers' mean, and buffers in front of the pin until it arrives with them.
   set feeds {}
-  foreach net [lindex [tree_below $core_root 0] 0] {
+  foreach net [lindex [tree_below $hub_net 0] 0] {
     set arrival [clock_arrival [timer_pin [$net getFirstOutput]] slow]
     if {$arrival <= $top_target - 40} {
       lappend feeds $net

@@ -126,7 +126,12 @@ $(1)-check: $(BUILD)/$(1)/6_place.odb
 	$$(call flow_run,$(1),check_floorplan,env DESIGN=$(1) CHECK_DB=$$< SETTINGS=flow/$(1).tcl \
 	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global_place $(1)-scan $(1)-place $(1)-check
+# The same check on the routed layout, whose utilization counts the trees and repair buffers
+$(1)-check-final: $(BUILD)/$(1)/final.odb
+	$$(call flow_run,$(1),check_floorplan_final,env DESIGN=$(1) CHECK_DB=$$< SETTINGS=flow/$(1).tcl \
+	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global_place $(1)-scan $(1)-place $(1)-check $(1)-check-final
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 

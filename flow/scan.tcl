@@ -209,6 +209,23 @@ dict for {key flops} $domains {
   error "[llength $flops] scan flops of domain $key are in no chain"
 }
 
+# Give the capture flops their own scan enable buffer
+# Repair leaves the capture row alone, and repair_design can't buffer a net that has a load it must not touch.
+set enable_net [inner_net scan_en]
+set held [lmap iterm [$enable_net getITerms] {expr {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch] ? $iterm : [continue]}}]
+if {$held ne ""} {
+  set x [expr {round([tcl::mathop::+ {*}[lmap iterm $held {lindex [$iterm getAvgXY] 1}]] / [llength $held])}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap iterm $held {lindex [$iterm getAvgXY] 2}]] / [llength $held])}]
+  set buffer [add_cell $port_buffer scan_en_capture_buffer $x $y]
+  set net [odb::dbNet_create $block scan_en_capture]
+  [$buffer findITerm A] connect $enable_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $held {
+    connect_pin [$iterm getInst] SE $net
+  }
+  puts "[llength $held] capture flops on their own scan enable buffer"
+}
+
 global_connect
 read_constraints $::env(SDC_FILE)
 check_constraints

@@ -7,7 +7,7 @@ set ::cfe_no_driver 1
 set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 set corner $::env(CORNER)
-set suffix [dict get {slow ss fast ff} $corner]
+set suffix [dict get {slow ss typical tt fast ff} $corner]
 set views $build/views
 file mkdir $views
 puts "$design: views at the $corner corner"

@@ -62,3 +62,26 @@ output_ns = [0.0, 5.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray[*]_reg", "u_fifo.write_gray[*]_reg"]
+reason = "Gray-coded ingress FIFO pointers, one bit changing per step, each bit into a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset_sync.stage1_reg", "u_rx_reset_sync.stage2_reg"]
+reason = "the rx reset pin is asserted asynchronously and released through the rx reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fifo.read_hold_reg", "u_fifo.read_reset_reg", "u_fifo.write_hold_reg"]
+reason = "reset handshake flags of the ingress FIFO, each held until the other side's synchronizer has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].stored[*]_reg"]
+to = ["u_fifo.read_data[*]_reg"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written and held until the read pointer passes them"

@@ -28,6 +28,7 @@ gds = "build/cfe_top/final.gds"
 name = "cfe_port"
 lef = "build/cfe_port/views/cfe_port.lef"
 gds = "build/cfe_port/final.gds"
+lib = { slow = "build/cfe_port/views/cfe_port_ss.lib", typical = "build/cfe_port/views/cfe_port_tt.lib", fast = "build/cfe_port/views/cfe_port_ff.lib" }
 
 # Modes
 [[mode]]

@@ -1,0 +1,115 @@
+# Timing ECO on the routed database
+
+# Read the slow and fast views
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach lib $::env(LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+set ::env(LIB_FILES) {}
+source [file dirname [info script]]/setup.tcl
+puts "$design: timing ECO"
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
+set_thread_count $::env(THREADS)
+
+# Time the routed wires at both corners
+# Each corner reads the extracted parasitics, since estimates missed the last hold picoseconds after routing.
+proc extract {name} {
+  global build
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $build/reports/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/reports/$name.spef
+  }
+}
+
+# Count the misses that the ECO repairs
+proc worst {delay corner} {
+  return [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay $delay -corner $corner] {
+    get_property $path slack
+  }]]
+}
+proc misses {} {
+  set setup [worst max slow]
+  set hold [expr {min([worst min slow], [worst min fast])}]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  return [list $setup $hold $electrical]
+}
+extract eco_before
+lassign [misses] setup hold electrical
+puts [format "%s: before the ECO, setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" $design \
+  $setup $hold $electrical]
+
+# Repair on the routed parasitics, moving only the new and resized cells
+# Every placed cell is locked through the legalization. The router then routes every net again on the updated
+# guides, since it routed all nets afresh over the old wires and stopped when only the changed nets had lost them.
+if {$setup < 0 || $hold < 0 || $electrical > 0} {
+  set placed [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+  foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "$design: $rerouted nets lose their wires"
+  global_route -end_incremental
+  check_placement -verbose
+  detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+
+  # Fail on routing violations
+  set violations 0
+  if {[file exists $build/reports/eco_drc.rpt]} {
+    set report [open $build/reports/eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+  }
+  if {$violations > 0} {
+    write_db $::env(RESULT).partial
+    error "$violations routing violations remain after the ECO, see $build/reports/eco_drc.rpt"
+  }
+  global_connect
+  check_supplies 1
+  extract eco_after
+  lassign [misses] setup hold electrical
+  puts [format "%s: after the ECO, setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" $design \
+    $setup $hold $electrical]
+} else {
+  puts "$design: nothing to repair"
+}
+
+# Report timing per clock
+set summary [open $build/reports/eco_summary.txt w]
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  set worst [get_property [find_timing_paths -path_delay max -path_group $name -corner slow] slack]
+  set hold [get_property [find_timing_paths -path_delay min -path_group $name -corner fast] slack]
+  puts $summary [format "clock %s wns_ps %.1f hold_ps %.1f" $name $worst $hold]
+}
+puts $summary "electrical_misses $electrical"
+close $summary
+report_checks -path_delay min -corner slow -group_path_count 3 -digits 1 > $build/reports/eco_hold_slow.txt
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 1 > $build/reports/eco_hold_fast.txt
+
+write_db $::env(RESULT)
+stage_done "timing ECO"
