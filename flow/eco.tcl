@@ -49,6 +49,8 @@ puts [format "%s: before the ECO, setup %.1f ps, hold %.1f ps, %d slew and capac
   $setup $hold $electrical]
 
 # Repair on the routed parasitics, moving only the new and resized cells
+# Slew and capacitance are repaired with a margin, since the scan enable's tree came out of a repair to the limit
+# up to 39 ps over it once routed again.
 # Every placed cell is locked through the legalization. The router then routes every net again on the updated
 # guides, since it routed all nets afresh over the old wires and stopped when only the changed nets had lost them.
 if {$setup < 0 || $hold < 0 || $electrical > 0} {
@@ -58,7 +60,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   }
   remove_fillers
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 15 -cap_margin 15
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 5
   detailed_placement
@@ -88,14 +90,19 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     write_db $::env(RESULT).partial
     error "$violations routing violations remain after the ECO, see $build/reports/eco_drc.rpt"
   }
+
+  # Keep the routed database before extraction
+  # Extraction drops the router's patches, which left three M2 shapes of the database out of the GDS.
   global_connect
   check_supplies 1
+  write_db $::env(RESULT)
   extract eco_after
   lassign [misses] setup hold electrical
   puts [format "%s: after the ECO, setup %.1f ps, hold %.1f ps, %d slew and capacitance misses" $design \
     $setup $hold $electrical]
 } else {
   puts "$design: nothing to repair"
+  file copy -force $::env(INPUT) $::env(RESULT)
 }
 
 # Report timing per clock
@@ -110,6 +117,4 @@ puts $summary "electrical_misses $electrical"
 close $summary
 report_checks -path_delay min -corner slow -group_path_count 3 -digits 1 > $build/reports/eco_hold_slow.txt
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1 > $build/reports/eco_hold_fast.txt
-
-write_db $::env(RESULT)
 stage_done "timing ECO"

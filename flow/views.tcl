@@ -37,8 +37,10 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   file copy -force $build/final.v $views/$design.v
   file copy -force $build/reports/views_$corner.spef $views/$design.spef
+  # The copies take the current time, since make would otherwise find them older than their stamp.
   foreach mode {func shift} {
     file copy -force constraints/$design.$mode.sdc $views/$design.$mode.sdc
+    file mtime $views/$design.$mode.sdc [clock seconds]
   }
   puts "wrote $views/$design.lef, .v, .spef and the constraints of both modes"
 }

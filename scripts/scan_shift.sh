@@ -13,26 +13,39 @@ cannot_run() {
 # Read the settings
 LEVEL=${LEVEL:-cfe_top}
 OUT=${SCAN_SHIFT_OUT:-build/h_scripts/scan_shift/$LEVEL}
-TIMEOUT=${SCAN_SHIFT_TIMEOUT:-1800}
+TIMEOUT=${SCAN_SHIFT_TIMEOUT:-600}
 PATTERN_BITS=${PATTERN_BITS:-256}
+SEED=${SCAN_SHIFT_SEED:-1722}
+INPUTS=${SCAN_SHIFT_INPUTS:-random}
 case $LEVEL in
   cfe_top) CHAINS=10 ;;
   cfe_port) CHAINS=2 ;;
   *) cannot_run "unknown level $LEVEL" ;;
 esac
+case $INPUTS in
+  random|zero) ;;
+  *) cannot_run "SCAN_SHIFT_INPUTS must be random or zero" ;;
+esac
 [ -n "${FLOW_HOME:-}" ] || cannot_run "FLOW_HOME is not set"
 [ -n "${LIBS:-}" ] || cannot_run "LIBS is not set"
 PLATFORM=$FLOW_HOME/platforms/asap7
-for tool in sta iverilog vvp timeout; do
+for tool in sta yosys verilator make g++ timeout; do
   command -v $tool > /dev/null || cannot_run "$tool is not on PATH"
 done
 NETLISTS="${PORT_NETLIST:-}"
 [ "$LEVEL" = cfe_top ] && NETLISTS="$NETLISTS ${TOP_NETLIST:-}"
 [ "$(echo $NETLISTS | wc -w)" -eq $([ "$LEVEL" = cfe_top ] && echo 2 || echo 1) ] || cannot_run "PORT_NETLIST and, for the top, TOP_NETLIST must be set"
-MODELS=$(ls "$PLATFORM"/verilog/stdcell/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_TT_*.v "$PLATFORM"/verilog/stdcell/empty.v 2>/dev/null)
-for file in $NETLISTS $LIBS $MODELS "$PLATFORM"/verilog/fakeram_256x64.v "$PLATFORM"/verilog/fakeram7_256x32.v; do
+for file in $NETLISTS $LIBS "$PLATFORM"/verilog/fakeram_256x64.v "$PLATFORM"/verilog/fakeram7_256x32.v; do
   [ -r "$file" ] || cannot_run "missing $file"
 done
+CELL_LIBS=""
+for lib in $LIBS; do
+  case $(basename "$lib") in
+    fakeram*) ;;
+    *) CELL_LIBS="$CELL_LIBS $lib" ;;
+  esac
+done
+LEVEL_NETLIST=$(echo $NETLISTS | awk '{ print $NF }')
 rm -rf "$OUT"
 mkdir -p "$OUT"
 echo "scan_shift: $LEVEL, $CHAINS chains, netlists $NETLISTS"
@@ -220,38 +233,152 @@ grep '^trace:' "$OUT/trace.log" | sed 's/^trace/scan_shift/'
 [ -r "$OUT/chains.txt" ] || cannot_run "tracing stopped (status $trace_status, see $OUT/trace.log)"
 [ "$(wc -l < "$OUT/chains.txt")" -eq "$CHAINS" ] || trace_status=1
 
-# Copy the cell models, with a clock-to-output delay on every flop and latch
-# With zero delays the flops behind a deeper branch of the clock tree would sample the new value of their SI.
-MAPPED_MODELS=""
-for model in $MODELS; do
-  copy=$OUT/$(basename "$model")
-  sed -E 's/^(\s*)buf \((QN?), /\1buf #0.01 (\2, /' "$model" > "$copy"
-  MAPPED_MODELS="$MAPPED_MODELS $copy"
+# Build the cell models from the Liberty functions
+# read_liberty skips the clock gates, whose function is a state table, so they get their own model below.
+# A cell read twice takes its last definition.
+{
+  for lib in $CELL_LIBS; do
+    echo "read_liberty -overwrite -ignore_miss_func $lib"
+  done
+  echo "opt_clean -purge"
+  echo "write_verilog -noattr $OUT/cells.v"
+} > "$OUT/cells.ys"
+echo "scan_shift: building the cell models from $(echo $CELL_LIBS | wc -w) Liberty files"
+timeout "$TIMEOUT" yosys -q -l "$OUT/cells.log" "$OUT/cells.ys" > /dev/null 2>&1 ||
+  cannot_run "yosys could not build the cell models (see $OUT/cells.log)"
+
+# Model each clock gate as a latch on ENA or SE, open while CLK is low, ANDed with CLK
+zcat -f $CELL_LIBS | awk '
+  /^[ \t]*cell *\(/ { gsub(/.*\( *| *\).*/, ""); cell = $0 }
+  /clock_gating_integrated_cell/ { gsub(/.*: *"?|"? *;.*/, ""); print cell, $0 }' | sort -u > "$OUT/clock_gates.txt"
+[ -s "$OUT/clock_gates.txt" ] || cannot_run "the Liberty files hold no clock gate"
+awk '$2 != "latch_posedge_precontrol" { print; bad = 1 } END { exit bad }' "$OUT/clock_gates.txt" \
+    > "$OUT/clock_gates_other.txt" ||
+  cannot_run "clock gates of another kind: $(head -n 3 "$OUT/clock_gates_other.txt" | tr '\n' ' ')"
+while read -r gate kind; do
+  cat <<VERILOG
+module $gate (CLK, ENA, SE, GCLK);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+  reg enable;
+  always_latch
+    if (!CLK)
+      enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+VERILOG
+done < "$OUT/clock_gates.txt" > "$OUT/clock_gates.v"
+
+# Give the physical-only cells of the netlists empty models
+grep -ohE '^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*' $NETLISTS | sort -u | awk '{ print "module " $1 "; endmodule" }' \
+  > "$OUT/physical_cells.v"
+echo "scan_shift: $(grep -c '^module' "$OUT/cells.v") cells from Liberty, $(wc -l < "$OUT/clock_gates.txt") clock gates," \
+  "$(wc -l < "$OUT/physical_cells.v") physical-only cells"
+
+# Check the flop and clock gate models against the cell behaviour
+# The check shows the edge, QN polarity and scan mux of every SDFH, SDFL, DFFH and DFFL model, the asynchronous set
+# and reset of DFFASRHQN, and the enable latch of every clock gate.
+declare -A group_pattern=(
+  [rise_scan]='^SDFH' [fall_scan]='^SDFL' [rise_flop]='^DFFHQN' [fall_flop]='^DFFLQN'
+  [rise_flop_true]='^DFFHQx' [fall_flop_true]='^DFFLQx' [set_reset]='^DFFASRHQN' [gate]='^ICG'
+)
+declare -A group_pins=(
+  [rise_scan]='.CLK(clk), .D(d), .SE(se), .SI(si), .QN' [fall_scan]='.CLK(clk), .D(d), .SE(se), .SI(si), .QN'
+  [rise_flop]='.CLK(clk), .D(d), .QN' [fall_flop]='.CLK(clk), .D(d), .QN'
+  [rise_flop_true]='.CLK(clk), .D(d), .Q' [fall_flop_true]='.CLK(clk), .D(d), .Q'
+  [set_reset]='.CLK(clk), .D(d), .SETN(setn), .RESETN(resetn), .QN' [gate]='.CLK(clk), .ENA(ena), .SE(se), .GCLK'
+)
+grep -hoE '^module [A-Za-z0-9_]+' "$OUT/cells.v" "$OUT/clock_gates.v" | awk '{ print $2 }' | sort > "$OUT/cell_names.txt"
+for group in "${!group_pattern[@]}"; do
+  grep -qE "${group_pattern[$group]}" "$OUT/cell_names.txt" || cannot_run "no cell model matches ${group_pattern[$group]}"
 done
-for model in fakeram_256x64 fakeram7_256x32; do
-  sed '/^ *specify/,/^ *endspecify/d' "$PLATFORM/verilog/$model.v" > "$OUT/$model.v"
-  MAPPED_MODELS="$MAPPED_MODELS $OUT/$model.v"
-done
-for netlist in $NETLISTS; do
-  sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" > "$OUT/netlist_$(basename "$netlist")"
-  MAPPED_MODELS="$MAPPED_MODELS $OUT/netlist_$(basename "$netlist")"
-done
+for group in "${!group_pattern[@]}"; do
+  names=$(grep -E "${group_pattern[$group]}" "$OUT/cell_names.txt" | tr '\n' ' ')
+  count=$(echo $names | wc -w)
+  echo "wire [$((count - 1)):0] $group;"
+  echo "string ${group}_name [$count] = '{$(echo $names | sed -E 's/([^ ]+)/"\1"/g; s/ /, /g')};"
+  index=0
+  for name in $names; do
+    echo "$name ${group}_$index (${group_pins[$group]}($group[$index]));"
+    index=$((index + 1))
+  done
+done > "$OUT/scan_shift_cells.svh"
+echo "scan_shift: checking $(grep -vcE '^(wire|string) ' "$OUT/scan_shift_cells.svh") flop and clock gate models"
+
+# Compile and run the model check
+# LIBS is cleared for Verilator, because its generated makefile would link the files named in it.
+VERILATOR="env -u LIBS -u CFLAGS -u CXXFLAGS -u LDFLAGS verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style"
+timeout "$TIMEOUT" $VERILATOR --timescale 1ns/1ps --top-module cfe_scan_cells_tb -Mdir "$OUT/cells_obj" \
+    -o cells_sim -I"$OUT" scripts/scan_shift_cells_tb.sv "$OUT/cells.v" "$OUT/clock_gates.v" \
+    > "$OUT/cells_compile.log" 2>&1 ||
+  { grep -m 10 '%Error' "$OUT/cells_compile.log"; cannot_run "verilator could not build the cell model check"; }
+timeout "$TIMEOUT" "$OUT/cells_obj/cells_sim" +verilator+seed+$SEED > "$OUT/cells_sim.log" 2>&1
+grep '^scan_shift:' "$OUT/cells_sim.log"
+cells_result=$(grep -E '^RESULT (PASS|FAIL)$' "$OUT/cells_sim.log" | tail -n 1)
+[ -n "$cells_result" ] || cannot_run "the cell model check gave no result (see $OUT/cells_sim.log)"
+if [ "$cells_result" != "RESULT PASS" ]; then
+  echo "scan_shift: FAIL (cell models do not behave as the cells)"
+  exit 1
+fi
+echo "scan_shift: cell models pass"
+
+# Sort the ports of the level
+# Clocks all run from one 10 ns source, resets and test controls are held, and every other input is functional data.
+awk -v level=$LEVEL '
+  $1 == "module" { name = $2; sub(/\(.*/, "", name); inside = name == level; next }
+  inside && $1 == "endmodule" { inside = 0 }
+  inside && ($1 == "input" || $1 == "output") {
+    line = $0
+    sub(/^[ \t]*(input|output)[ \t]*(wire[ \t]*)?/, "", line)
+    range = ""
+    if (line ~ /^\[/) {
+      range = line
+      sub(/\].*/, "]", range)
+      sub(/^\[[^]]*\][ \t]*/, "", line)
+    }
+    gsub(/[ \t;]/, "", line)
+    count = split(line, names, ",")
+    for (i = 1; i <= count; i++) {
+      if (names[i] == "") continue
+      kind = $1 == "output" ? "output" : "data"
+      if (names[i] ~ /^(rx_clk[0-9]*|core_clk|hclk)$/) kind = "clock"
+      else if (names[i] ~ /^(rx_rst_n[0-9]*|core_rst_n|hresetn)$/) kind = "reset"
+      else if (names[i] ~ /^(scan_en|test_mode)$/) kind = "test"
+      else if (names[i] ~ /^scan_(in|out)$/) kind = "scan"
+      print kind, names[i], range
+    }
+  }' "$LEVEL_NETLIST" > "$OUT/ports.txt"
+[ -s "$OUT/ports.txt" ] || cannot_run "no ports of module $LEVEL in $LEVEL_NETLIST"
+[ "$(grep -c '^scan ' "$OUT/ports.txt")" -eq 2 ] || cannot_run "$LEVEL has no scan_in and scan_out ports"
+[ "$(grep -c '^clock ' "$OUT/ports.txt")" -gt 0 ] || cannot_run "$LEVEL has no clock port"
+echo "scan_shift: clocks $(awk '$1 == "clock" { printf "%s ", $2 }' "$OUT/ports.txt")at 10 ns"
+echo "scan_shift: held at 1: $(awk '$1 == "reset" || $1 == "test" { printf "%s ", $2 }' "$OUT/ports.txt")"
+if [ "$INPUTS" = random ]; then
+  echo "scan_shift: random on both edges: $(awk '$1 == "data" { printf "%s ", $2 }' "$OUT/ports.txt")"
+else
+  echo "scan_shift: held at 0 (SCAN_SHIFT_INPUTS=zero): $(awk '$1 == "data" { printf "%s ", $2 }' "$OUT/ports.txt")"
+fi
 
 # Write the bench from the traced chains
-# Every clock runs at 10 ns; scan_out is sampled and scan_in driven 5 ns after each rising edge.
+# scan_out is sampled and scan_in driven 5 ns after each rising edge.
 longest=$(awk 'BEGIN { m = 0 } { if ($4 > m) m = $4 } END { print m }' "$OUT/chains.txt")
 cycles=$((longest + PATTERN_BITS + 2))
 {
   echo "// Generated by scripts/scan_shift.sh"
-  echo '`timescale 1ps/1ps'
   echo "module cfe_scan_shift_tb;"
   echo "  localparam int CHAINS = $CHAINS;"
   echo "  localparam int CYCLES = $cycles;"
   echo "  localparam int PATTERN_BITS = $PATTERN_BITS;"
+  echo "  int length [CHAINS];"
+  echo "  int falling [CHAINS];"
   echo "  int latency [CHAINS];"
   echo "  bit inverted [CHAINS];"
   echo "  initial begin"
   while read -r chain length falling latency parity result; do
+    echo "    length[$chain] = $length;"
+    echo "    falling[$chain] = $falling;"
     echo "    latency[$chain] = $latency;"
     echo "    inverted[$chain] = $parity;"
   done < "$OUT/chains.txt"
@@ -260,34 +387,38 @@ cycles=$((longest + PATTERN_BITS + 2))
   echo "  logic [CHAINS-1:0] scan_in = '0;"
   echo "  wire [CHAINS-1:0] scan_out;"
   echo "  always #5000 clk = ~clk;"
-  if [ "$LEVEL" = cfe_top ]; then
-    cat <<'EOF'
-  cfe_top dut (
-    .rx_clk0(clk), .rx_clk1(clk), .rx_clk2(clk), .rx_clk3(clk),
-    .rx_rst_n0(1'b1), .rx_rst_n1(1'b1), .rx_rst_n2(1'b1), .rx_rst_n3(1'b1),
-    .rx_data0(16'h0), .rx_data1(16'h0), .rx_data2(16'h0), .rx_data3(16'h0),
-    .rx_ctrl0(2'b0), .rx_ctrl1(2'b0), .rx_ctrl2(2'b0), .rx_ctrl3(2'b0),
-    .core_clk(clk), .core_rst_n(1'b1), .out_ready(1'b0), .out_valid(), .out_data(), .out_last(),
-    .hclk(clk), .hresetn(1'b1), .hsel(1'b0), .haddr(12'h0), .htrans(2'b0), .hwrite(1'b0), .hsize(3'b0),
-    .hwdata(32'h0), .hready(1'b1), .hreadyout(), .hresp(), .hrdata(), .irq(),
-    .scan_en(1'b1), .test_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out)
-  );
-EOF
-  else
-    cat <<'EOF'
-  cfe_port dut (
-    .rx_clk(clk), .rx_rst_n(1'b1), .rx_data(16'h0), .rx_ctrl(2'b0),
-    .core_clk(clk), .core_rst_n(1'b1), .time_ns(64'h0),
-    .cfg_req(1'b0), .cfg_write(1'b0), .cfg_addr(8'h0), .cfg_wdata(32'h0), .cfg_ack(), .cfg_rdata(),
-    .desc_valid(), .desc_stream(), .desc_seq(), .desc_ptime(), .desc_tv(), .desc_arrival(),
-    .cell_valid(), .cell_ready(1'b0), .cell_data(), .cell_last(), .cell_bytes(), .cell_status(),
-    .scan_en(1'b1), .test_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out)
-  );
-EOF
+  awk '$1 == "data" { print "  logic " ($3 == "" ? "" : $3 " ") $2 " = '"'"'0;" }' "$OUT/ports.txt"
+  echo ""
+  echo "  // Drive every functional input with fresh random data on both clock edges"
+  echo "  // The shift constraints drop the half-cycle paths from rx_data and rx_ctrl to the falling-edge capture flops,"
+  echo "  // because no capture flop loads its D input while scan_en is high. A flop that did would corrupt scan_out here."
+  echo "  always @(posedge clk or negedge clk) begin"
+  if [ "$INPUTS" = random ]; then
+    awk '$1 == "data" {
+      words = 1
+      if ($3 != "") { split(substr($3, 2, length($3) - 2), bounds, ":"); words = int((bounds[1] - bounds[2]) / 32) + 1 }
+      value = "$urandom"
+      for (i = 1; i < words; i++) value = value ", $urandom"
+      print "    " $2 " <= {" value "};"
+    }' "$OUT/ports.txt"
   fi
-  cat <<'EOF'
-  bit [CYCLES-1:0] driven [CHAINS];
-  logic [CYCLES-1:0] seen [CHAINS];
+  echo "  end"
+  echo ""
+  echo "  $LEVEL dut ("
+  awk '{
+    if ($1 == "clock") value = "clk"
+    else if ($1 == "reset" || $1 == "test") value = "1'"'"'b1"
+    else if ($1 == "output") value = ""
+    else value = $2
+    line = "    ." $2 "(" value ")"
+    if (NR > 1) print previous ","
+    previous = line
+  } END { print previous }' "$OUT/ports.txt"
+  echo "  );"
+  cat <<'VERILOG'
+
+  bit driven [CHAINS][CYCLES];
+  bit seen [CHAINS][CYCLES];
   int cycle = 0;
   bit [31:0] state [CHAINS];
   initial begin
@@ -312,9 +443,10 @@ EOF
   // Compare what arrived with what was driven one chain latency earlier
   initial begin
     int failed;
-    #(10000 * (CYCLES + 1));
+    #(64'd10000 * (CYCLES + 1));
     failed = 0;
-    $display("scan_shift: %-6s %8s %9s %9s %9s  %s", "chain", "latency", "inverted", "compared", "wrong", "status");
+    $display("scan_shift: %-6s %6s %8s %8s %9s %9s %6s  %s", "chain", "flops", "falling", "latency", "inverted",
+             "compared", "wrong", "status");
     for (int c = 0; c < CHAINS; c++) begin
       int wrong;
       int compared;
@@ -322,12 +454,12 @@ EOF
       compared = 0;
       for (int n = 0; n < PATTERN_BITS; n++) begin
         compared++;
-        if (seen[c][n + latency[c]] !== (driven[c][n] ^ inverted[c])) begin
+        if (seen[c][n + latency[c]] != (driven[c][n] ^ inverted[c])) begin
           wrong++;
         end
       end
-      $display("scan_shift: %-6d %8d %9d %9d %9d  %s", c, latency[c], inverted[c], compared, wrong,
-               wrong == 0 ? "pass" : "FAIL");
+      $display("scan_shift: %-6d %6d %8d %8d %9d %9d %6d  %s", c, length[c], falling[c], latency[c], inverted[c],
+               compared, wrong, wrong == 0 ? "pass" : "FAIL");
       if (wrong != 0) begin
         failed++;
       end
@@ -336,15 +468,29 @@ EOF
     $finish;
   end
 endmodule
-EOF
+VERILOG
 } > "$OUT/cfe_scan_shift_tb.sv"
 
+# Read the SRAM models of the kit as they are
+# Verilator skips their specify blocks. The SRAMs are on no chain, and their outputs feed only functional D inputs,
+# which the scan flops ignore in shift.
+SRAM_MODELS="$PLATFORM/verilog/fakeram_256x64.v $PLATFORM/verilog/fakeram7_256x32.v"
+
 # Compile and run the bench
-iverilog -g2012 -o "$OUT/sim.vvp" -s cfe_scan_shift_tb "$OUT/cfe_scan_shift_tb.sv" $MAPPED_MODELS \
-    > "$OUT/compile.log" 2>&1 || { grep -v "sorry:" "$OUT/compile.log" | head -20; cannot_run "iverilog failed"; }
-echo "scan_shift: compiled the bench, shifting $cycles cycles"
+# The models have no delays. Every flop updates with a nonblocking assignment after the buffers and gates of the clock
+# tree have settled, so a flop behind a deeper clock branch still samples the old value of its SI. Every flop and latch
+# starts from a random state, so a flop left off the shift path cannot pass by holding a fixed value.
+echo "scan_shift: compiling the bench with Verilator"
 start=$SECONDS
-timeout "$TIMEOUT" vvp -n "$OUT/sim.vvp" > "$OUT/sim.log" 2>&1
+timeout "$TIMEOUT" $VERILATOR --timescale 1ps/1ps --top-module cfe_scan_shift_tb -Mdir "$OUT/obj" -o shift_sim \
+    --x-assign unique --x-initial unique "$OUT/cfe_scan_shift_tb.sv" "$OUT/cells.v" "$OUT/clock_gates.v" \
+    "$OUT/physical_cells.v" $SRAM_MODELS $NETLISTS > "$OUT/compile.log" 2>&1
+status=$?
+[ $status -eq 124 ] && cannot_run "Verilator ran past $TIMEOUT s"
+[ $status -eq 0 ] || { grep -m 10 '%Error' "$OUT/compile.log"; cannot_run "Verilator failed (see $OUT/compile.log)"; }
+echo "scan_shift: compiled in $((SECONDS - start)) s, shifting $cycles cycles"
+start=$SECONDS
+timeout "$TIMEOUT" "$OUT/obj/shift_sim" +verilator+seed+$SEED +verilator+rand+reset+2 > "$OUT/sim.log" 2>&1
 status=$?
 [ $status -eq 124 ] && cannot_run "the simulation ran past $TIMEOUT s"
 grep '^scan_shift:' "$OUT/sim.log"

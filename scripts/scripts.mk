@@ -35,15 +35,16 @@ $(error CHECK_FROM must be signoff or latest)
 endif
 
 # Export the newest checkpoint of a level as a netlist with estimated parasitics
-# One SPEF serves both corners, because the kit has one set of wire parasitics.
+# One SPEF serves both corners, because the kit has one set of wire parasitics. The checkpoint is found when the
+# recipe runs and is no prerequisite, since naming it would let make rebuild it through the flow's own rules.
 check_latest_odb = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[0-9]_*.odb)))
 define check_export
-$(CHECK_OUT)/latest/$(1).v: $(call check_latest_odb,$(1))
+$(CHECK_OUT)/latest/$(1).v: FORCE
 	@mkdir -p $(CHECK_OUT)/latest
-	@test -n "$$<" || { echo "checks: no checkpoint of $(1) under $(BUILD)/$(1)"; exit 1; }
-	@echo "checks: exporting $$< as $$@"
-	@{ for lib in $(call check_libs,SS) $(wildcard $(BUILD)/cfe_port/cfe_port_slow.lib); do echo "read_liberty $$$$lib"; done; \
-	  echo "read_db $$<"; \
+	@test -n "$(call check_latest_odb,$(1))" || { echo "checks: no checkpoint of $(1) under $(BUILD)/$(1)"; exit 1; }
+	@echo "checks: exporting $(call check_latest_odb,$(1)) as $$@"
+	@{ for lib in $(call check_libs,SS) $(wildcard $(BUILD)/cfe_port/views/cfe_port_ss.lib); do echo "read_liberty $$$$lib"; done; \
+	  echo "read_db $(call check_latest_odb,$(1))"; \
 	  echo "source $(FLOW_HOME)/platforms/asap7/setRC.tcl"; \
 	  echo "write_verilog $$@"; \
 	  echo "estimate_parasitics -placement -spef_file $(CHECK_OUT)/latest/$(1).spef"; } > $(CHECK_OUT)/latest/$(1).export.tcl
@@ -108,6 +109,27 @@ check-scan-shift: check-scan-shift-$(1)
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_scan_shift,$(level))))
 
+# Show that the scan shift sees functional data and wrong cell models
+# The leak case fails only because rx_ctrl[1] toggles, so it must pass with the functional inputs held at 0. Each run
+# counts only when it ends with its own verdict line.
+scan_shift_case_env = LEVEL=cfe_port LIBS="$(call check_libs,SS)" PORT_NETLIST=tests/cases/scan_shift_leak_port.v
+scan_shift_case_libs = $(call check_libs,SS) tests/cases/scan_shift_rising_sdfl.lib
+define scan_shift_case
+	@echo "check-scan-shift-bad: $(1), expecting $(3)"
+	@env $(scan_shift_case_env) $(2) SCAN_SHIFT_OUT=$(CHECK_OUT)/bad/scan_shift_$(1) scripts/scan_shift.sh \
+	  > $(CHECK_OUT)/bad/scan_shift_$(1).log 2>&1; \
+	grep -E '^scan_shift: (PASS|FAIL)' $(CHECK_OUT)/bad/scan_shift_$(1).log | tail -n 1; \
+	if ! grep -qxF 'scan_shift: $(3)' $(CHECK_OUT)/bad/scan_shift_$(1).log; then \
+	  echo "check-scan-shift-bad: FAIL ($(1) did not end with $(3), see $(CHECK_OUT)/bad/scan_shift_$(1).log)"; exit 1; fi
+endef
+check-scan-shift-bad:
+	@mkdir -p $(CHECK_OUT)/bad
+	$(call scan_shift_case,leak,,FAIL (pattern did not arrive in order))
+	$(call scan_shift_case,leak_held,SCAN_SHIFT_INPUTS=zero,PASS)
+	$(call scan_shift_case,rising_sdfl,LIBS="$(scan_shift_case_libs)",FAIL (cell models do not behave as the cells))
+	@echo "check-scan-shift-bad: PASS"
+.PHONY: check-scan-shift-bad
+
 checks: check-capture-skew check-clock-insertion check-flat-timing check-vt-mix check-reset-sim check-scan-shift
 
 # Show that each script fails on its bad case
@@ -143,6 +165,7 @@ checks-bad:
 	  RESET_SIM_OUT=$(CHECK_OUT)/bad/reset_sim scripts/reset_sim.sh netlist)
 	$(call check_bad,scan_shift,env LEVEL=cfe_port LIBS="$(call check_libs,SS)" PORT_NETLIST=tests/cases/bad_port.v \
 	  SCAN_SHIFT_OUT=$(CHECK_OUT)/bad/scan_shift scripts/scan_shift.sh)
+	@$(MAKE) -s check-scan-shift-bad CHECK_OUT=$(CHECK_OUT)
 	@echo "checks-bad: every script failed its bad case, as it must"
 
 .PHONY: checks checks-bad check-capture-skew check-clock-insertion check-flat-timing check-vt-mix check-reset-sim \

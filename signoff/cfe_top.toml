@@ -50,3 +50,42 @@ input_ns = [0.0, 0.45]
 name = ["scan_out"]
 modes = ["func"]
 output_ns = [0.0, 0.45]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_c_reg", "u_regs.irq_core_q_reg", "u_regs.request_h_reg"]
+reason = "register bridge handshake and interrupt levels, each held until the other side has seen it, into two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_hclk_reset.stage1_reg", "u_hclk_reset.stage2_reg"]
+reason = "hresetn is asserted asynchronously and released through the hclk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1_reg", "u_core_reset.stage2_reg"]
+reason = "core_rst_n is asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2_reg"]
+reason = "the synchronized core reset reaches the hclk side of the register bridge only through its synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data_c[*]_reg"]
+reason = "read data, held by the core side from before its acknowledge until the hclk side has seen that acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bridge_write_reg", "u_regs.bridge_wdata[*]_reg", "u_regs.bridge_addr[*]_reg"]
+reason = "request fields, held by the hclk side from before its request until the core side has acknowledged it"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*"]
+to = ["u_port*.rx_rst_n"]
+reason = "each rx reset pin goes straight to its partition, whose own run lists the rx reset synchronizer inside"
