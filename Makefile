@@ -4,6 +4,9 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 BUILD ?= build
 THREADS ?= 8
+# The flow's results depend on its thread count, so the flow runs at a fixed count, and THREADS sets only the
+# parallelism of the tests.
+FLOW_THREADS := 8
 
 .PHONY: all test model signoff clean
 

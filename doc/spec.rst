@@ -374,6 +374,18 @@ Handshake data is bounded by the destination period (941 ps into ``core_clk``, 2
 ``hclk``). A reset pin is bounded by one period of its domain, since it only clears its
 synchronizer.
 
+Scan shift mode
+~~~~~~~~~~~~~~~
+
+In the shift mode every clock runs at 100 MHz and every port has 5 ns on each side, counted from
+the registers' mean clock arrival. While ``scan_en`` is high each capture flop loads its scan
+input, so the half-cycle paths from ``rx_data`` and ``rx_ctrl`` to the falling-edge capture flops
+carry nothing and are excluded from setup with ``set_false_path -setup``. The scan shift
+simulation backs this exclusion: it drives random data on every functional input through the
+shift, and any capture flop that loaded its D input would corrupt the chain's output. With
+``test_mode`` high the reset pins drive the register resets directly, so they are bounded by one
+shift period and have no removal check.
+
 
 Floorplan
 ---------
@@ -623,7 +635,7 @@ does not.
      - SLVT at most 25% of the cells at each level
    * - Scan shift simulation
      - A pattern through every chain in shift mode, with ``scan_in`` changing 5 ns after the rising
-       edge
+       edge and every functional input random on both clock edges
    * - Four-state reset simulation
      - A short Icarus run from an unknown start in which no control output is unknown after reset
    * - Floorplan check (in CI)

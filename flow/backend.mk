@@ -41,28 +41,28 @@ $(BUILD)/$(1)/7_cts.sha256: $(BUILD)/$(1)/6_place.odb $(call backend_IN,$(1),cts
 	$$(call flow_stamp,$(call backend_env,$(1)))
 $(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/7_cts.sha256
 	$$(call flow_run,$(1),7_cts,env $(call backend_env,$(1)) INPUT=$(BUILD)/$(1)/6_place.odb RESULT=$$@ \
-	  openroad -exit -no_init -threads $(THREADS) flow/cts.tcl)
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/cts.tcl)
 $(1)-cts: $(BUILD)/$(1)/7_cts.odb
 
 $(BUILD)/$(1)/8_grt.sha256: $(BUILD)/$(1)/7_cts.odb $(call backend_IN,$(1),grt) FORCE
 	$$(call flow_stamp,$(call backend_env,$(1)))
 $(BUILD)/$(1)/8_grt.odb: $(BUILD)/$(1)/8_grt.sha256
 	$$(call flow_run,$(1),8_grt,env $(call backend_env,$(1)) INPUT=$(BUILD)/$(1)/7_cts.odb RESULT=$$@ \
-	  openroad -exit -no_init -threads $(THREADS) flow/grt.tcl)
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/grt.tcl)
 $(1)-grt: $(BUILD)/$(1)/8_grt.odb
 
 $(BUILD)/$(1)/9_drt.sha256: $(BUILD)/$(1)/8_grt.odb $(call backend_IN,$(1),drt) FORCE
 	$$(call flow_stamp,$(call backend_env,$(1)))
 $(BUILD)/$(1)/9_drt.odb: $(BUILD)/$(1)/9_drt.sha256
 	$$(call flow_run,$(1),9_drt,env $(call backend_env,$(1)) INPUT=$(BUILD)/$(1)/8_grt.odb RESULT=$$@ \
-	  openroad -exit -no_init -threads $(THREADS) flow/drt.tcl)
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/drt.tcl)
 $(1)-route: $(BUILD)/$(1)/9_drt.odb
 
 $(BUILD)/$(1)/9_eco.sha256: $(BUILD)/$(1)/9_drt.odb $(call backend_IN,$(1),eco) FORCE
 	$$(call flow_stamp,$(call backend_env,$(1)))
 $(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/9_eco.sha256
 	$$(call flow_run,$(1),9_eco,env $(call backend_env,$(1)) INPUT=$(BUILD)/$(1)/9_drt.odb RESULT=$$@ \
-	  openroad -exit -no_init -threads $(THREADS) flow/eco.tcl)
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl)
 $(1)-eco: $(BUILD)/$(1)/9_eco.odb
 
 $(BUILD)/$(1)/final.sha256: $(BUILD)/$(1)/9_eco.odb flow/setup.tcl flow/finish.tcl flow/$(1).tcl \
@@ -70,7 +70,7 @@ $(BUILD)/$(1)/final.sha256: $(BUILD)/$(1)/9_eco.odb flow/setup.tcl flow/finish.t
 	$$(call flow_stamp,$(call backend_final_env,$(1)))
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/final.sha256
 	$$(call flow_run,$(1),10_final,env $(call backend_final_env,$(1)) INPUT=$(BUILD)/$(1)/9_eco.odb \
-	  openroad -exit -no_init -threads $(THREADS) flow/finish.tcl)
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/finish.tcl)
 $(1)-final: $(BUILD)/$(1)/final.gds
 
 $(BUILD)/$(1)/views.sha256: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v flow/setup.tcl flow/views.tcl flow/$(1).tcl \
@@ -78,11 +78,11 @@ $(BUILD)/$(1)/views.sha256: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v flow/s
 	$$(call flow_stamp,$(foreach corner,slow typical fast,$(call backend_views_env,$(1),$(corner))))
 $(call backend_VIEWS,$(1)) &: $(BUILD)/$(1)/views.sha256
 	$$(call flow_run,$(1),11_views_slow,env $(call backend_views_env,$(1),slow) INPUT=$(BUILD)/$(1)/final.odb \
-	  openroad -exit -no_init -threads $(THREADS) flow/views.tcl)
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl)
 	$$(call flow_run,$(1),11_views_typical,env $(call backend_views_env,$(1),typical) INPUT=$(BUILD)/$(1)/final.odb \
-	  openroad -exit -no_init -threads $(THREADS) flow/views.tcl)
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl)
 	$$(call flow_run,$(1),11_views_fast,env $(call backend_views_env,$(1),fast) INPUT=$(BUILD)/$(1)/final.odb \
-	  openroad -exit -no_init -threads $(THREADS) flow/views.tcl)
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl)
 $(1)-views: $(call backend_VIEWS,$(1))
 
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-views
@@ -93,7 +93,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call backend_level,$(level))))
 runs/%_route.png: $(BUILD)/%/final.odb flow/picture.tcl
 	@mkdir -p -m 700 $(BUILD)/flow/xdg
 	$(call flow_run,$*,picture_route,env INPUT=$< RESULT=$(BUILD)/$*/final.png QT_QPA_PLATFORM=offscreen \
-	  XDG_RUNTIME_DIR=$(abspath $(BUILD)/flow/xdg) openroad -no_init -gui -threads $(THREADS) flow/picture.tcl)
+	  XDG_RUNTIME_DIR=$(abspath $(BUILD)/flow/xdg) openroad -no_init -gui -threads $(FLOW_THREADS) flow/picture.tcl)
 	convert $(BUILD)/$*/final.png -colors 16 PNG8:$@
 
 # Targets across levels

@@ -67,6 +67,14 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   foreach inst $placed {
     $inst setPlacementStatus PLACED
   }
+
+  # Legalize again with every cell free where the new cells found no room among the locked ones
+  # The top's 154 hold buffers left ten overlaps that way. The wires are routed again in any case.
+  if {[catch {check_placement -verbose}]} {
+    puts "$design: the new cells overlap, so every cell is legalized again"
+    detailed_placement
+    check_placement -verbose
+  }
   set rerouted 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -76,7 +84,6 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   }
   puts "$design: $rerouted nets lose their wires"
   global_route -end_incremental
-  check_placement -verbose
   detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
 
   # Fail on routing violations

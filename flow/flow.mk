@@ -58,10 +58,10 @@ flow_scan_IN = flow/setup.tcl flow/scan.tcl flow/$(1).tcl $($(1)_SDC) $(call flo
 flow_place_IN = flow/setup.tcl flow/place.tcl flow/$(1).tcl $($(1)_SDC) $(call flow_views,$(1))
 
 # Tool environment of a level
-flow_env = DESIGN=$(1) LEVEL_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+flow_env = DESIGN=$(1) LEVEL_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLOW_THREADS) \
   LEF_FILES="$($(1)_LEFS)" LIB_FILES="$($(1)_LIBS)" DONT_USE="$(FLOW_PLACE_DONT_USE)" SDC_FILE=$($(1)_SDC)
 flow_synth_env = DESIGN=$(1) RESULT=$(BUILD)/$(1)/1_synth.v REPORT_DIR=$(BUILD)/$(1)/reports \
-  RTL_FILES="$(FLOW_RTL)" BLACKBOXES="$($(1)_BLACKBOXES)" THREADS=$(THREADS) \
+  RTL_FILES="$(FLOW_RTL)" BLACKBOXES="$($(1)_BLACKBOXES)" THREADS=$(FLOW_THREADS) \
   LIB_SYNTH="$(FLOW_SYNTH_LIBS)" LIB_EXTRA="$($(1)_SYNTH_EXTRA)" DONT_USE="$(FLOW_SYNTH_DONT_USE)" \
   CLOCK_PERIOD_PS=$(FLOW_PERIOD_PS) ABC_DRIVER=BUFx2_ASAP7_75t_L ABC_LOAD_FF=3.898 \
   TIEHI="TIEHIx1_ASAP7_75t_L H" TIELO="TIELOx1_ASAP7_75t_L L" MIN_BUFFER="BUFx2_ASAP7_75t_L A Y"
@@ -91,45 +91,47 @@ $(BUILD)/$(1)/2_floorplan.sha256: $(BUILD)/$(1)/1_synth.v $(call flow_floorplan_
 	$$(call flow_stamp,$(call flow_env,$(1)))
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.sha256
 	$$(call flow_run,$(1),2_floorplan,env $(call flow_env,$(1)) NETLIST=$(BUILD)/$(1)/1_synth.v RESULT=$$@ \
-	  openroad -exit -no_init -threads $(THREADS) flow/floorplan.tcl)
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/floorplan.tcl)
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 
 $(BUILD)/$(1)/3_pdn.sha256: $(BUILD)/$(1)/2_floorplan.odb $(call flow_pdn_IN,$(1)) FORCE
 	$$(call flow_stamp,$(call flow_env,$(1)))
 $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.sha256
 	$$(call flow_run,$(1),3_pdn,env $(call flow_env,$(1)) INPUT=$(BUILD)/$(1)/2_floorplan.odb RESULT=$$@ \
-	  openroad -exit -no_init -threads $(THREADS) flow/pdn.tcl)
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/pdn.tcl)
 $(1)-pdn: $(BUILD)/$(1)/3_pdn.odb
 
 $(BUILD)/$(1)/4_global_place.sha256: $(BUILD)/$(1)/3_pdn.odb $(call flow_global_place_IN,$(1)) FORCE
 	$$(call flow_stamp,$(call flow_env,$(1)))
 $(BUILD)/$(1)/4_global_place.odb: $(BUILD)/$(1)/4_global_place.sha256
 	$$(call flow_run,$(1),4_global_place,env $(call flow_env,$(1)) INPUT=$(BUILD)/$(1)/3_pdn.odb RESULT=$$@ \
-	  openroad -exit -no_init -threads $(THREADS) flow/global_place.tcl)
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/global_place.tcl)
 $(1)-global_place: $(BUILD)/$(1)/4_global_place.odb
 
 $(BUILD)/$(1)/5_scan.sha256: $(BUILD)/$(1)/4_global_place.odb $(call flow_scan_IN,$(1)) FORCE
 	$$(call flow_stamp,$(call flow_env,$(1)))
 $(BUILD)/$(1)/5_scan.odb: $(BUILD)/$(1)/5_scan.sha256
 	$$(call flow_run,$(1),5_scan,env $(call flow_env,$(1)) INPUT=$(BUILD)/$(1)/4_global_place.odb RESULT=$$@ \
-	  openroad -exit -no_init -threads $(THREADS) flow/scan.tcl)
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/scan.tcl)
 $(1)-scan: $(BUILD)/$(1)/5_scan.odb
 
 $(BUILD)/$(1)/6_place.sha256: $(BUILD)/$(1)/5_scan.odb $(call flow_place_IN,$(1)) FORCE
 	$$(call flow_stamp,$(call flow_env,$(1)))
 $(BUILD)/$(1)/6_place.odb: $(BUILD)/$(1)/6_place.sha256
 	$$(call flow_run,$(1),6_place,env $(call flow_env,$(1)) INPUT=$(BUILD)/$(1)/5_scan.odb RESULT=$$@ \
-	  openroad -exit -no_init -threads $(THREADS) flow/place.tcl)
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/place.tcl)
 $(1)-place: $(BUILD)/$(1)/6_place.odb
 
 $(1)-check: $(BUILD)/$(1)/6_place.odb
 	$$(call flow_run,$(1),check_floorplan,env DESIGN=$(1) CHECK_DB=$$< SETTINGS=flow/$(1).tcl \
-	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl)
+	  openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl)
 
 # The same check on the routed layout, whose utilization counts the trees and repair buffers
-$(1)-check-final: $(BUILD)/$(1)/final.odb
-	$$(call flow_run,$(1),check_floorplan_final,env DESIGN=$(1) CHECK_DB=$$< SETTINGS=flow/$(1).tcl \
-	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl)
+# The layout is no prerequisite, so that the check never starts the flow's stages.
+$(1)-check-final: FORCE
+	@test -f $(BUILD)/$(1)/final.odb || { echo "flow: no routed layout of $(1)"; exit 1; }
+	$$(call flow_run,$(1),check_floorplan_final,env DESIGN=$(1) CHECK_DB=$(BUILD)/$(1)/final.odb SETTINGS=flow/$(1).tcl \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-global_place $(1)-scan $(1)-place $(1)-check $(1)-check-final
 endef
@@ -141,7 +143,7 @@ $(BUILD)/cfe_port/abstract.sha256: $(BUILD)/cfe_port/6_place.odb flow/setup.tcl 
 	$(call flow_stamp,$(call flow_env,cfe_port))
 $(BUILD)/cfe_port/cfe_port.lef $(BUILD)/cfe_port/cfe_port_slow.lib &: $(BUILD)/cfe_port/abstract.sha256
 	$(call flow_run,cfe_port,7_abstract,env $(call flow_env,cfe_port) INPUT=$(BUILD)/cfe_port/6_place.odb \
-	  openroad -exit -no_init -threads $(THREADS) flow/abstract.tcl)
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/abstract.tcl)
 cfe_port-abstract: $(BUILD)/cfe_port/cfe_port.lef $(BUILD)/cfe_port/cfe_port_slow.lib
 
 # Layout pictures
@@ -149,7 +151,7 @@ cfe_port-abstract: $(BUILD)/cfe_port/cfe_port.lef $(BUILD)/cfe_port/cfe_port_slo
 runs/%_place.png: $(BUILD)/%/6_place.odb flow/picture.tcl
 	@mkdir -p -m 700 $(BUILD)/flow/xdg
 	$(call flow_run,$*,picture,env INPUT=$< RESULT=$(BUILD)/$*/6_place.png QT_QPA_PLATFORM=offscreen \
-	  XDG_RUNTIME_DIR=$(abspath $(BUILD)/flow/xdg) openroad -no_init -gui -threads $(THREADS) flow/picture.tcl)
+	  XDG_RUNTIME_DIR=$(abspath $(BUILD)/flow/xdg) openroad -no_init -gui -threads $(FLOW_THREADS) flow/picture.tcl)
 	convert $(BUILD)/$*/6_place.png -colors 16 PNG8:$@
 cfe_port-picture: runs/cfe_port_place.png
 cfe_top-picture: runs/cfe_top_place.png
@@ -165,10 +167,10 @@ flow-check: cfe_port-check cfe_top-check
 # The bad settings case counts only when the check rejects it for the wrong pin edge.
 flow-ci: $(BUILD)/cfe_port/5_scan.odb
 	$(call flow_run,cfe_port,check_floorplan,env DESIGN=cfe_port CHECK_DB=$< SETTINGS=flow/cfe_port.tcl \
-	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl)
+	  openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl)
 	@echo "flow: cfe_port check_floorplan on tests/cases/check_floorplan_bad_side.tcl"
 	@if env DESIGN=cfe_port CHECK_DB=$< SETTINGS=tests/cases/check_floorplan_bad_side.tcl \
-	    openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl > $(BUILD)/cfe_port/logs/check_floorplan_bad.log 2>&1; then \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl > $(BUILD)/cfe_port/logs/check_floorplan_bad.log 2>&1; then \
 	  echo "flow-ci: check_floorplan passed the bad case"; exit 1; \
 	elif ! grep -q "FAIL  every pin on its planned edge {rx_clk on south, planned north}" $(BUILD)/cfe_port/logs/check_floorplan_bad.log; then \
 	  echo "flow-ci: check_floorplan failed the bad case for another reason"; exit 1; \
