@@ -14,3 +14,18 @@ cfe_port,setup_slack_ns,0.062638
 cfe_port,synth_cells,21682
 cfe_port,timed_endpoints,16681
 cfe_port,wire_length_um,138824
+cfe_top,bench_out_words_per_kcycle,1000
+cfe_top,bench_rx_dropped_frames,0
+cfe_top,cell_area_um2,8736.99
+cfe_top,core_area_um2,52196.4
+cfe_top,die_area_um2,53201.8
+cfe_top,excepted_endpoints,7616
+cfe_top,exceptions,21
+cfe_top,hold_slack_ns,-0.054383
+cfe_top,max_delays_ns,16.641
+cfe_top,period_ns,0.941
+cfe_top,power_mw,84.6412
+cfe_top,setup_slack_ns,-0.037465
+cfe_top,synth_cells,50834
+cfe_top,timed_endpoints,49630
+cfe_top,wire_length_um,547058

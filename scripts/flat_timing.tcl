@@ -103,6 +103,25 @@ foreach clock [all_clocks] {
 set clocks [lsort $clocks]
 puts "$script: read $::env(SDC), clocks $clocks"
 
+# Bound each partition's ingress FIFO crossings as the partition's own constraints do
+# The top's constraints see each partition as a block, so its rx_clk and core_clk crossings are named here, by the
+# partition's bound for the mode: one core period in the functional mode, one shift period in the shift mode.
+if {$level eq "cfe_top"} {
+  set bound [expr {$::env(MODE) eq "shift" ? 10000 : 941}]
+  foreach partition $partitions {
+    regexp {(\d+)$} $partition -> index
+    set rx_clock [get_clocks -quiet rx_clk$index]
+    if {$rx_clock eq ""} {
+      cannot_run $script "no clock rx_clk$index for $partition"
+    }
+    set_max_delay $bound -ignore_clock_latency -from $rx_clock -to [get_clocks core_clk]
+    set_false_path -hold -from $rx_clock -to [get_clocks core_clk]
+    set_max_delay $bound -ignore_clock_latency -from [get_clocks core_clk] -to $rx_clock
+    set_false_path -hold -from [get_clocks core_clk] -to $rx_clock
+  }
+  puts "$script: the partitions' rx_clk and core_clk crossings bounded by $bound ps"
+}
+
 # Read the parasitics, the partition's once for each copy
 # The SPEF comes after the SDC, because a load set after it is timed wrongly until the SPEF is read again.
 if {$level eq "cfe_top"} {

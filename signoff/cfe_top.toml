@@ -17,6 +17,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow; the RTL ties scan_out to 0 and leaves scan_in unused"
 
+# Inputs that the design leaves unread
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the register block treats SEQ and NONSEQ transfers alike, so only htrans[1], which marks a transfer, is read"
+
 # Implementation files
 [files]
 synth = "build/cfe_top/1_synth.v"

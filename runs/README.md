@@ -1,6 +1,6 @@
 # Runs
 
-| run | commit | level | stage reached | WNS core_clk (ps) | TNS (ps) | hold (ps) | overflow | DRC | area (um2) |
+| run | commit | level | stage reached | WNS core_clk (ps) | TNS (ps) | hold (ps) | overflow | DRC | area (um2, or cells) |
 |---|---|---|---|---|---|---|---|---|---|
 | placement-1 | 6f6d72b | cfe_port | placement | +134.1 | 0 | not run | not run | not run | 2,939 cells |
 | placement-1 | 6f6d72b | cfe_top | placement | -94.6 | -1,399 | not run | not run | not run | 8,192 cells |
@@ -8,5 +8,7 @@
 | placement-2 | 426dbb5 | cfe_top | placement | +3.8 | 0 | not run | not run | not run | 8,143 cells |
 | placement-3 | 5fb5633 | cfe_top | placement | +3.2 | 0 | not run | not run | not run | 7,844 cells |
 | route-1 | 69c4746 | cfe_port | global route (detailed route stopped) | +53.6 | 0 | +6.4 | 0 | not converged | 2,940 cells placed |
+| route-2 | 187b490 | cfe_port | GDS, sign-off OPEN (one slew item) | +62.6 | 0 | +4.0 | 0 | 0 | 3,188.5 |
+| route-3 | 7de2d4e, 5b4fe5b | cfe_top | GDS, sign-off FAIL (7 checks, listed) | -37.5 | -577 | -5.3 (func), -54.4 (shift) | 0 | 0 router, 39 deck | 8,737.0 |
 
 Each run that decided something has a record beside this table.
