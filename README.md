@@ -45,12 +45,13 @@ the SRAMs rest on their abstract models and are estimates.
 | output throughput | 1,000 words per 1,000 cycles | | 1,000 | bench workload run, runs/route-2.rst |
 | frames of known streams dropped | 0 | | 0 | bench workload run, runs/route-2.rst |
 | bench runs, RTL and gate level | all pass | 16 of 16 RTL, 24 of 24 gate level | 20 of 20 RTL; gate level fails from random starts (open) | runs/route-2.rst; runs/route-3.rst |
-| mutants caught | 85% of 30, 70% of 20 | 93.3%, 90% | 27 of 30, 16 of 20 | runs/route-2.rst; 5fb5633 |
-| coverage | 90% of lines and branches | 99.5% lines, 98.2% branches | 99.3% lines, 98.9% branches | runs/route-2.rst; 5fb5633 |
+| mutants caught | 85% of 30, 70% of 20 | 93.3%, 90% | 90%, 80% | runs/route-2.rst; runs/route-3.rst |
+| coverage | 90% of lines and branches | 99.5% lines, 98.2% branches | 99.3% lines, 98.9% branches | runs/route-2.rst; runs/route-3.rst |
 | scan shift through every chain | all pass | 2 of 2 chains | 10 of 10 chains | runs/route-2.rst, make check-scan-shift |
 
-runs/route-2.rst is the fifth sign-off run of the partition (runs/route-2.rst), on its layout built with the scripts of
-commit 187b490. runs/signoff.csv holds the figures that `signoff run --record` wrote for it.
+The partition's figures come from its fifth sign-off run (runs/route-2.rst), on its layout built with the
+scripts of commit 187b490, and the top's from its first (runs/route-3.rst). runs/signoff.csv holds the figures
+that `signoff run --record` wrote for each; the command generates that file.
 
 ## What is open
 
@@ -82,14 +83,16 @@ commit 187b490. runs/signoff.csv holds the figures that `signoff run --record` w
 
 ## Known weaknesses
 
-- Surviving mutants of the last mutant run (27 of 30 and 16 of 20 caught): a lost reset on the one-cycle
+- Surviving mutants of the top's sign-off run (27 of 30 and 16 of 20 caught, runs/route-3.rst): a lost reset on the one-cycle
   early-event register of `cfe_ptime_check` (it can differ only in the first reset cycle, while everything
   that reads it is still held in reset), the zeroing of unused cell bytes in `cfe_strip` (the merge masks the
   same bytes by length, so they never reach the outputs), a FIFO pointer clear one cycle early and FIFO
   entries loaded on every write in `cfe_async_fifo` (the core side reads each word before the next rx write
   at the specification's clock rates), the reset of `cfe_strip`'s abort counter pulse (shown only by a core
   reset shorter than the 32 ns minimum), and `hrdata` loading during wait states in `cfe_regs` (the
-  specification sets no value for `hrdata` before an access ends).
+  specification sets no value for `hrdata` before an access ends). The same run also kept a mutant that inverts
+  the reset term of a FIFO entry's load, so that the entry loads on every rx cycle outside reset; it
+  survives for the same reason as the entries loaded on every write.
 - The ingress FIFO's reset handshake has no formal proof. It rests on the minimum reset length of 32 ns and on
   the bench's reset runs.
 - The latency assertion in `cfe_port` can fire in the first cycles of a run from a random start state, before
