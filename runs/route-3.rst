@@ -52,6 +52,11 @@ Every failure stands in signoff/pending with its figure, apart from structure: `
 since the register block treats SEQ and NONSEQ alike, and its allowance was added to signoff/cfe_top.toml
 after this run.
 
+Sign-off run 2, on the same layout with that allowance and the pending list::
+
+  SIGNOFF OPEN cfe_top: 23 passed; open: gatesim, ir, drc, slack, clocks, electrical, levels
+  record: 17 of 17 figures within 2% of runs/signoff.csv
+
 Project checks (``make checks CHECK_FROM=signoff``, flat netlists of both levels with their extracted
 parasitics):
 

@@ -16,8 +16,9 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 Both levels have been taken to GDS once, and each has had a whole `signoff run`. The design is **not signed
 off**. `cfe_port` is OPEN with one item: 19 gate inputs on one 100-load net reach 0.326 ns of slew at FF
-against 0.32 ns. `cfe_top` FAILs seven checks in its first run, each listed in signoff/pending with its figure: setup,
-hold, slew, clock slew, gate-level simulation from random starts, static drop and a DRC width rule. The RTL is not
+against 0.32 ns. `cfe_top` is OPEN in its second run, with six checks on signoff/pending, each with its figure: setup
+and hold, slew, clock slew, gate-level simulation from random starts, static drop and a DRC width rule. Its
+`levels` check is open through the partition's open item. The RTL is not
 frozen yet, for the reasons given under "What is open".
 
 ## Targets and measured results
@@ -50,7 +51,7 @@ the SRAMs rest on their abstract models and are estimates.
 | scan shift through every chain | all pass | 2 of 2 chains | 10 of 10 chains | runs/route-2.rst, make check-scan-shift |
 
 The partition's figures come from its fifth sign-off run (runs/route-2.rst), on its layout built with the
-scripts of commit 187b490, and the top's from its first (runs/route-3.rst). runs/signoff.csv holds the figures
+scripts of commit 187b490, and the top's from its first and second (runs/route-3.rst). runs/signoff.csv holds the figures
 that `signoff run --record` wrote for each; the command generates that file.
 
 ## What is open

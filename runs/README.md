@@ -9,6 +9,6 @@
 | placement-3 | 5fb5633 | cfe_top | placement | +3.2 | 0 | not run | not run | not run | 7,844 cells |
 | route-1 | 69c4746 | cfe_port | global route (detailed route stopped) | +53.6 | 0 | +6.4 | 0 | not converged | 2,940 cells placed |
 | route-2 | 187b490 | cfe_port | GDS, sign-off OPEN (one slew item) | +62.6 | 0 | +4.0 | 0 | 0 | 3,188.5 |
-| route-3 | 7de2d4e, 5b4fe5b | cfe_top | GDS, sign-off FAIL (7 checks, listed) | -37.5 | -577 | -5.3 (func), -54.4 (shift) | 0 | 0 router, 39 deck | 8,737.0 |
+| route-3 | 7de2d4e, 5b4fe5b | cfe_top | GDS, sign-off OPEN (6 checks listed, levels open) | -37.5 | -577 | -5.3 (func), -54.4 (shift) | 0 | 0 router, 39 deck | 8,737.0 |
 
 Each run that decided something has a record beside this table.
