@@ -451,7 +451,9 @@ SRAMs and the crossbar wiring.
 Placement rules:
 
 * The partitions sit in port order along the south edge, each directly behind its ingress pins.
-  Channels between them are plain and at most 12 um wide.
+  Channels between them are plain and at most 12 um wide. A strip of eight rows between the die's
+  south edge and the partitions' halo holds the top's buffer for each ingress pin and the delay that
+  hold in the shift mode needs there, right under the partition's own pin.
 * Bank b sits above ``u_portb``. Its two SRAMs face each other, the west one mirrored (MY), with
   the bank's write and read registers in the channel between them and room for hold buffers on
   the SRAM inputs. Every signal pin of these macros is on one long edge, which is why they face.

@@ -25,13 +25,14 @@ cfe_top_GDS := $(BACKEND_CELL_GDS) $(BUILD)/cfe_port/final.gds
 
 # Tool environment of a back-end stage
 backend_env = $(call flow_env,$(1)) LIB_FILES="$(call backend_slow_libs,$(1))" \
-  FAST_LIB_FILES="$(call backend_fast_libs,$(1))"
+  FAST_LIB_FILES="$(call backend_fast_libs,$(1))" SHIFT_SDC_FILE=$($(1)_SHIFT_SDC)
 backend_final_env = $(call flow_env,$(1)) FILL_CELLS="$(BACKEND_FILL_CELLS)" GDS_FILES="$($(1)_GDS)" \
   FLOW_HOME=$(FLOW_HOME)
 backend_views_env = $(call flow_env,$(1)) LIB_FILES="$(call backend_$(2)_libs,$(1))" CORNER=$(2)
 
 # Stage inputs beyond the previous checkpoint
-backend_IN = flow/setup.tcl flow/$(2).tcl flow/$(1).tcl $($(1)_SDC) $($(1)_VIEW_LIBS_slow) $($(1)_VIEW_LIBS_fast)
+backend_IN = flow/setup.tcl flow/corners.tcl flow/$(2).tcl flow/$(1).tcl $($(1)_SDC) $($(1)_SHIFT_SDC) \
+  $($(1)_VIEW_LIBS_slow) $($(1)_VIEW_LIBS_fast)
 backend_VIEWS = $(foreach file,$(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc,\
   $(BUILD)/$(1)/views/$(file))
 
@@ -44,10 +45,17 @@ $(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/7_cts.sha256
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/cts.tcl)
 $(1)-cts: $(BUILD)/$(1)/7_cts.odb
 
-$(BUILD)/$(1)/8_grt.sha256: $(BUILD)/$(1)/7_cts.odb $(call backend_IN,$(1),grt) FORCE
+$(BUILD)/$(1)/7_shift.sha256: $(BUILD)/$(1)/7_cts.odb $(call backend_IN,$(1),shift_hold) FORCE
+	$$(call flow_stamp,$(call backend_env,$(1)))
+$(BUILD)/$(1)/7_shift.odb: $(BUILD)/$(1)/7_shift.sha256
+	$$(call flow_run,$(1),7_shift,env $(call backend_env,$(1)) INPUT=$(BUILD)/$(1)/7_cts.odb RESULT=$$@ \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/shift_hold.tcl)
+$(1)-shift: $(BUILD)/$(1)/7_shift.odb
+
+$(BUILD)/$(1)/8_grt.sha256: $(BUILD)/$(1)/7_shift.odb $(call backend_IN,$(1),grt) FORCE
 	$$(call flow_stamp,$(call backend_env,$(1)))
 $(BUILD)/$(1)/8_grt.odb: $(BUILD)/$(1)/8_grt.sha256
-	$$(call flow_run,$(1),8_grt,env $(call backend_env,$(1)) INPUT=$(BUILD)/$(1)/7_cts.odb RESULT=$$@ \
+	$$(call flow_run,$(1),8_grt,env $(call backend_env,$(1)) INPUT=$(BUILD)/$(1)/7_shift.odb RESULT=$$@ \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/grt.tcl)
 $(1)-grt: $(BUILD)/$(1)/8_grt.odb
 
@@ -85,7 +93,7 @@ $(call backend_VIEWS,$(1)) &: $(BUILD)/$(1)/views.sha256
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl)
 $(1)-views: $(call backend_VIEWS,$(1))
 
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-views
+.PHONY: $(1)-cts $(1)-shift $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-views
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call backend_level,$(level))))
 

@@ -7,6 +7,9 @@ set growth 0.16
 set core_margin 1.08
 set partition_master {}
 
+# Strip of rows under the partitions, in um
+set partition_strip 0
+
 # Pins, each edge in data-flow order from west to east
 # The north pins at three tracks apiece set the width.
 set pin_layer M5
@@ -63,6 +66,13 @@ set signal_layers {M2 M5}
 set place_density 0.62
 # Repair may fill the core up to the partition limit.
 set repair_utilization 58
+
+# Repair margins, in ps
+# The partition met setup with 60 ps to spare. Hold keeps 5 ps: the scan links between capture flops on the rx
+# spine hold 9.7 ps at FF, and with a margin of 10 ps repair_timing stops on them (RSZ-3009, no loads to buffer,
+# since the capture row is fixed).
+set setup_margin 0
+set hold_margin 5
 
 # Scan chains, by clock port and chain index
 set scan_chains {

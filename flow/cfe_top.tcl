@@ -9,6 +9,11 @@ set utilization 0.55
 set growth 0.16
 set core_margin 1.08
 
+# Strip of rows under the partitions, in um
+# The rx pins' buffers and their shift-mode hold delay sit in eight rows between the die's south edge and the
+# partitions' halo, right under the partitions' own rx pins. The strip holds the first M6 straps of the grid.
+set partition_strip 3.24
+
 # Macros
 # Bank b sits above partition b with its low SRAM on the west, mirrored so that both SRAMs' pins face the
 # registers in the channel between them. The descriptor SRAMs face each other at the centre in the same way.
@@ -70,13 +75,16 @@ set row_min_width 14
 
 # Power grid
 # M6 straps land on the partitions' M5 pins, M5 straps cross the SRAMs' M4 rails, and M8 and M9 carry only power.
+# With M5 straps 10.8 um apart, M7 21.6 and M8 and M9 43.2, the static drop reached 5.8%: 1.8% on average over
+# M7 and M8, and up to 41 mV at clock buffers 10 um along the rails from the one M5 strap of a channel between
+# SRAMs. The pitches are halved on M5 and quartered on M8 and M9, which carry no signal, and M7 crosses each SRAM.
 set grid_pins M9
 set straps {
-  {M5 0.12 0.072 10.8 2.0}
+  {M5 0.12 0.072 5.4 2.0}
   {M6 0.288 0.096 5.4 1.0}
-  {M7 0.544 0.096 21.6 4.0}
-  {M8 1.6 0.4 43.2 8.0}
-  {M9 1.6 0.4 43.2 8.0}
+  {M7 0.544 0.096 10.8 4.0}
+  {M8 1.6 0.4 10.8 3.0}
+  {M9 1.6 0.4 10.8 3.0}
 }
 # pdngen's default via arrays break the kit's V6 and V8 spacing, so those joins get a cut pitch.
 set grid_connects {
@@ -98,6 +106,13 @@ set signal_layers {M2 M7}
 set place_density 0.60
 # The macros already take over 70% of the core, so repair may go well beyond the placement density.
 set repair_utilization 90
+
+# Repair margins, in ps
+# Detailed routing cost the top 49 ps of setup against global route, most of it clock skew, so the tree stage and
+# the ECO repair setup to 30 ps. Hold keeps 10 ps, since flat timing read hold inside a block a few picoseconds
+# worse than the block alone.
+set setup_margin 30
+set hold_margin 10
 
 # Scan chains, by clock port and chain index
 # Chains 0 to 7 run inside the partitions and leave through their scan_out pins.

@@ -1,18 +1,7 @@
 # Clock trees
 
 # Read the slow and fast views
-# Hold is repaired at both corners, so each list is read for its own corner and setup.tcl is left none to read.
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
-set slow_libs $::env(LIB_FILES)
-set ::env(LIB_FILES) {}
-source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/corners.tcl
 puts "$design: clock trees"
 read_constraints $::env(SDC_FILE)
 set block [ord::get_db_block]
@@ -176,22 +165,20 @@ foreach root $roots {
   }
 }
 
-# Split the gates of wide roots whose registers lie far apart
-# The registers of a gate are halved at the median of their longer spread until no part spreads over more than
-# 40 um. The gate drives the first part from that part's centre, and a copy of it drives each other part, so no
-# gate's own tree has to cross the die.
+# Split a clock driver whose sinks lie far apart
+# Its sinks are halved at the median of their longer spread until no part spreads over more than the limit. The
+# driver moves to the first part's centre, and a copy of it, on the same inputs, drives each other part. Returns
+# the number of copies.
 set clones 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch $wide_roots [[$inst findITerm CLK] getNet]] < 0} {
-    continue
-  }
-  set open [list [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+proc split_driver {inst inputs output limit} {
+  global block dbu clones
+  set open [list [lmap iterm [[[$inst findITerm $output] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
   set parts {}
   while {$open ne ""} {
     set part [lindex $open 0]
     set open [lrange $open 1 end]
     set axis [expr {[spread $part 1] >= [spread $part 2] ? 1 : 2}]
-    if {[llength $part] < 2 || [spread $part $axis] <= 40 * $dbu} {
+    if {[llength $part] < 2 || [spread $part $axis] <= $limit * $dbu} {
       lappend parts $part
       continue
     }
@@ -200,25 +187,35 @@ foreach inst [$block getInsts] {
     lappend open [lrange $ordered 0 $half-1] [lrange $ordered $half end]
   }
   if {[llength $parts] < 2} {
-    continue
+    return 0
   }
   $inst setLocation {*}[centre [lindex $parts 0]]
   foreach part [lrange $parts 1 end] {
     set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_part[incr clones]"]
     $clone setLocation {*}[centre $part]
     $clone setPlacementStatus PLACED
-    foreach pin {CLK ENA SE} {
+    foreach pin $inputs {
       [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
     set net [odb::dbNet_create $block "[$clone getName]_clk"]
     $net setSigType CLOCK
-    [$clone findITerm GCLK] connect $net
+    [$clone findITerm $output] connect $net
     foreach sink $part {
       reconnect $sink $net
     }
   }
+  return [expr {[llength $parts] - 1}]
 }
-puts "$design: $clones clock gate copies for registers far apart"
+
+# Split the gates of wide roots whose registers lie far apart
+# No part of a gate's registers spreads over more than 40 um, so no gate's own tree has to cross the die.
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch $wide_roots [[$inst findITerm CLK] getNet]] >= 0} {
+    incr gate_copies [split_driver $inst {CLK ENA SE} GCLK 40]
+  }
+}
+puts "$design: $gate_copies clock gate copies for registers far apart"
 
 # Take the clock gates off their roots
 # The gates of a wide root move to a net of their own, which the tree builder spreads to them; the others come
@@ -296,6 +293,29 @@ clock_tree_synthesis -clk_nets [join [lmap net $nets {$net getName}]] \
 dict for {inst location} $drivers {
   $inst setLocation {*}$location
 }
+
+# Split the leaves whose registers lie far apart
+# The tree builder clustered one leaf of the top across an SRAM: its buffer stood below the macro and its 17
+# registers lay in two groups 37 um apart on either side, and the routed leaf reached 270 ps of clock slew at TT.
+# A leaf of the tree builder whose loads are all registers and spread over more than 30 um gets a copy of its
+# buffer for each part. The trees built here by name, such as the rx spine, are left as they stand.
+set leaf_copies 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {![string match clknet_* [$net getName]] || $driver eq "NULL" ||
+      ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set registers [lmap iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    expr {[$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]] ? [continue] : $iterm}
+  }]
+  if {[llength $loads] >= 2 && [llength $registers] == [llength $loads]} {
+    incr leaf_copies [split_driver [$driver getInst] {A} Y 30]
+  }
+}
+puts "$design: $leaf_copies leaf buffer copies for registers far apart"
 dict for {root gate_net} $gate_trees {
   [[[$gate_net getFirstOutput] getInst] findITerm A] connect $root
 }
@@ -526,25 +546,38 @@ if {$partitions ne ""} {
 # then needed a hold buffer. Within each run of flops on one clock edge the flops are grouped by the net on their
 # clock pin, in the order in which the chain first reaches each net. The first and last flop of every run keep
 # their places, so the chain's head, its edge order and its end stay as stitched.
+# A link reaches the next flop's SI directly or through buffers: the port buffer at the head, and the fanout
+# buffers that repair added where a flop's output also drives many functional loads. A walk that stopped at the
+# first buffer left 2,394 of the partition's 3,322 core flops out of the regrouping.
+proc chain_next {net seen} {
+  set nets [list $net]
+  while {$nets ne ""} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && ![dict exists $seen $inst]} {
+        return $inst
+      }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
 foreach chain $scan_chains {
   set index [lindex $chain 1]
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set order {}
-  while {$net ne "NULL"} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[[$iterm getMTerm] getName] eq "SI" && [lsearch $order $inst] < 0} {
-        lappend order $inst
-        set next [[$inst findITerm QN] getNet]
-      } elseif {[llength $order] == 0 && [[$inst getMaster] getType] eq "CORE" && [$inst findITerm Y] ne "NULL"} {
-        set next [[$inst findITerm Y] getNet]
-      }
-    }
-    set net $next
+  set seen [dict create]
+  while {[set inst [chain_next $net $seen]] ne ""} {
+    lappend order $inst
+    dict set seen $inst 1
+    set net [[$inst findITerm QN] getNet]
   }
   set runs {}
   foreach inst $order {
@@ -594,9 +627,11 @@ estimate_parasitics -placement
 report_clock_latency -scenes slow
 report_clock_latency -scenes fast
 
-# Repair setup, then hold at both corners
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+# Repair slew, capacitance and fanout, then setup with the level's margin, then hold at both corners
+# The next stage repairs hold in the shift mode.
+repair_electrical -max_utilization $repair_utilization
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

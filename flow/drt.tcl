@@ -1,16 +1,7 @@
 # Detailed route
 
 # Read the slow and fast views
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
-set ::env(LIB_FILES) {}
-source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/corners.tcl
 puts "$design: detailed route"
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)

@@ -1,16 +1,7 @@
 # Timing ECO on the routed database
 
 # Read the slow and fast views
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
-set ::env(LIB_FILES) {}
-source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/corners.tcl
 puts "$design: timing ECO"
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -50,7 +41,8 @@ puts [format "%s: before the ECO, setup %.1f ps, hold %.1f ps, %d slew and capac
 
 # Repair on the routed parasitics, moving only the new and resized cells
 # Slew and capacitance are repaired with a margin, since the scan enable's tree came out of a repair to the limit
-# up to 39 ps over it once routed again.
+# up to 39 ps over it once routed again, and with the scan controls free, since under case analysis a 100-load
+# net of the scan enable kept 0.326 ns of slew at FF against 0.32.
 # Every placed cell is locked through the legalization. The router then routes every net again on the updated
 # guides, since it routed all nets afresh over the old wires and stopped when only the changed nets had lost them.
 if {$setup < 0 || $hold < 0 || $electrical > 0} {
@@ -60,9 +52,9 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   }
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin 15 -cap_margin 15
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 5
+  repair_electrical -slew_margin 15 -cap_margin 15
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   foreach inst $placed {
     $inst setPlacementStatus PLACED

@@ -128,7 +128,8 @@ if {$partition_master eq ""} {
   set sram_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
   set pair_rows [expr {([llength $macros] / 2) * ($sram_channel - 2 * $macro_halo) * $sram_height}]
   set upper_band [expr {($cell_area * (1 + $growth) / $utilization - $pair_rows) / $core_width - $ingress_band}]
-  set core_height [expr {$partition_height + $ingress_band + $sram_height + 2 * $macro_halo + $upper_band}]
+  set core_height [expr {$partition_strip + $partition_height + $ingress_band + $sram_height + 2 * $macro_halo +
+    $upper_band}]
   puts [format "%s: partitions %.2f x %.2f um, ingress band %.2f um, band above the SRAMs %.2f um" $design \
     $partition_width $partition_height $ingress_band $upper_band]
 }
@@ -174,18 +175,19 @@ proc place_edge {edge names layer pitch {span {}}} {
   }
   puts "placed [llength $names] pins on the $edge edge"
 }
-# Place the partitions flush along the south edge of the core
+# Place the partitions in a row along the south edge of the core, above the strip of rows for their pins' cells
 if {$partitions ne ""} {
   set step [expr {round(($partition_width + $channel) * $dbu)}]
   foreach inst $partitions {
     place_macro -macro_name [$inst getName] -orientation R0 \
-      -location [list [expr {([$core xMin] + [lsearch $partitions $inst] * $step) / double($dbu)}] [expr {[$core yMin] / double($dbu)}]]
+      -location [list [expr {([$core xMin] + [lsearch $partitions $inst] * $step) / double($dbu)}] \
+        [expr {[$core yMin] / double($dbu) + $partition_strip}]]
   }
 
   # Place the SRAM row above the ingress band
   # Bank 0 and bank 3 sit centred on their partitions and the descriptor pair on the centre of the core. Banks 1
   # and 2 sit centred between them, so each bank stays above its own partition.
-  set sram_y [expr {[$core yMin] / double($dbu) + $partition_height + $ingress_band + $macro_halo}]
+  set sram_y [expr {[$core yMin] / double($dbu) + $partition_strip + $partition_height + $ingress_band + $macro_halo}]
   set banks {}
   set descriptors {}
   foreach inst $macros {
@@ -233,7 +235,7 @@ set north_pitch [expr {floor($core_width / [llength $north] / $pin_pitch) * $pin
 set north_pitch [expr {min($north_pitch, $north_pitch_tracks * $pin_pitch)}]
 set side_span [list 0 $die_height]
 if {$partitions ne ""} {
-  set side_span [list [expr {$partition_height + $core_margin}] $die_height]
+  set side_span [list [expr {$partition_strip + $partition_height + $core_margin}] $die_height]
 }
 place_edge north $north $pin_layer $north_pitch
 place_edge east $east $side_pin_layer [expr {$side_pitch_tracks * $side_pitch}] $side_span
@@ -257,23 +259,8 @@ foreach inst $partitions {
 }
 
 # Buffer every port
-# A top pin that feeds a partition pin right above it keeps no buffer, since the partition buffers its own pins.
+# A top pin that feeds a partition pin gets its buffer in the strip of rows under the partitions.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-set feedthrough {}
-foreach inst [$block getInsts] {
-  set output [$inst findITerm Y]
-  if {![string match input* [$inst getName]] || $output eq "NULL" || $partitions eq ""} {
-    continue
-  }
-  set loads [lmap iterm [[$output getNet] getITerms] {expr {$iterm eq $output ? [continue] : [$iterm getInst]}}]
-  if {[llength $loads] == 1 && [lsearch $partitions [lindex $loads 0]] >= 0} {
-    lappend feedthrough [$inst getName]
-  }
-}
-if {$feedthrough ne ""} {
-  remove_buffers {*}$feedthrough
-  puts "removed [llength $feedthrough] port buffers in front of partition pins"
-}
 
 # Place the capture row
 # Each capture input gets its port buffer in the first row and its rising and falling flops in the two rows above, centred on the pin.
@@ -329,6 +316,17 @@ if {$capture_inputs ne ""} {
 # Insert taps and end caps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# Keep the global placer out of the strip under the partitions
+# The placer spread the ingress logic into the strip, a partition's height away from the partitions' north pins,
+# and the mean spread of a clock gate's registers rose from 51 to 76 um. A soft blockage keeps global placement
+# out; legalization still puts the pins' buffers and their hold delay there.
+if {$partitions ne "" && $partition_strip > 0} {
+  set strip [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] \
+    [expr {[$core yMin] + round($partition_strip * $dbu)}]]
+  $strip setSoft
+  puts "$design: soft blockage over the strip under the partitions"
+}
 
 # Block the narrow gaps beside macros, which hold no rows
 # The placer would otherwise fill them and leave the legalizer to move those cells far.

@@ -35,11 +35,13 @@ CFE_TOP_SDC ?= constraints/cfe_top.func.sdc
 # Level inputs
 FLOW_RTL := $(sort $(wildcard rtl/*.sv))
 cfe_port_SDC = $(CFE_PORT_SDC)
+cfe_port_SHIFT_SDC := constraints/cfe_port.shift.sdc
 cfe_port_BLACKBOXES :=
 cfe_port_SYNTH_EXTRA := $(FLOW_SYNTH_EXTRA)
 cfe_port_LEFS := $(FLOW_CELL_LEFS)
 cfe_port_LIBS := $(FLOW_PLACE_LIBS)
 cfe_top_SDC = $(CFE_TOP_SDC)
+cfe_top_SHIFT_SDC := constraints/cfe_top.shift.sdc
 cfe_top_BLACKBOXES := cfe_port
 cfe_top_SYNTH_EXTRA := $(FLOW_SYNTH_EXTRA) $(foreach sram,$(FLOW_SRAMS),$(FLOW_LIB_DIR)/$(sram).lib)
 cfe_top_LEFS := $(FLOW_CELL_LEFS) $(foreach sram,$(FLOW_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \

@@ -1,17 +1,7 @@
 # Global route
 
 # Read the slow and fast views
-# Hold is repaired at both corners, so each list is read for its own corner and setup.tcl is left none to read.
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
-set ::env(LIB_FILES) {}
-source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/corners.tcl
 puts "$design: global route"
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -31,17 +21,17 @@ foreach {layer adjustment} $adjustments {
   }
 }
 
-# Space the trunks wide, and widen them on M6 and M7
-# A trunk net drives only clock buffers and gates, no register. Wires of twice the width on M2 to M5 broke
-# the kit's rect-only rule at their vias and jogs (282 markers left after ten router iterations), so they
-# keep their width there.
+# Space the trunks wide
+# A trunk net drives only clock buffers and gates, no register. Its wires keep the layer's width: twice the width
+# on M2 to M5 broke the kit's rect-only rule at vias and jogs (282 markers after ten router iterations), and on M6
+# and M7 the deck bars wire widths of an even multiple of the minimum (39 markers of M6.W.3 and M7.W.3).
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach layer {M2 M3 M4 M5 M6 M7} {
   set width [expr {[[$tech findLayer $layer] getWidth] / double([$tech getDbUnitsPerMicron])}]
   set spacing [expr {[[$tech findLayer $layer] getSpacing] / double([$tech getDbUnitsPerMicron])}]
-  lappend widths $layer [expr {$layer in {M6 M7} ? 2 * $width : $width}]
+  lappend widths $layer $width
   lappend spacings $layer [expr {2 * $spacing}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings

@@ -7,10 +7,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 
 # Repair slew, capacitance and fanout
-# Case analysis makes the scan controls constants, which repair_design leaves unbuffered, so they are freed for it.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -max_utilization $repair_utilization
-read_constraints $::env(SDC_FILE)
+repair_electrical -max_utilization $repair_utilization
 
 # Legalize
 detailed_placement

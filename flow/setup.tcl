@@ -69,6 +69,20 @@ proc read_constraints {sdc} {
   puts "read $sdc"
 }
 
+# Repair slew, capacitance and fanout with the scan controls free
+# Case analysis makes scan_en and test_mode constants, which repair_design leaves unbuffered: the clock-gate copies
+# of the tree stage once shared one unbuffered test-enable net of 246 pins. No net drives more than 24 loads, since
+# a 100-load net of the scan enable missed the slew limit at FF. The constraints are read again after the repair.
+proc repair_electrical {args} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_max_fanout 24 [current_design]
+  repair_design {*}$args
+  read_constraints $::env(SDC_FILE)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
 # Fail on unconstrained endpoints, missing clocks and loops
 # Endpoints listed in the level's settings as unchecked are left out, each with its reason there.
 proc check_constraints {} {

@@ -376,8 +376,18 @@ module cfe_port
 
   assign check_latency = check_core_edges - (frame_tagged ? check_tagged_edges : check_untagged_edges);
 
+  // The check is armed once the core reset has been seen asserted, since before it the counters and stamps hold
+  // whatever the registers powered up with.
+  logic check_armed = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (core_reset_n && desc_valid) begin
+    if (!core_reset_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (check_armed && core_reset_n && desc_valid) begin
       assert (check_latency <= 16'd19);
     end
   end
