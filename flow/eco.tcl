@@ -43,7 +43,8 @@ puts [format "%s: before the ECO, setup %.1f ps, hold %.1f ps, %d slew and capac
 # Slew and capacitance are repaired with a margin, since the scan enable's tree came out of a repair to the limit
 # up to 39 ps over it once routed again, and with the scan controls free, since under case analysis a 100-load
 # net of the scan enable kept 0.326 ns of slew at FF against 0.32.
-# Every placed cell is locked through the legalization. The router then routes every net again on the updated
+# Setup is repaired 20 ps beyond the level's margin, since routing every net again moved the partition's worst
+# setup from -7.6 to -22.9 ps. Every placed cell is locked through the legalization. The router then routes every net again on the updated
 # guides, since it routed all nets afresh over the old wires and stopped when only the changed nets had lost them.
 if {$setup < 0 || $hold < 0 || $electrical > 0} {
   set placed [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
@@ -53,7 +54,7 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
   remove_fillers
   global_route -start_incremental
   repair_electrical -slew_margin 15 -cap_margin 15
-  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  repair_timing -setup -repair_tns 100 -setup_margin [expr {$setup_margin + 20}]
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   foreach inst $placed {
