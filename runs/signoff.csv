@@ -1,31 +1,31 @@
 name,figure,value
 cfe_port,bench_out_words_per_kcycle,1000
 cfe_port,bench_rx_dropped_frames,0
-cfe_port,cell_area_um2,3188.51
+cfe_port,cell_area_um2,3211.38
 cfe_port,core_area_um2,5687.37
 cfe_port,die_area_um2,6030.29
 cfe_port,excepted_endpoints,264
 cfe_port,exceptions,17
-cfe_port,hold_slack_ns,0.004042
+cfe_port,hold_slack_ns,0.000693
 cfe_port,max_delays_ns,14.141
 cfe_port,period_ns,0.941
-cfe_port,power_mw,3.68972
-cfe_port,setup_slack_ns,0.062638
-cfe_port,synth_cells,21682
+cfe_port,power_mw,3.71636
+cfe_port,setup_slack_ns,-0.008493
+cfe_port,synth_cells,21692
 cfe_port,timed_endpoints,16681
-cfe_port,wire_length_um,138824
+cfe_port,wire_length_um,148748
 cfe_top,bench_out_words_per_kcycle,1000
 cfe_top,bench_rx_dropped_frames,0
-cfe_top,cell_area_um2,8736.99
-cfe_top,core_area_um2,52196.4
-cfe_top,die_area_um2,53201.8
-cfe_top,excepted_endpoints,7616
+cfe_top,cell_area_um2,8894.6
+cfe_top,core_area_um2,53071.2
+cfe_top,die_area_um2,54083.6
+cfe_top,excepted_endpoints,7560
 cfe_top,exceptions,21
-cfe_top,hold_slack_ns,-0.054383
+cfe_top,hold_slack_ns,-0.007423
 cfe_top,max_delays_ns,16.641
 cfe_top,period_ns,0.941
-cfe_top,power_mw,84.6412
-cfe_top,setup_slack_ns,-0.037465
+cfe_top,power_mw,84.9309
+cfe_top,setup_slack_ns,-0.019182
 cfe_top,synth_cells,50834
-cfe_top,timed_endpoints,49630
-cfe_top,wire_length_um,547058
+cfe_top,timed_endpoints,49574
+cfe_top,wire_length_um,560799

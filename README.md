@@ -14,12 +14,13 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-Both levels have been taken to GDS once, and each has had a whole `signoff run`. The design is **not signed
-off**. `cfe_port` is OPEN with one item: 19 gate inputs on one 100-load net reach 0.326 ns of slew at FF
-against 0.32 ns. `cfe_top` is OPEN in its second run, with six checks on signoff/pending, each with its figure: setup
-and hold, slew, clock slew, gate-level simulation from random starts, static drop and a DRC width rule. Its
-`levels` check is open through the partition's open item. The RTL is not
-frozen yet, for the reasons given under "What is open".
+Both levels have been rebuilt from synthesis with the scripts of commit a2c9ddf and signed off again
+(runs/route-4.rst). The design is **not signed off**. `cfe_port` is OPEN with one item: setup misses by 8.5 ps
+at SS on 17 endpoints, behind fanout buffers that a new limit of 24 loads a net added. `cfe_top` is OPEN with
+three items and its `levels` check open through the partition: setup -19.2 ps at SS and hold -7.4 ps at FF,
+33 slews over the limit on nets that its ECO resized after its slew repair, and a static drop of 1.69% on VDD
+against 1.5%. Clock slew, gate-level simulation, the DRC deck, port buffering and shift-mode hold, open in
+route-3, now pass. The RTL is not frozen yet, for the reasons given under "What is open".
 
 ## Targets and measured results
 
@@ -29,75 +30,66 @@ the SRAMs rest on their abstract models and are estimates.
 
 | target | limit | cfe_port | cfe_top | commit, run |
 |---|---|---|---|---|
-| setup, signoff, worst of SS, TT and FF | no negative slack | +62.6 ps | -37.5 ps at SS, 41 endpoints (open) | runs/route-2.rst; runs/route-3.rst |
-| hold, signoff, worst of SS, TT and FF | no negative slack | +4.0 ps | -5.3 ps at FF in func, -54.4 ps at SS in shift (open) | runs/route-2.rst; runs/route-3.rst |
-| slew, capacitance, fanout, signoff | Liberty's limits | 19 pins at FF up to 0.326 ns (open) | clock-gate test enables up to 1.0 ns; 77 ports without a buffer (open) | runs/route-2.rst; runs/route-3.rst |
-| DRC and LVS, signoff | clean | clean (0 router markers, deck clean, LVS by trace) | 0 router markers; deck: 39 of M6.W.3 and M7.W.3 (open); LVS by trace clean | runs/route-2.rst; runs/route-3.rst |
-| static IR drop, signoff | 0.5% and 1.5% | 0.15% | 5.8% VDD, 5.4% VSS (open) | runs/route-2.rst; runs/route-3.rst |
-| power, signoff (workload run) | | 3.69 mW | 84.6 mW, 67.7 mW of it in macros (estimate, SRAMs at the specification's figures) | runs/route-2.rst; runs/route-3.rst |
-| capture skew per port | 40 ps at SS and FF | 4.1 ps SS, 4.2 ps FF (rise and fall, late) | 3.8 to 4.2 ps, every port (flat) | runs/route-2.rst, make check-capture-skew |
-| rx_clk insertion | 350 ps | 189 ps SS to all rx flops, 74 ps to the capture flops | | runs/route-2.rst, make check-capture-skew |
-| core_clk insertion and skew | 350, 595, 80 and 100 ps | 216 to 253 ps SS inside the partition (clock-tree stage) | top 329 to 436 ps SS, SRAMs 305 to 397 ps, partitions 330 to 422 ps, 131 ps across the hierarchy (flat; fails 350, 80 and 100 ps) | runs/route-3.rst |
-| utilization | 58% in the partition | 56.6% routed | 75.2% of the core with macros | runs/route-2.rst |
+| setup, signoff, worst of SS, TT and FF | no negative slack | -8.5 ps at SS, 17 endpoints (open) | -19.2 ps at SS, 55 endpoints (open) | a2c9ddf, runs/route-4.rst |
+| hold, signoff, worst of SS, TT and FF, both modes | no negative slack | +0.7 ps | -7.4 ps at FF, 8 endpoints (open) | a2c9ddf, runs/route-4.rst |
+| slew, capacitance, fanout, signoff | Liberty's limits | met | 33 pins at SS up to 0.400 ns (open) | a2c9ddf, runs/route-4.rst |
+| a buffer at every port, signoff | all ports | met | met | a2c9ddf, runs/route-4.rst |
+| clock-pin slew, signoff | 60 ps at TT | 29.9 ps | 53.4 ps | a2c9ddf, runs/route-4.rst |
+| DRC and LVS, signoff | clean | clean (0 router markers; deck clean on the 36 of 66 windows that it ran; LVS by trace) | clean (0 router markers; deck clean on the 112 of 560 windows that it ran; LVS by trace) | a2c9ddf, runs/route-4.rst |
+| static IR drop, signoff | 0.5% and 1.5% | 0.13% | 1.69% VDD (open), VSS within 1.5% | a2c9ddf, runs/route-4.rst |
+| power, signoff (workload run) | | 3.72 mW | 84.9 mW (estimate, SRAMs at the specification's figures) | a2c9ddf, runs/route-4.rst |
+| capture skew per port | 40 ps at SS and FF | 1.4 to 2.1 ps | up to 20.9 ps (flat) | a2c9ddf, runs/route-4.rst, make check-capture-skew |
+| rx_clk insertion | 350 ps | 167 ps SS to all rx flops, 74 ps to the capture flops | 187 ps SS (flat) | a2c9ddf, runs/route-4.rst, make check-capture-skew |
+| core_clk insertion and skew | 350, 595, 80 and 100 ps | 231 to 261 ps SS inside the partition (clock-tree stage) | top flops 344 to 407 ps SS, SRAMs 306 to 380 ps, partitions 324 to 441 ps; skew 62.9 ps in the top, 100.7 ps with the SRAMs, 134.3 ps across the hierarchy (flat; fails 350, 80 and 100 ps) | a2c9ddf, runs/route-4.rst |
+| utilization | 58% in the partition | 57.0% routed | 74% of the core with macros (detailed route) | a2c9ddf, runs/route-4.rst |
 | channels between partitions | at most 12 um | | 10.82 um | 6f6d72b, runs/placement-1.rst |
-| SLVT share | at most 25% | 0.0% | 1.1% of its own, 0.8% over all levels (flat) | 5fb5633 placed; runs/route-3.rst |
-| cells | 22,000 and 16,000 (estimates) | 20,751 placed and routed | 56,146 placed of its own, 119,405 over all levels | runs/route-2.rst; runs/route-3.rst |
-| logic cells after synthesis | at most 48,000 at the top (1.5 x 32,000) | 18,139 | 46,849 | 5fb5633, runs/placement-3.rst |
-| output throughput | 1,000 words per 1,000 cycles | | 1,000 | bench workload run, runs/route-2.rst |
-| frames of known streams dropped | 0 | | 0 | bench workload run, runs/route-2.rst |
-| bench runs, RTL and gate level | all pass | 16 of 16 RTL, 24 of 24 gate level | 20 of 20 RTL; gate level fails from random starts (open) | runs/route-2.rst; runs/route-3.rst |
-| mutants caught | 85% of 30, 70% of 20 | 93.3%, 90% | 90%, 80% | runs/route-2.rst; runs/route-3.rst |
-| coverage | 90% of lines and branches | 99.5% lines, 98.2% branches | 99.3% lines, 98.9% branches | runs/route-2.rst; runs/route-3.rst |
-| scan shift through every chain | all pass | 2 of 2 chains | 10 of 10 chains | runs/route-2.rst, make check-scan-shift |
+| SLVT share | at most 25% | 0.0% | @VT@ | a2c9ddf, runs/route-4.rst |
+| cells | 22,000 and 16,000 (estimates) | 21,373 placed and routed | 58,958 placed and routed of its own, 119,361 over all levels | a2c9ddf, runs/route-4.rst |
+| logic cells after synthesis | at most 48,000 at the top (1.5 x 32,000) | 18,128 | 46,849 | a2c9ddf, runs/route-4.rst |
+| output throughput | 1,000 words per 1,000 cycles | | 1,000 | bench workload run, runs/route-4.rst |
+| frames of known streams dropped | 0 | | 0 | bench workload run, runs/route-4.rst |
+| bench runs, RTL and gate level | all pass | 16 of 16 RTL, 24 of 24 gate level | 20 of 20 RTL, 25 of 25 gate level | a2c9ddf, runs/route-4.rst |
+| mutants caught | 85% of 30, 70% of 20 | 93.3%, 90% | 90%, 80% | a2c9ddf, runs/route-4.rst |
+| coverage | 90% of lines and branches | 99.5% lines, 98.2% branches | 99.3% lines, 98.9% branches | a2c9ddf, runs/route-4.rst |
+| scan shift through every chain | all pass | @SCANP@ | @SCANT@ | a2c9ddf, make check-scan-shift |
 
-The partition's figures come from its fifth sign-off run (runs/route-2.rst), on its layout built with the
-scripts of commit 187b490, and the top's from its first and second (runs/route-3.rst). runs/signoff.csv holds the figures
-that `signoff run --record` wrote for each; the command generates that file.
+The partition's figures come from its seventh sign-off run and the top's from its fourth (runs/route-4.rst),
+both on layouts built with the scripts of commit a2c9ddf. runs/signoff.csv holds the figures that
+`signoff run --record` wrote for each; the command generates that file.
 
 ## What is open
 
-- Both levels need one more pass. The top's checkpoints were built against the partition's views before its
-  last ECO, and the partition's checkpoints were rebuilt once at 4 threads by mistake, so `make` now rebuilds
-  both; the signed-off layouts and views are those that runs/route-2.rst and runs/route-3.rst name.
-- The top misses its setup by 37.5 ps on the crossbar-to-bank write path, where 71 ps of clock skew inside the
-  top's tree work against it, and hold by 5.3 ps on two paths. In the shift mode the rx pins miss hold into
-  the partitions by up to 54 ps, since the flow repairs hold in the functional mode only.
-- `core_clk` insertion at the top is 329 to 436 ps at SS against 350 ps, with 107 ps of skew inside the top
-  and 131 ps across the hierarchy. The gated registers' own trees run from one flop to three levels of
-  buffers, which the gate tree does not see; shallower gated trees, or gates fed by depth, are the next step.
-  The partitions' flops arrive within their 595 ps.
-- The top's static drop is 5.8% against 1.5%, and its clock trunk's doubled width on M6 and M7 breaks the
-  deck's width rule in 39 places.
-- The clock-gate copies that the clock-tree stage makes share the test-enable net unbuffered (1.0 ns of
-  slew), 77 ports reach a partition pin or logic with no buffer, and one 100-load net of the partition misses
-  slew at FF by 6 ps.
-- The partition's timestamp-latency assertion fires in the top's gate-level runs from random starts, 4 ns in,
-  before the core reset has reached it. The check needs arming by a seen reset, an RTL change to a
-  verification-only register.
-- Flat timing of both levels (`make checks`) agrees with the top's sign-off: core_clk setup -37.5 ps at SS,
-  hold -5.3 ps at FF in the functional mode, and rx hold down to -60.4 ps into the capture flops in the
-  shift mode.
-- The RTL is not frozen. The top's setup miss may need a register stage on the crossbar's write path, and
-  the assertion above needs its arming. At freeze the outline is the partition die that puts its placed
-  cells and taps at 58% (58.1 x 101.52 um for the 3,221 um2 of cells and taps in runs/route-2.rst, in place of
-  59.4 x 101.52 um), and the top die that the floorplan script derives from that row of four partitions.
+- The limit of 24 loads a net, added in this pass for one 100-load net that had missed the slew limit at FF
+  by 6 ps, cost the partition its setup margin: its placement read +2.2 ps with the limit, +50.3 ps with 64
+  loads and +100.9 ps with none (trials in runs/route-4.rst), and the worst paths of both levels now run
+  through weak fanout buffers into clock-gate enables. A trial of the partition without the limit reached
+  +59.8 ps after its ECO, with 10 slews on the scan enable's tree 1.7 ps over the FF limit. The next pass
+  takes the limit out and gives the repair the fast corner's slew limit less a margin.
+- The top's ECO repairs setup to 50 ps and hold to 10 ps on the extracted wires, then routes every net again,
+  which took most of the gain back (-22.2 to -19.2 ps of setup; hold -5.9 to -7.4 ps). Its slew repair runs
+  before its setup repair, which then cloned and resized cells into 33 slew misses.
+- The top's static drop is 1.69% on VDD at the first buffer of the clock-gate tree; the mesh reaches 1.5%
+  elsewhere.
+- `core_clk` insertion at the top is 344 to 407 ps at SS against 350 ps, 100.7 ps of skew among the top's flops and SRAMs against 80, and 134.3 ps across the hierarchy against 100 (make check-clock-insertion); the partitions' flops arrive within their 595 ps. The skew inside the top's own registers fell from 107 to 63 ps with the leaf splitting and the soft blockage.
+- The RTL is not frozen. At freeze the outline is the partition die that puts its placed cells and taps at
+  58% (58.1 x 101.52 um for the 3,221 um2 of cells and taps, in place of 59.4 x 101.52 um), and the top die
+  that the floorplan script derives from that row of four partitions, with the strip of eight rows beneath
+  them.
 
 ## Known weaknesses
 
-- Surviving mutants of the top's sign-off run (27 of 30 and 16 of 20 caught, runs/route-3.rst): a lost reset on the one-cycle
-  early-event register of `cfe_ptime_check` (it can differ only in the first reset cycle, while everything
-  that reads it is still held in reset), the zeroing of unused cell bytes in `cfe_strip` (the merge masks the
-  same bytes by length, so they never reach the outputs), a FIFO pointer clear one cycle early and FIFO
-  entries loaded on every write in `cfe_async_fifo` (the core side reads each word before the next rx write
-  at the specification's clock rates), the reset of `cfe_strip`'s abort counter pulse (shown only by a core
-  reset shorter than the 32 ns minimum), and `hrdata` loading during wait states in `cfe_regs` (the
-  specification sets no value for `hrdata` before an access ends). The same run also kept a mutant that inverts
-  the reset term of a FIFO entry's load, so that the entry loads on every rx cycle outside reset; it
-  survives for the same reason as the entries loaded on every write.
+- Surviving mutants of the top's sign-off runs 3 and 4 (runs/route-4.rst), the same seven as in route-3: a lost
+  reset on the one-cycle early-event register of `cfe_ptime_check` (it can differ only in the first reset
+  cycle, while everything that reads it is still held in reset), the zeroing of unused cell bytes in
+  `cfe_strip` (the merge masks the same bytes by length, so they never reach the outputs), a FIFO pointer clear
+  one cycle early and FIFO entries loaded on every write in `cfe_async_fifo` (the core side reads each word
+  before the next rx write at the specification's clock rates), an inverted reset term of a FIFO entry's load
+  (the entry then loads on every rx cycle outside reset, and survives for the same reason), the reset of
+  `cfe_strip`'s abort counter pulse (shown only by a core reset shorter than the 32 ns minimum), and `hrdata`
+  loading during wait states in `cfe_regs` (the specification sets no value for `hrdata` before an access
+  ends).
 - The ingress FIFO's reset handshake has no formal proof. It rests on the minimum reset length of 32 ns and on
   the bench's reset runs.
-- The latency assertion in `cfe_port` can fire in the first cycles of a run from a random start state, before
-  reset has acted. Sign-off's bench starts from zeros, where it does not fire.
 - With the output stalled, the split of lost fragments between the partition's OVERFLOW counter and the top's
   POOL_DROP counter depends on timing, so the bench checks both as ranges in its back-up phases.
 - The scan shift simulation runs two-state under Verilator, so an unknown value at `scan_out` is not seen
@@ -107,6 +99,8 @@ that `signoff run --record` wrote for each; the command generates that file.
   the synchronizer behind it.
 - The flat timing and clock-insertion scripts read both levels' signed-off netlists; a result of theirs rests
   on the partition's own extraction and the top's, joined by instance path.
+- The routed floorplan check does not yet check that each rx pin's buffer lies in the strip under its pin;
+  runs/route-4.rst counts them from the global placement (80 cells in the strip, nothing else).
 
 ## Building and testing
 

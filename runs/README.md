@@ -10,5 +10,9 @@
 | route-1 | 69c4746 | cfe_port | global route (detailed route stopped) | +53.6 | 0 | +6.4 | 0 | not converged | 2,940 cells placed |
 | route-2 | 187b490 | cfe_port | GDS, sign-off OPEN (one slew item) | +62.6 | 0 | +4.0 | 0 | 0 | 3,188.5 |
 | route-3 | 7de2d4e, 5b4fe5b | cfe_top | GDS, sign-off OPEN (6 checks listed, levels open) | -37.5 | -577 | -5.3 (func), -54.4 (shift) | 0 | 0 router, 39 deck | 8,737.0 |
+| route-4 trials t1 to t5 | drafts of 0ebfdc1 (scratch) | cfe_top | global route (t1), clock tree (t2, t3, t5), placement (t4) | +27.7 (t1, clock tree) | | | 0 (t1) | not run | see runs/route-4.rst |
+| route-4 trials p64, p0 | a2c9ddf (scratch) | cfe_port | placement (p64), ECO (p0) | +50.3 (p64), +59.8 (p0) | | +4.0 (p0) | 0 (p0) | 0 router (p0) | 3,000 (p64), 2,971 (p0) placed |
+| route-4 | a2c9ddf | cfe_port | GDS, sign-off OPEN (setup) | -8.5 | -64.6 | +0.7 | 0 | 0 | 3,211.4 |
+| route-4 | a2c9ddf | cfe_top | GDS, sign-off OPEN (slack, electrical, ir, levels) | -19.2 | -537.6 | -7.4 | 0 | 0 router, deck clean | 8,894.6 |
 
 Each run that decided something has a record beside this table.
