@@ -144,6 +144,25 @@ open items:
 * ir: 1.69% on VDD (11.8 mV) at the clock-gate tree's first buffer, against 5.84% in route-3; VSS passes.
 * levels: open through the partition's setup item.
 
-Project checks on run 3's layout before run 4 started: capture skew PASS at both levels, SS and FF (the
-partition alone 1.4 to 2.1 ps, rx insertion 167 ps at SS; flat at the top up to 20.9 ps, since each rx pin now
-has its buffer and shift-mode delay in the strip, rx insertion 187 ps at SS).
+Project checks (``make checks CHECK_FROM=signoff``, then the rest with ``make -k``, on the signed-off netlists and
+parasitics; the same layout as runs 3 and 4):
+
+=====================  ====================================================================  ======
+check                  result                                                                verdict
+=====================  ====================================================================  ======
+capture skew           partition 1.4 to 2.1 ps, rx insertion 167 ps at SS; flat at the top    PASS
+                       up to 20.9 ps (each rx pin now has its buffer and shift-mode delay
+                       in the strip), rx insertion 187 ps at SS
+clock insertion, SS    top flops 344 to 407 ps, SRAMs 306 to 380 ps, partitions 324 to       FAIL
+                       441 ps; skew 62.9 ps in the top, 100.7 ps with the SRAMs, 134.3 ps
+                       across the hierarchy
+clock insertion, FF    2 groups over their limits                                            FAIL
+flat timing            func: core_clk setup -19.2 ps at SS (67 endpoints), hold -7.4 ps at   FAIL
+                       FF (8); shift: PASS at SS and FF
+Vt mix                 3.2% SLVT at the top, 0.7% in the partition, 1.7% over all levels     PASS
+reset simulation       no control output unknown after reset                                 PASS
+scan shift             2 chains in the partition, 10 at the top                              PASS
+=====================  ====================================================================  ======
+
+``make checks-bad`` passed before the pass (every script failed its bad case). CI (``.ci/run`` on a clean clone
+of c731b94): 8 passed, 0 failed.

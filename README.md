@@ -43,7 +43,7 @@ the SRAMs rest on their abstract models and are estimates.
 | core_clk insertion and skew | 350, 595, 80 and 100 ps | 231 to 261 ps SS inside the partition (clock-tree stage) | top flops 344 to 407 ps SS, SRAMs 306 to 380 ps, partitions 324 to 441 ps; skew 62.9 ps in the top, 100.7 ps with the SRAMs, 134.3 ps across the hierarchy (flat; fails 350, 80 and 100 ps) | a2c9ddf, runs/route-4.rst |
 | utilization | 58% in the partition | 57.0% routed | 74% of the core with macros (detailed route) | a2c9ddf, runs/route-4.rst |
 | channels between partitions | at most 12 um | | 10.82 um | 6f6d72b, runs/placement-1.rst |
-| SLVT share | at most 25% | 0.0% | @VT@ | a2c9ddf, runs/route-4.rst |
+| SLVT share | at most 25% | 0.7% | 3.2% of its own, 1.7% over all levels (flat) | a2c9ddf, runs/route-4.rst |
 | cells | 22,000 and 16,000 (estimates) | 21,373 placed and routed | 58,958 placed and routed of its own, 119,361 over all levels | a2c9ddf, runs/route-4.rst |
 | logic cells after synthesis | at most 48,000 at the top (1.5 x 32,000) | 18,128 | 46,849 | a2c9ddf, runs/route-4.rst |
 | output throughput | 1,000 words per 1,000 cycles | | 1,000 | bench workload run, runs/route-4.rst |
@@ -51,7 +51,7 @@ the SRAMs rest on their abstract models and are estimates.
 | bench runs, RTL and gate level | all pass | 16 of 16 RTL, 24 of 24 gate level | 20 of 20 RTL, 25 of 25 gate level | a2c9ddf, runs/route-4.rst |
 | mutants caught | 85% of 30, 70% of 20 | 93.3%, 90% | 90%, 80% | a2c9ddf, runs/route-4.rst |
 | coverage | 90% of lines and branches | 99.5% lines, 98.2% branches | 99.3% lines, 98.9% branches | a2c9ddf, runs/route-4.rst |
-| scan shift through every chain | all pass | @SCANP@ | @SCANT@ | a2c9ddf, make check-scan-shift |
+| scan shift through every chain | all pass | 2 of 2 chains | 10 of 10 chains | a2c9ddf, make check-scan-shift |
 
 The partition's figures come from its seventh sign-off run and the top's from its fourth (runs/route-4.rst),
 both on layouts built with the scripts of commit a2c9ddf. runs/signoff.csv holds the figures that
