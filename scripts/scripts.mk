@@ -64,13 +64,32 @@ check_run = @mkdir -p $(CHECK_OUT)/reports && set -o pipefail && \
   $(1) 2>&1 | tee $(CHECK_OUT)/reports/$(2).log | awk '!/^(Warning|OpenSTA|License|This |under |$$)/'
 
 # Capture skew of each level at each corner
+# Each run writes its table afresh, so the report never reads one left by an earlier run.
+capture_table = $(CHECK_OUT)/reports/capture_skew_$(1)_$(2).tsv
+capture_skew_run = rm -f $(call capture_table,$(1),$(2)) && env $(call check_env,$(1),$(2),func) \
+  REPORT=$(CHECK_OUT)/reports/capture_skew_$(1)_$(2).txt TABLE=$(call capture_table,$(1),$(2)) \
+  sta -no_init -exit scripts/capture_skew.tcl
 define check_capture_skew
 check-capture-skew-$(1)-$(2): $(check_sources)
-	$$(call check_run,env $(call check_env,$(1),$(2),func) REPORT=$(CHECK_OUT)/reports/capture_skew_$(1)_$(2).txt \
-	  sta -no_init -exit scripts/capture_skew.tcl,capture_skew_$(1)_$(2))
+	$$(call check_run,$(call capture_skew_run,$(1),$(2)),capture_skew_$(1)_$(2))
 check-capture-skew: check-capture-skew-$(1)-$(2)
+
+# Let a missed limit through to the report, which judges the same table
+capture-table-$(1)-$(2): $(check_sources)
+	$$(call check_run,$(call capture_skew_run,$(1),$(2)),capture_skew_$(1)_$(2)) || \
+	  echo "capture-report: capture_skew failed on $(1) at $(2), the report judges what its table holds"
 endef
 $(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),$(eval $(call check_capture_skew,$(level),$(corner)))))
+
+# Capture skew report of each level, both corners per port
+define capture_report
+capture-report-$(1): $(foreach corner,$(CHECK_CORNERS),capture-table-$(1)-$(corner))
+	$$(call check_run,env LEVEL=$(1) REPORT=$(CHECK_OUT)/reports/capture_report_$(1).txt \
+	  TABLES="$(foreach corner,$(CHECK_CORNERS),$(call capture_table,$(1),$(corner)))" \
+	  tclsh scripts/capture_report.tcl,capture_report_$(1))
+capture-report: capture-report-$(1)
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call capture_report,$(level))))
 
 # Clock insertion across the hierarchy at each corner
 define check_clock_insertion
@@ -130,7 +149,33 @@ check-scan-shift-bad:
 	@echo "check-scan-shift-bad: PASS"
 .PHONY: check-scan-shift-bad
 
-checks: check-capture-skew check-clock-insertion check-flat-timing check-vt-mix check-reset-sim check-scan-shift
+# Show that the capture report fails on a faulty table
+# The good tables must pass, so that each bad case fails on its own fault. A case counts only when the report's
+# exit status, its verdict and the line naming the fault all agree.
+define capture_report_case
+	@echo "check-capture-report-bad: $(1), expecting $(3)"
+	@env LEVEL=cfe_port REPORT=$(CHECK_OUT)/bad/capture_report_$(1).txt \
+	  TABLES="tests/cases/capture_table_$(2)SS.tsv tests/cases/capture_table_FF.tsv" tclsh scripts/capture_report.tcl \
+	  > $(CHECK_OUT)/bad/capture_report_$(1).log 2>&1; status=$$?; \
+	grep -E '^capture_report: cfe_port: ' $(CHECK_OUT)/bad/capture_report_$(1).log | tail -n 1; \
+	if [ "$(3)" = PASS ]; then expected=0; else expected=1; fi; \
+	if [ $$status -ne $$expected ] || ! grep -q '^capture_report: cfe_port: $(3)' $(CHECK_OUT)/bad/capture_report_$(1).log || \
+	  ! grep -qF '$(4)' $(CHECK_OUT)/bad/capture_report_$(1).log; then \
+	  echo "check-capture-report-bad: FAIL ($(1) did not end with $(3) on its fault, see $(CHECK_OUT)/bad/capture_report_$(1).log)"; \
+	  exit 1; fi
+endef
+check-capture-report-bad:
+	@mkdir -p $(CHECK_OUT)/bad
+	$(call capture_report_case,good,,PASS,report in)
+	$(call capture_report_case,missing_input,missing_input_,FAIL,SS: no fall-edge capture row for rx_ctrl[1])
+	$(call capture_report_case,missing_edge,missing_edge_,FAIL,SS: no fall-edge capture row for rx_data[5])
+	$(call capture_report_case,unparsed,unparsed_,FAIL,line 12: not understood: input rx_clk rx_data[3] rise)
+	$(call capture_report_case,truncated,truncated_,FAIL,has no end line)
+	$(call capture_report_case,wide,wide_,FAIL,rx_clk  SS rise late  spread  46.0 ps (limit 40 ps) FAIL)
+	@echo "check-capture-report-bad: PASS"
+.PHONY: check-capture-report-bad
+
+checks: capture-report check-clock-insertion check-flat-timing check-vt-mix check-reset-sim check-scan-shift
 
 # Show that each script fails on its bad case
 # The cases have no parasitics, so they run as estimates on an empty SPEF. A case counts only when its script
@@ -166,10 +211,13 @@ checks-bad:
 	$(call check_bad,scan_shift,env LEVEL=cfe_port LIBS="$(call check_libs,SS)" PORT_NETLIST=tests/cases/bad_port.v \
 	  SCAN_SHIFT_OUT=$(CHECK_OUT)/bad/scan_shift scripts/scan_shift.sh)
 	@$(MAKE) -s check-scan-shift-bad CHECK_OUT=$(CHECK_OUT)
+	@$(MAKE) -s check-capture-report-bad CHECK_OUT=$(CHECK_OUT)
 	@echo "checks-bad: every script failed its bad case, as it must"
 
-.PHONY: checks checks-bad check-capture-skew check-clock-insertion check-flat-timing check-vt-mix check-reset-sim \
-  check-scan-shift $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level)) \
+.PHONY: checks checks-bad check-capture-skew capture-report check-clock-insertion check-flat-timing check-vt-mix \
+  check-reset-sim check-scan-shift $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level)) \
   $(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),check-capture-skew-$(level)-$(corner))) \
+  $(foreach level,$(CHECK_LEVELS),capture-report-$(level) \
+    $(foreach corner,$(CHECK_CORNERS),capture-table-$(level)-$(corner))) \
   $(foreach corner,$(CHECK_CORNERS),check-clock-insertion-$(corner)) \
   $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),check-flat-timing-$(mode)-$(corner)))
