@@ -50,30 +50,226 @@ Levels and sizes
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 18 22 26
+   :widths: 12 22 22 18 26
 
    * - Level
      - Module and instances
-     - Cells (estimate)
+     - Logic cells after synthesis
      - Macros
      - Sign-off configuration
    * - Partition
      - ``cfe_port``, placed as ``u_port0`` to ``u_port3`` in port order
-     - 22,000 each
+     - 18,128 each (planned 22,000)
      - none
      - ``signoff/cfe_port.toml``
    * - Top
      - ``cfe_top``, once
-     - 16,000 of its own
+     - 46,849 of its own (planned 16,000)
      - 8 ``fakeram_256x64``, 2 ``fakeram7_256x32``
      - ``signoff/cfe_top.toml``
 
 ``cfe_port`` is hardened once and instantiated four times without parameter overrides. Its size is
-set by ``STREAM_ENTRIES`` in ``cfe_pkg``, which is 16 and may move within 10 to 16 to bring the
-partition nearest 22,000 cells after the first synthesis. Global stream numbers are
-16 x port + entry, and they address the 256 descriptor slots as {stream, seq mod 4}. The top's
-per-stream state in flops is sized for 4 x ``STREAM_ENTRIES`` streams. The SRAMs are instantiated
-only through ``cfe_sram_256x64`` and ``cfe_sram_256x32``.
+set by ``STREAM_ENTRIES`` in ``cfe_pkg``, which may lie between 10 and 16 and was meant to bring
+the partition nearest 22,000 cells. At 16, the top of that range, the partition synthesizes to
+18,128 logic cells, so ``STREAM_ENTRIES`` is 16. Global stream numbers are 16 x port + entry, and
+they address the 256 descriptor slots as {stream, seq mod 4}. The top's per-stream state in flops
+is sized for 4 x ``STREAM_ENTRIES`` streams. The SRAMs are instantiated only through
+``cfe_sram_256x64`` and ``cfe_sram_256x32``.
+
+Cells per unit
+~~~~~~~~~~~~~~
+
+A logic cell is a synthesized cell other than a buffer or a tie cell, as the flow and the
+sign-off's size check count them. The planned 22,000 and 16,000 cells were estimates made before
+any synthesis. The flow's synthesis in route-6 (commit 575b131, ``make cfe_port-synth
+cfe_top-synth``) gave 18,128 logic cells for the partition and 46,849 for the top's own logic. The
+top is 2.9 times its estimate and 1,151 cells under the sign-off's size ceiling of 48,000.
+
+Most of the top's cells hold or load state. It has 11,621 flops, more than two thirds of the
+whole estimate. The kit's flop has only an inverted output, so most flops drive an inverter, and
+the load enables and synchronous resets of most registers map to a NAND2 and an OA211 cell per
+bit. In the flat netlist the flops and these three cell types (5,665 INV, 5,896 NAND2 and 3,766
+OA211) make up 26,948 of the 46,849 logic cells.
+
+The flat synthesis gives no figure per unit. The tables below come from
+``scripts/unit_cells.sh`` at commit d16f966, whose RTL and synthesis settings are those of
+route-6. For each level the script runs ``flow/synth.tcl`` twice with the flow's own settings.
+The first run is the flow's, and it gives the totals above again. The second keeps the
+hierarchy (``read_slang --keep-hierarchy`` and ``synth`` without ``-flatten``), and the script
+sums each unit's modules from its ``stat`` report. With the hierarchy kept, synthesis cannot
+share or remove logic across unit boundaries, so the totals come out higher, with 19,265 logic
+cells in the partition (6.3% more than the flat run) and 50,527 in the top (7.9% more). The flops
+agree (4,014 in both runs of the partition, 11,653 against 11,621 in the top), so the difference
+is almost all combinational logic. Take the shares from these tables and the size from the flat
+totals. ``scripts/unit_cells.sh`` writes its tables to ``build/h_scripts/unit_cells/`` in about two
+minutes, and fails when a synthesis fails or a unit is missing from the hierarchy.
+
+.. list-table:: ``cfe_port``, synthesis with the hierarchy kept
+   :header-rows: 1
+   :widths: 20 10 8 8 54
+
+   * - Unit
+     - Logic cells
+     - Share
+     - Flops
+     - Where the cells go
+   * - ``u_capture``
+     - 144
+     - 0.7%
+     - 72
+     - 36 capture flops and the 36-bit word register
+   * - ``u_decode``
+     - 34
+     - 0.2%
+     - 1
+     - code decoding in the word stage
+   * - ``u_fifo``
+     - 1,923
+     - 10.0%
+     - 678
+     - 16 words of 37 bits (592 flops) behind 16 clock gates, the read register, the Gray
+       pointers and their synchronizers
+   * - ``u_crc``
+     - 876
+     - 4.5%
+     - 33
+     - the 32-bit state, advanced 32 bits a cycle, with tails of 1 to 4 bytes
+   * - ``u_parser``
+     - 774
+     - 4.0%
+     - 184
+     - header offsets with and without VLAN, and the ID, timestamp and length fields held for
+       the match
+   * - ``u_table``
+     - 7,099
+     - 36.8%
+     - 1,301
+     - 16 entries of 81 bits (64-bit ID, 16-bit format, enable) behind 16 clock gates, each bit
+       with its load and reset logic, and 16 parallel 64-bit compares
+   * - ``u_stamp``
+     - 548
+     - 2.8%
+     - 174
+     - the 64-bit time sample and the 110-bit descriptor register
+   * - ``u_strip``
+     - 896
+     - 4.7%
+     - 167
+     - the 128-bit cell being packed, the remaining length and the close status
+   * - ``u_cell_buffer``
+     - 2,971
+     - 15.4%
+     - 1,102
+     - seven stored cells of 136 bits (952 flops) behind 7 clock gates, and the 137-bit output
+       register, which is the buffer's eighth cell
+   * - ``u_regs``
+     - 3,990
+     - 20.7%
+     - 299
+     - seven 32-bit counters (224 flops) with their incrementers, and the read-back of the 16
+       table entries
+   * - ``u_rx_reset_sync``
+     - 7
+     - 0.0%
+     - 2
+     - the rx reset synchronizer
+   * - ``cfe_port`` itself
+     - 3
+     - 0.0%
+     - 1
+     - the registered core reset
+   * - Total
+     - 19,265
+     - 100%
+     - 4,014
+     - 18,128 logic cells and 4,014 flops in the flat run
+
+The stream table (36.8%) and the register block that reads it back and counts (20.7%) hold more
+than half of the partition. ``u_table`` alone takes about 444 logic cells per entry.
+
+.. list-table:: ``cfe_top``, synthesis with the hierarchy kept
+   :header-rows: 1
+   :widths: 20 10 8 8 54
+
+   * - Unit
+     - Logic cells
+     - Share
+     - Flops
+     - Where the cells go
+   * - ``u_ingress0`` to ``u_ingress3``
+     - 3,126 to 3,130 each
+     - 6.2% each
+     - 992 to 993 each
+     - nine fragment contexts of 52 bits (468 flops) behind 9 clock gates, a two-entry skid
+       buffer of 138-bit bank requests (276 flops), and the registered descriptor (109 flops)
+   * - ``u_xbar``
+     - 2,734
+     - 5.4%
+     - 24
+     - a 4-to-1 selection of 138-bit requests and a round-robin arbiter for each bank. It holds
+       only its grants, because the waiting requests stay in the ingresses' skid buffers.
+   * - ``u_pool``
+     - 5,702
+     - 11.3%
+     - 1,587
+     - the write and read registers of each bank (4 x 268 flops, 2,228 logic cells), the page
+       link table of 64 six-bit links (384 flops) with its read ports, the 64-bit free bitmap and
+       the page allocation
+   * - ``u_reorder``
+     - 10,341
+     - 20.5%
+     - 2,249
+     - the state of 64 streams, 19 bits and a 9-bit age stamp each (1,792 flops) behind 64 clock
+       gates, the 64-to-1 read of one stream's state and its write-back, and the pick, read and
+       decide pipeline
+   * - ``u_ptime_check``
+     - 2,005
+     - 4.0%
+     - 262 (230 in the flat run)
+     - the wrap-aware compares of each key against the time and the maximum transit, and each
+       port's previous key (128 flops) for records with tv = 0
+   * - ``u_merge``
+     - 6,988
+     - 13.8%
+     - 1,853
+     - the six-cell output buffer (768 data and 120 control flops), four release queues of three
+       55-bit entries (660 flops), the two-word skid buffer and the output register, the order
+       matrix and its key compares, and 24 clock gates
+   * - ``u_ptp_time``
+     - 1,849
+     - 3.7%
+     - 190
+     - the 92-bit time, the 64-bit register in which a load or step waits, and the registered
+       fraction output, with the 64-bit and 28-bit adds
+   * - ``u_regs``
+     - 8,192
+     - 16.2%
+     - 1,448 (1,446 in the flat run)
+     - the 28 counters of 32 bits, seven for each port (896 flops), with their incrementers and
+       read-back, the load, step, rate, transit and timeout registers (256 flops), and the
+       AHB-Lite slave with its bridge
+   * - ``u_core_reset``, ``u_hclk_reset``
+     - 7 each
+     - 0.0%
+     - 2 each
+     - the reset synchronizers
+   * - ``cfe_top`` itself
+     - 194
+     - 0.4%
+     - 65
+     - the ``time_ns`` register to the partitions (64 flops) and their reset register
+   * - Total
+     - 50,527
+     - 100%
+     - 11,653
+     - 46,849 logic cells and 11,621 flops in the flat run
+
+The ingresses, the reorder unit, the registers and the merge take three quarters of the top. Their
+fragment contexts, per-stream state, queues, buffers and counters are all held in flops, as the
+plan places them.
+
+Link rate and pool
+~~~~~~~~~~~~~~~~~~
 
 The main sizes follow from the link rate and the pool.
 
@@ -390,63 +586,74 @@ shift period and have no removal check.
 Floorplan
 ---------
 
-The outline is a rectangle fixed at RTL freeze. The first estimate, at 0.16 um2 a cell after scan,
-clock tree and repair, was a partition core of about 60 x 100 um at 58% and a die of about
-300 x 200 um. The floorplan script derives the outline from each synthesis in the same way, and at
-RTL freeze its result becomes the outline.
+The outline is a rectangle fixed at RTL freeze. The floorplan script derives it from the scan
+netlist of each synthesis, and the result of route-6 became the outline at RTL freeze:
+59.40 x 99.90 um for the partition and 272.16 x 197.10 um for the top. The plan's first estimate,
+at 0.16 um2 a cell, had been a partition core of about 60 x 100 um and a die of about
+300 x 200 um.
 
 The partition's width is set by its north edge, which holds 389 core-domain pins and 6 scan pins
 at three M5 tracks apiece. That is 395 x 3 x 0.048 um = 56.9 um, rounded up to 57.24 um in steps of
 10 sites. The south edge holds the 20 rx pins, centred, and behind them the 36 capture flops
 (1.35 um each, 48.6 um in one row) with ``rx_clk`` entering at the middle of the row. The height is
-the scan netlist's cell area, grown by a sixth for clock tree, repair and hold buffers, over
-0.58 x 57.24 um. At 22,000 cells and 3,520 um2 after growth that is 106.0 um, rounded up to
-106.38 um in steps of two rows. With a margin of 1.08 um on each side the partition is
-59.40 x 108.54 um. A round 60 x 100 um core would already be at 58.7%.
+the scan netlist's cell area, grown by 14% for clock tree, repair and hold buffers, over
+0.58 x 57.24 um. In route-6 the scan netlist held 2,841.4 um2 of cells, which gives 97.57 um,
+rounded up to 97.74 um in steps of two rows. With a margin of 1.08 um on each side the partition
+is 59.40 x 99.90 um. Routed, its cells and taps fill 57.6% of the core (partition sign-off
+run 10).
+
+The top's width is the row of partitions with 10.8 um channels, 4 x 59.40 + 3 x 10.8 = 270.0 um
+of core, or 272.16 um with the margins. Its height is the sum of these rows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 18 52
+   :widths: 24 14 62
 
    * - Row, south to north
      - Height
      - Derivation
+   * - Strip
+     - 3.24 um
+     - eight rows for the rx pins' buffers and their shift-mode hold delay, and the partitions'
+       halo
    * - Partitions
-     - 108.54 um
-     - A 12 um west column for ``cfe_regs``, the four partitions, three channels of 12 um and a
-       12 um east column give the width, 12 + 4 x 59.40 + 3 x 12 + 12 = 297.6 um, rounded up to
-       302.4 um.
-   * - Ingress row
-     - 31 um
-     - Four 128-bit write paths with address reach all four banks, about 560 horizontal wires. M4
-       and M6 give 36 tracks per um, and with half of them free 560 wires need 31 um.
+     - 99.90 um
+     - the partition's outline
+   * - Ingress band
+     - 16.20 um
+     - the ingress registers above each partition and the crossbar's wires to the banks. The
+       plan's count of about 560 wires asked for 31 um. 16.2 um routed without overflow in
+       route-6, although the incremental route after the timing repair overflowed a few gcells of
+       this band by one track.
    * - SRAM row
-     - 48 um
-     - 42 um macros with 3 um halos. The macros take 150.5 um of the width.
-   * - Logic row
-     - 20 um
-     - merge, output skid, read mux, gPTP time and reorder logic
+     - 44.16 um
+     - 42 um macros with 1.08 um halos. The five pairs and their register channels take
+       236.9 um of the width.
+   * - Upper band
+     - 31.36 um
+     - the rest of the top's cells, whose scan-netlist area (7,593.5 um2 in route-6) is grown by
+       16% and taken at 55%, less what the register channels between the SRAM pairs hold, over the
+       core width
    * - Die
-     - about 210 um
-     - about 305 x 210 um with the core margins
+     - 197.10 um
+     - 194.86 um of rows, rounded up to 194.94 um in steps of two rows, and the margins
 
-The top's own cells take about 2,560 um2, about 8% of the 31,900 um2 of the die outside the
-partitions and SRAMs, because the die's width is set by the partitions and its height by the
-SRAMs and the crossbar wiring.
+Routed, the top's own cells take 8,855.9 um2 (top sign-off run 8), about 39% of the 22,577 um2
+of core outside the partitions and SRAMs.
 
 ::
 
-    north: core_clk, core_rst_n, out_*
-   +--------------------------------------------------------------+
-   | AHB  | merge, output skid, read mux, gPTP time, reorder       |
-   | regs |--------------------------------------------------------|
-   |      | [B0 pair]  [B1 pair]  [D0][D1]  [B2 pair]  [B3 pair]   |
-   |      |--------------------------------------------------------|
-   |      | ingress 0  | ingress 1  | ingress 2  | ingress 3       |
-   |------+--------------------------------------------------------|
-   | [ u_port0 ]  [ u_port1 ]  [ u_port2 ]  [ u_port3 ]            |
-   +--------------------------------------------------------------+
-    south: rx_*0 to rx_*3, each under its partition
+         north: out_*, core_rst_n, core_clk
+       +--------------------------------------------------------+
+  west | merge, output skid, read mux, gPTP time, reorder, regs | east
+  AHB  |--------------------------------------------------------| test
+       | [B0 pair]  [B1 pair]  [D0][D1]  [B2 pair]  [B3 pair]   |
+       |--------------------------------------------------------|
+       | ingress 0   | ingress 1   | ingress 2   | ingress 3    |
+       | [ u_port0 ]   [ u_port1 ]   [ u_port2 ]   [ u_port3 ]  |
+       | strip                                                  |
+       +--------------------------------------------------------+
+         south: rx_*0 to rx_*3, each under its partition
 
 Placement rules:
 
@@ -499,6 +706,14 @@ figure well below it. ``hclk`` serves only ``cfe_regs``.
 
 The hold side of the capture budget limits the ``rx_clk`` spine. A late clock must stay within
 240 ps - t_hold of the data delay, so the spine is kept short rather than the data delayed.
+
+No constraint file of either level limits slew on clock paths. None of the SDC files in
+``constraints/`` sets ``set_max_transition``, with ``-clock_path`` or without it. Clock slew is
+judged by the sign-off's clock check instead, which holds the slew at every register's clock pin
+to 60 ps at the typical corner, its limit for ASAP7. Neither level's limits change that bar. In
+route-6 it read 30.0 ps in the partition (sign-off run 10) and 36.9 ps at the top (sign-off
+runs 7 and 8). Separately, the sign-off's electrical check holds every pin to the libraries' own
+slew limit of 320 ps.
 
 
 Power
