@@ -1,24 +1,27 @@
 # Runs
 
-| run | commit | level | stage reached | WNS core_clk (ps) | TNS (ps) | hold (ps) | overflow | DRC | area (um2, or cells) |
-|---|---|---|---|---|---|---|---|---|---|
-| placement-1 | 6f6d72b | cfe_port | placement | +134.1 | 0 | not run | not run | not run | 2,939 cells |
-| placement-1 | 6f6d72b | cfe_top | placement | -94.6 | -1,399 | not run | not run | not run | 8,192 cells |
-| placement-2 | 426dbb5 | cfe_port | placement | +124.0 | 0 | not run | not run | not run | 2,940 cells |
-| placement-2 | 426dbb5 | cfe_top | placement | +3.8 | 0 | not run | not run | not run | 8,143 cells |
-| placement-3 | 5fb5633 | cfe_top | placement | +3.2 | 0 | not run | not run | not run | 7,844 cells |
-| route-1 | 69c4746 | cfe_port | global route (detailed route stopped) | +53.6 | 0 | +6.4 | 0 | not converged | 2,940 cells placed |
-| route-2 | 187b490 | cfe_port | GDS, sign-off OPEN (one slew item) | +62.6 | 0 | +4.0 | 0 | 0 | 3,188.5 |
-| route-3 | 7de2d4e, 5b4fe5b | cfe_top | GDS, sign-off OPEN (6 checks listed, levels open) | -37.5 | -577 | -5.3 (func), -54.4 (shift) | 0 | 0 router, 39 deck | 8,737.0 |
-| route-4 trials t1 to t5 | drafts of 0ebfdc1 (scratch) | cfe_top | global route (t1), clock tree (t2, t3, t5), placement (t4) | +27.7 (t1, clock tree) | | | 0 (t1) | not run | see runs/route-4.rst |
-| route-4 trials p64, p0 | a2c9ddf (scratch) | cfe_port | placement (p64), ECO (p0) | +50.3 (p64), +59.8 (p0) | | +4.0 (p0) | 0 (p0) | 0 router (p0) | 3,000 (p64), 2,971 (p0) placed |
-| route-4 | a2c9ddf | cfe_port | GDS, sign-off OPEN (setup) | -8.5 | -64.6 | +0.7 | 0 | 0 | 3,211.4 |
-| route-4 | a2c9ddf | cfe_top | GDS, sign-off OPEN (slack, electrical, ir, levels) | -19.2 | -537.6 | -7.4 | 0 | 0 router, deck clean | 8,894.6 |
-| route-5 | 07ad389 | cfe_port | GDS, sign-off PASS (run 9) | +61.1 | 0 | +1.5 | 0 | 0 | 3,195.9 |
-| route-5 | 4fe4f30 | cfe_top | GDS, sign-off FAIL (run 5: crossings, routing, ir, drc, lvs; slack and electrical open) | +26.6 | 0 | -1.3 | 0 | 33,931 router, 28,456 deck | 8,807.9 |
-| route-5 | 4ac961d | cfe_top | GDS, sign-off OPEN (run 6: slack, electrical) | +26.1 | 0 | -0.18 | 0 | 0 router, deck clean | 8,794.8 |
-| route-6 | 953189c (reproduced by 575b131) | cfe_port | GDS, sign-off PASS (run 10) | +59.6 | 0 | +2.8 | 0 | 0 | 3,188.8 |
-| route-6 trials 1 to 6 | drafts of 575b131 (stopped runs, scratch) | cfe_top | clock tree (1, 3, 4, 6), global route (2, 5) | | | -46.5 (5, global route) | 0 (5) | not run | see runs/route-6.rst |
-| route-6 | 575b131 | cfe_top | GDS, sign-off FAIL (run 7: ir and a stale slack row; electrical open), OPEN (run 8: ir, electrical) | +34.4 | 0 | +7.6 | 0 | 0 router, deck clean | 8,855.9 |
+| run | commit | level | stage reached | WNS core_clk (ps) | TNS (ps) | hold (ps) | overflow | DRC | cell area (um2) | cells placed |
+|---|---|---|---|---|---|---|---|---|---|---|
+| placement-1 | 6f6d72b | cfe_port | placement | +134.1 | 0 | not run | not run | not run | 2,939 | 19,114 |
+| placement-1 | 6f6d72b | cfe_top | placement | -94.6 | -1,399 | not run | not run | not run | 8,192 | 53,465 |
+| placement-2 | 426dbb5 | cfe_port | placement | +124.0 | 0 | not run | not run | not run | 2,940 | |
+| placement-2 | 426dbb5 | cfe_top | placement | +3.8 | 0 | not run | not run | not run | 8,143 | 52,611 |
+| placement-3 | 5fb5633 | cfe_top | placement | +3.2 | 0 | not run | not run | not run | 7,844 | 49,555 |
+| route-1 | 69c4746 | cfe_port | global route (detailed route stopped) | +53.6 | 0 | +6.4 | 0 | not converged | 2,940 placed | |
+| route-2 | 187b490 | cfe_port | GDS, sign-off OPEN (one slew item) | +62.6 | 0 | +4.0 | 0 | 0 | 3,188.5 | |
+| route-3 | 7de2d4e, 5b4fe5b | cfe_top | GDS, sign-off OPEN (6 checks listed, levels open) | -37.5 | -577 | -5.3 (func), -54.4 (shift) | 0 | 0 router, 39 deck | 8,737.0 | |
+| route-4 trials t1 to t5 | drafts of 0ebfdc1 (scratch) | cfe_top | global route (t1), clock tree (t2, t3, t5), placement (t4) | +27.7 (t1, clock tree) | | | 0 (t1) | not run | see runs/route-4.rst | |
+| route-4 trials p64, p0 | a2c9ddf (scratch) | cfe_port | placement (p64), ECO (p0) | +50.3 (p64), +59.8 (p0) | | +4.0 (p0) | 0 (p0) | 0 router (p0) | 3,000 (p64), 2,971 (p0) placed | |
+| route-4 | a2c9ddf | cfe_port | GDS, sign-off OPEN (setup) | -8.5 | -64.6 | +0.7 | 0 | 0 | 3,211.4 | |
+| route-4 | a2c9ddf | cfe_top | GDS, sign-off OPEN (slack, electrical, ir, levels) | -19.2 | -537.6 | -7.4 | 0 | 0 router, deck clean | 8,894.6 | |
+| route-5 | 07ad389 | cfe_port | GDS, sign-off PASS (run 9) | +61.1 | 0 | +1.5 | 0 | 0 | 3,195.9 | |
+| route-5 | 4fe4f30 | cfe_top | GDS, sign-off FAIL (run 5: crossings, routing, ir, drc, lvs; slack and electrical open) | +26.6 | 0 | -1.3 | 0 | 33,931 router, 28,456 deck | 8,807.9 | |
+| route-5 | 4ac961d | cfe_top | GDS, sign-off OPEN (run 6: slack, electrical) | +26.1 | 0 | -0.18 | 0 | 0 router, deck clean | 8,794.8 | |
+| route-6 | 953189c (reproduced by 575b131) | cfe_port | GDS, sign-off PASS (run 10) | +59.6 | 0 | +2.8 | 0 | 0 | 3,188.8 | 20,714 |
+| route-6 trials 1 to 6 | drafts of 575b131 (stopped runs, scratch) | cfe_top | clock tree (1, 3, 4, 6), global route (2, 5) | | | -46.5 (5, global route) | 0 (5) | not run | see runs/route-6.rst | |
+| route-6 | 575b131 | cfe_top | GDS, sign-off FAIL (run 7: ir and a stale slack row; electrical open), OPEN (run 8: ir, electrical) | +34.4 | 0 | +7.6 | 0 | 0 router, deck clean | 8,855.9 | 56,442 |
+
+The cell area is the standard-cell area of the placed or routed layout, macros left out. The cells
+placed are given where the run's record holds them.
 
 Each run that decided something has a record beside this table.
