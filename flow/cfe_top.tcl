@@ -93,9 +93,11 @@ set grid_connects {
   {M7 M8}
   {M8 M9 0.114}
 }
-# Each SRAM gets M5 straps of its own, since the narrow ones can fall between the core's.
+# Each SRAM gets M5 straps of its own, since the narrow ones can fall between the core's. The core's straps stop
+# 0.54 um from a partition: with the 1.08 um of its placement halo they stopped on the first row's rail, which
+# reached the grid only in the channels, and its cells dropped up to 13.4 mV on VSS (1.91%, route-6).
 set macro_grids {
-  {partitions cfe_port {1.08 1.08 1.08 1.08} {{M5 M6}} {}}
+  {partitions cfe_port {0.54 0.54 0.54 0.54} {{M5 M6}} {}}
   {srams fakeram* {1.08 1.08 1.08 1.08} {{M4 M5} {M5 M6}} {{M5 0.12 0.072 2.88 0.96}}}
 }
 

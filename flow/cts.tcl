@@ -295,25 +295,37 @@ dict for {inst location} $drivers {
   $inst setLocation {*}$location
 }
 
+# List the tree builder's buffer nets with their loads, and tell a leaf of registers
+proc builder_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {[string match clknet_* [$net getName]] && $driver ne "NULL" &&
+        [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend found $net [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    }
+  }
+  return $found
+}
+proc registers_only {loads} {
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]]} {
+      return 0
+    }
+  }
+  return [expr {[llength $loads] > 0}]
+}
+
 # Split the leaves whose registers lie far apart
 # The tree builder clustered one leaf of the top across an SRAM: its buffer stood below the macro and its 17
 # registers lay in two groups 37 um apart on either side, and the routed leaf reached 270 ps of clock slew at TT.
 # A leaf of the tree builder whose loads are all registers and spread over more than 30 um gets a copy of its
 # buffer for each part. The trees built here by name, such as the rx spine, are left as they stand.
 set leaf_copies 0
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {![string match clknet_* [$net getName]] || $driver eq "NULL" ||
-      ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set registers [lmap iterm $loads {
-    set master [[$iterm getInst] getMaster]
-    expr {[$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]] ? [continue] : $iterm}
-  }]
-  if {[llength $loads] >= 2 && [llength $registers] == [llength $loads]} {
-    incr leaf_copies [split_driver [$driver getInst] {A} Y 30]
+foreach {net loads} [builder_nets] {
+  if {[llength $loads] >= 2 && [registers_only $loads]} {
+    incr leaf_copies [split_driver [[$net getFirstOutput] getInst] {A} Y 30]
   }
 }
 puts "$design: $leaf_copies leaf buffer copies for registers far apart"
@@ -352,7 +364,9 @@ proc nearest {nets x y} {
 # Each group is a list of pins on the tree whose cells lead to its registers. The latest group at the start, or a
 # given arrival, sets the target, and each group whose registers arrive more than 12 ps before it gets one more
 # buffer in front of its pins, until none does. A buffer adds about 24 ps, so the target stays fixed: a moving
-# one would chase the latest group upwards.
+# one would chase the latest group upwards. Fine balancing takes a group to within 6 ps, with a small SLVT pad
+# of about 12 ps once it is less than 30 ps early: the 24 ps pads and 12 ps tolerance left the top's partition
+# pins from 9 ps early to 9.8 ps late (route-6).
 set pad_count 0
 proc mean_arrival {iterms} {
   set arrivals {}
@@ -368,8 +382,9 @@ proc mean_arrival {iterms} {
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
-proc balance {label groups {target ""}} {
+proc balance {label groups {target ""} {fine 0}} {
   global design pad_count balance_quantile
+  set tolerance [expr {$fine ? 6 : 12}]
   for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
     set means [dict map {name iterms} $groups {mean_arrival $iterms}]
@@ -377,7 +392,7 @@ proc balance {label groups {target ""}} {
       set sorted [lsort -real [dict values $means]]
       set target [lindex $sorted [expr {int(ceil($balance_quantile * [llength $sorted])) - 1}]]
     }
-    set early [dict keys [dict filter $means script {name mean} {expr {$mean < $target - 12}}]]
+    set early [dict keys [dict filter $means script {name mean} {expr {$mean < $target - $tolerance}}]]
     set order [lsort -real -stride 2 -index 1 $means]
     puts [format "%s: %s round %d, groups from %.1f ps (%s) to %.1f ps (%s) for %.1f ps, %d early" $design $label \
       $round [lindex $order 1] [lindex $order 0] [lindex $order end] [lindex $order end-1] $target [llength $early]]
@@ -387,7 +402,11 @@ proc balance {label groups {target ""}} {
     foreach name $early {
       set iterms [dict get $groups $name]
       lassign [[lindex $iterms 0] getAvgXY] -> x y
-      set pad_net [clock_buffer BUFx4_ASAP7_75t_L clock_pad_[incr pad_count] $x $y [[lindex $iterms 0] getNet]]
+      set pad BUFx4_ASAP7_75t_L
+      if {$fine && [dict get $means $name] > $target - 30} {
+        set pad BUFx2_ASAP7_75t_SL
+      }
+      set pad_net [clock_buffer $pad clock_pad_[incr pad_count] $x $y [[lindex $iterms 0] getNet]]
       foreach iterm $iterms {
         reconnect $iterm $pad_net
       }

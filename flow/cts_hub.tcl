@@ -42,15 +42,9 @@ proc trunk {net x y} {
 # hub 31 um and raised the registers' mean from 298.9 to 340.6 ps at SS.
 for {set pass 1} {$pass <= 4} {incr pass} {
   set copies 0
-  foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {![string match clknet_* [$net getName]] || $driver eq "NULL" ||
-        ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach {net loads} [builder_nets] {
     if {[llength $loads] >= 6 && max([spread $loads 1], [spread $loads 2]) > 40 * $dbu} {
-      incr copies [split_driver [$driver getInst] {A} Y 40]
+      incr copies [split_driver [[$net getFirstOutput] getInst] {A} Y 40]
     }
   }
   puts "$design: pass $pass, $copies driver copies for wide nets of the tree"

@@ -81,6 +81,7 @@ proc route_incremental {report} {
       error $result
     }
     puts "$design: the incremental route left overflow, so every net is routed again"
+    incr ::full_routes
     return [route -congestion_report_file $report -congestion_iterations 50]
   }
   return $result
@@ -94,19 +95,29 @@ report_worst_slack -max
 report_tns
 
 # Repair against routed parasitics
-# A repaired cell is legalized and its nets routed again.
-repair_electrical
-global_route -start_incremental
-detailed_placement
-incr overflow [route_incremental $build/reports/grt_congestion_repair.rpt]
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-incr overflow [route_incremental $build/reports/grt_congestion_timing.rpt]
+# A repaired cell is legalized and its nets routed again. A full route after an overflowed incremental one can
+# undo the repair (the top went from +30.2 ps after it to -16.6 ps after the full route, route-6), so the repairs
+# run again on the new routes, for up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  set full_routes 0
+  repair_electrical
+  global_route -start_incremental
+  detailed_placement
+  incr overflow [route_incremental $build/reports/grt_congestion_repair.rpt]
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  global_route -start_incremental
+  detailed_placement
+  incr overflow [route_incremental $build/reports/grt_congestion_timing.rpt]
+  estimate_parasitics -global_routing
+  puts "$design: repair round $round, $full_routes full routes"
+  report_worst_slack -max
+  if {$full_routes == 0} {
+    break
+  }
+}
 check_placement -verbose
-estimate_parasitics -global_routing
 puts "$design: global route overflow $overflow"
 if {$overflow > 0} {
   error "global route left $overflow overflow"

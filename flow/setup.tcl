@@ -23,8 +23,24 @@ if {[info exists ::env(NETLIST)]} {
 }
 
 # Set wire parasitics
-# The platform gives M8 and M9 no resistance, which stops any grid analysis, so they get the extraction rules' values.
+# The layers take the routed top's extraction (route-6): the median over nets routed nine tenths on one layer, or a
+# least-squares fit over every net for M2 and M7, which carry few such nets. The platform's M2 is 45% high and its
+# M6 and M7 capacitance 10 to 20% low. Placement estimates take the extraction per micron of a net's bounding
+# box on nets of 60 um and more, since those are where repairs decide: their routes run 1.3 times the box and
+# more, over 0.241 fF/um against the platform's 0.173. The platform gives M8 and M9 no resistance, which stops any
+# grid analysis, so they get the extraction rules' values.
 source $platform/setRC.tcl
+foreach {layer resistance capacitance} {
+  M2 0.0320 0.173
+  M3 0.0324 0.156
+  M4 0.0198 0.195
+  M5 0.0194 0.178
+  M6 0.0124 0.195
+  M7 0.0109 0.178
+} {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+set_wire_rc -signal -resistance 0.0247 -capacitance 0.241
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
@@ -80,10 +96,14 @@ proc read_constraints {sdc} {
 if {![info exists ::electrical_slew]} {
   set ::electrical_slew 260
 }
+# No repaired net runs longer than 90 um: at the 90th percentile of the routed top's long nets (0.0106 ps/um2 per
+# micron of bounding box), the wire alone adds 2.2 x rcL^2/2 = 94 ps of slew there, the room between a 220 ps
+# target and the libraries' 320 ps.
+set max_wire_length 90
 proc repair_electrical {args} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   set_max_transition $::electrical_slew [current_design]
-  repair_design {*}$args
+  repair_design -max_wire_length $::max_wire_length {*}$args
   set_max_transition 1e6 [current_design]
   read_constraints $::env(SDC_FILE)
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
