@@ -670,6 +670,70 @@ Placement rules:
   west edge, the test pins on the east edge, and each port's rx pins centred under its partition.
   The partition's pins are on M5 on its north and south edges.
 
+Wire estimates and repair limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repairs before detailed routing judge slew and delay on estimated wires, so the estimates are
+set to what the router builds. The figures below come from the routed top of route-6, extracted
+by the sign-off at SS, and the method is in runs/route-7.rst. For each layer, R and C are the
+median over nets routed nine tenths on that layer, or a least-squares fit over every net where a
+layer carries few such nets (M2, M7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Layer
+     - R extracted (ohm/um)
+     - R platform (ohm/um)
+     - C extracted (fF/um)
+     - C platform (fF/um)
+   * - M2
+     - 32.0
+     - 46.2
+     - 0.173
+     - 0.185
+   * - M3
+     - 32.4
+     - 36.3
+     - 0.156
+     - 0.154
+   * - M4
+     - 19.8
+     - 20.3
+     - 0.195
+     - 0.189
+   * - M5
+     - 19.4
+     - 19.3
+     - 0.178
+     - 0.172
+   * - M6
+     - 12.4
+     - 11.9
+     - 0.195
+     - 0.176
+   * - M7
+     - 10.9
+     - 12.5
+     - 0.178
+     - 0.147
+
+Global-route estimates use these per layer. Placement estimates know only a net's Steiner tree,
+which for nets of up to five pins is its bounding box. Nets of 60 um and more were routed 1.07 to
+1.30 times their bounding box at the median and up to 1.6 times at the 90th percentile, and
+their extraction per micron of bounding box is 24.7 ohm and 0.241 fF at the median, against the
+platform's single 32.3 ohm and 0.173 fF. Placement estimates take the median figures.
+
+A repair holds slew to a target below the libraries' 320 ps, 260 ps in the partition and 220 ps
+at the top, on estimated wires. A long net can still exceed the limit once routed, because its
+detour and layer are unknown before routing. The wire's own share of the slew at the far end of a
+distributed RC line is about 2.2 x rcL^2/2. With the 90th percentile of rc per micron of bounding
+box on nets of 60 um and more, 0.0106 ps/um^2, and the 100 ps between the top's target and the
+limit, L = sqrt(100 / (1.1 x 0.0106)) = 93 um. Every repair therefore breaks nets longer than
+90 um (``repair_design -max_wire_length 90``), at both levels and in each stage that repairs
+(placement, clock tree, global route).
+
 
 Clock trees
 -----------

@@ -38,6 +38,7 @@ mkdir -p "$BUILD/ci"
 
 step "reference model cases" make -s model-check
 step "signoff cfe_port function" verdict "$BUILD/ci/port_function.log" run signoff/cfe_port.toml -j "$THREADS" --only lock,design,bench --out "$BUILD/ci/port_function"
+step "SRAM views for the sign-off's power" make -s sram-power-views
 step "signoff cfe_top function" verdict "$BUILD/ci/top_function.log" run signoff/cfe_top.toml -j "$THREADS" --only lock,design,bench --out "$BUILD/ci/top_function"
 step "signoff cfe_top mutants and coverage" verdict "$BUILD/ci/top_mutants.log" run signoff/cfe_top.toml -j "$THREADS" --only mutants,coverage --out "$BUILD/ci/top_mutants"
 step "cfe_port flow to global placement, floorplan and scan targets" make -s flow-ci THREADS="$THREADS"

@@ -221,3 +221,35 @@ checks-bad:
     $(foreach corner,$(CHECK_CORNERS),capture-table-$(level)-$(corner))) \
   $(foreach corner,$(CHECK_CORNERS),check-clock-insertion-$(corner)) \
   $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),check-flat-timing-$(mode)-$(corner)))
+
+# Wire R and C of the routed top against its extraction at SS
+# A measurement for the flow's wire settings, with no verdict of its own.
+wire_rc_layout = $(BUILD)/signoff/cfe_top/layout
+wire-rc:
+	@mkdir -p $(CHECK_OUT)/reports
+	ODB=$(wire_rc_layout)/final.odb REPORT=$(CHECK_OUT)/reports/wire_boxes.txt \
+	  openroad -exit -no_init -threads 2 scripts/wire_rc.tcl > $(CHECK_OUT)/reports/wire_boxes.log 2>&1 || \
+	  { tail -n 20 $(CHECK_OUT)/reports/wire_boxes.log; exit 1; }
+	python3 scripts/wire_rc.py --def $(wire_rc_layout)/final.def --spef $(BUILD)/signoff/cfe_top/parasitics/SS.spef \
+	  --boxes $(CHECK_OUT)/reports/wire_boxes.txt --report $(CHECK_OUT)/reports/wire_rc.txt
+.PHONY: wire-rc
+
+# SRAM views for the sign-off's power
+# The sign-off adds the specification's power of each SRAM to its Liberty power, so its views come without their
+# power groups and the specification's figures are the SRAMs' whole power.
+sram_power_libs := $(BUILD)/sram_power/fakeram_256x64.lib $(BUILD)/sram_power/fakeram7_256x32.lib
+$(BUILD)/sram_power/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/sram_power_views.py
+	@mkdir -p $(dir $@)
+	python3 scripts/sram_power_views.py $< $@
+sram-power-views: $(sram_power_libs)
+
+# Show that the copy fails on a view that it can't strip
+sram-power-views-bad:
+	@mkdir -p $(CHECK_OUT)/bad
+	@if python3 scripts/sram_power_views.py tests/cases/sram_power_no_leakage.lib $(CHECK_OUT)/bad/sram_power.lib \
+	  > $(CHECK_OUT)/bad/sram_power.log 2>&1; then echo "sram-power-views-bad: the view without leakage was copied"; exit 1; fi
+	@grep -q '^sram_power_views: FAIL' $(CHECK_OUT)/bad/sram_power.log || \
+	  { echo "sram-power-views-bad: failed for another reason"; cat $(CHECK_OUT)/bad/sram_power.log; exit 1; }
+	@echo "sram-power-views-bad: PASS ($$(cat $(CHECK_OUT)/bad/sram_power.log))"
+checks-bad: sram-power-views-bad
+.PHONY: sram-power-views sram-power-views-bad

@@ -4,11 +4,15 @@ include = "signoff/cfe_top.limits.toml"
 design = "design.json"
 
 # Macros
+# Their views for the sign-off carry no power groups (make sram-power-views), since the command adds the
+# specification's power of each SRAM to its Liberty power. Timing is the kit's view unchanged.
 [[macro]]
 name = "fakeram_256x64"
+lib = { slow = "build/sram_power/fakeram_256x64.lib", typical = "build/sram_power/fakeram_256x64.lib", fast = "build/sram_power/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = { slow = "build/sram_power/fakeram7_256x32.lib", typical = "build/sram_power/fakeram7_256x32.lib", fast = "build/sram_power/fakeram7_256x32.lib" }
 
 # Scan, added by the flow
 [[inserted]]
