@@ -17,6 +17,7 @@ include tb/tb.mk
 include flow/flow.mk
 include flow/backend.mk
 include scripts/scripts.mk
+include scripts/handoff.mk
 
 test:
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/run_tests.sh

@@ -1,0 +1,103 @@
+# Hand-off views
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LEVELS := cfe_port cfe_top
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+handoff_lower = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
+
+# Files of a level
+# The port budgets that count from the registers' mean clock arrival differ by corner once resolved, so there is
+# one stand-alone SDC for each corner and mode.
+handoff_views = $(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib $(1).v $(1).spef
+handoff_sdcs = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(1)_$(call handoff_lower,$(corner)).$(mode).sdc))
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(call handoff_views,$(1)) $(call handoff_sdcs,$(1)))
+handoff_reports = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+  $(HANDOFF_DIR)/check/$(1)_$(call handoff_lower,$(corner)).$(mode).txt))
+
+# Views of a corner as the flow built the level, and as the hand-off gives them
+# The top reads the partition's timing view of the same corner.
+handoff_flow_libs = $(call check_libs,$(2)) $(if $(filter cfe_top,$(1)),$(BUILD)/cfe_port/views/cfe_port_$(call handoff_lower,$(2)).lib)
+handoff_libs = $(call check_libs,$(2)) $(if $(filter cfe_top,$(1)),$(HANDOFF_DIR)/cfe_port/cfe_port_$(call handoff_lower,$(2)).lib)
+
+# Run a script with its log, showing its own lines only
+handoff_run = @mkdir -p $(HANDOFF_DIR)/check/logs && set -o pipefail && \
+  $(1) 2>&1 | tee $(HANDOFF_DIR)/check/logs/$(2).log | awk '/^(handoff_sdc|handoff_check|Error|\[ERROR)/'
+
+# Copy the layout and the views that the flow writes
+define handoff_level
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(addprefix $(HANDOFF_DIR)/$(1)/,$(call handoff_views,$(1))): $(HANDOFF_DIR)/$(1)/%: $(BUILD)/$(1)/views/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)-handoff: $(call handoff_files,$(1)) $(call handoff_reports,$(1))
+	@echo "handoff: $(1) in $(HANDOFF_DIR)/$(1), its constraints checked against the original ones"
+.PHONY: $(1)-handoff
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# Write the stand-alone constraints of a corner and mode, and the slack under the original ones
+define handoff_sdc
+$(HANDOFF_DIR)/$(1)/$(1)_$(call handoff_lower,$(2)).$(3).sdc $(HANDOFF_DIR)/check/$(1)_$(call handoff_lower,$(2)).$(3).slack &: \
+    $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/views/$(1).spef constraints/$(1).$(3).sdc scripts/handoff_sdc.tcl \
+    $(call handoff_flow_libs,$(1),$(2))
+	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/check
+	$$(call handoff_run,env LEVEL=$(1) MODE=$(3) CORNER=$(2) LIBS="$(call handoff_flow_libs,$(1),$(2))" \
+	  DB=$(BUILD)/$(1)/final.odb SPEF=$(BUILD)/$(1)/views/$(1).spef SDC=constraints/$(1).$(3).sdc \
+	  OUTPUT=$(HANDOFF_DIR)/$(1)/$(1)_$(call handoff_lower,$(2)).$(3).sdc \
+	  REFERENCE=$(HANDOFF_DIR)/check/$(1)_$(call handoff_lower,$(2)).$(3).slack FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads 2 scripts/handoff_sdc.tcl,handoff_sdc_$(1)_$(2)_$(3))
+
+# Check it in a fresh session on the hand-off's netlist and parasitics
+# A failed check's report is moved aside, so that make runs the check again.
+$(HANDOFF_DIR)/check/$(1)_$(call handoff_lower,$(2)).$(3).txt: $(HANDOFF_DIR)/$(1)/$(1)_$(call handoff_lower,$(2)).$(3).sdc \
+    $(HANDOFF_DIR)/check/$(1)_$(call handoff_lower,$(2)).$(3).slack $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).spef \
+    scripts/handoff_check.tcl $(call handoff_libs,$(1),$(2))
+	$$(call handoff_run,env LEVEL=$(1) MODE=$(3) CORNER=$(2) LIBS="$(call handoff_libs,$(1),$(2))" \
+	  NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef \
+	  SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(call handoff_lower,$(2)).$(3).sdc \
+	  REFERENCE=$(HANDOFF_DIR)/check/$(1)_$(call handoff_lower,$(2)).$(3).slack REPORT=$$@ \
+	  sta -no_init -exit scripts/handoff_check.tcl,handoff_check_$(1)_$(2)_$(3)) || \
+	  { mv -f $$@ $$@.failed 2>/dev/null; exit 1; }
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff_sdc,$(level),$(corner),$(mode))))))
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(level)-handoff)
+handoff-check: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_reports,$(level)))
+
+# Show that the check fails on constraints that are wrong or not stand-alone
+# Each case is made from the partition's own SS functional file, and counts only when the check ends with the FAIL
+# verdict of that case.
+handoff_bad_sdc = $(HANDOFF_DIR)/cfe_port/cfe_port_ss.func.sdc
+handoff_bad_env = LEVEL=cfe_port MODE=func CORNER=SS LIBS="$(call handoff_libs,cfe_port,SS)" \
+  NETLIST=$(HANDOFF_DIR)/cfe_port/cfe_port.v SPEF=$(HANDOFF_DIR)/cfe_port/cfe_port.spef \
+  REFERENCE=$(HANDOFF_DIR)/check/cfe_port_ss.func.slack
+define handoff_bad_case
+	@echo "handoff-bad: $(1), expecting $(3)"
+	@if env $(handoff_bad_env) SDC=$(2) REPORT=$(HANDOFF_DIR)/bad/$(1).txt sta -no_init -exit scripts/handoff_check.tcl \
+	    > $(HANDOFF_DIR)/bad/$(1).log 2>&1; then \
+	  echo "handoff-bad: FAIL ($(1) passed the check)"; exit 1; fi; \
+	grep -E '^handoff_check: cfe_port func SS: FAIL' $(HANDOFF_DIR)/bad/$(1).log | tail -n 1; \
+	if ! grep -q '^handoff_check: cfe_port func SS: FAIL ($(3)' $(HANDOFF_DIR)/bad/$(1).log; then \
+	  echo "handoff-bad: FAIL ($(1) failed for another reason, see $(HANDOFF_DIR)/bad/$(1).log)"; exit 1; fi
+endef
+handoff-bad: $(handoff_bad_sdc) $(HANDOFF_DIR)/check/cfe_port_ss.func.txt tests/cases/handoff_bad_latency.sed \
+    tests/cases/handoff_bad_name.sdc
+	@mkdir -p $(HANDOFF_DIR)/bad
+	@sed -f tests/cases/handoff_bad_latency.sed $(handoff_bad_sdc) > $(HANDOFF_DIR)/bad/latency.sdc
+	@test "$$(diff $(handoff_bad_sdc) $(HANDOFF_DIR)/bad/latency.sdc | grep -c '^>')" = 1 || \
+	  { echo "handoff-bad: FAIL (the latency case does not change exactly one line)"; exit 1; }
+	@cat $(handoff_bad_sdc) tests/cases/handoff_bad_name.sdc > $(HANDOFF_DIR)/bad/name.sdc
+	$(call handoff_bad_case,latency,$(HANDOFF_DIR)/bad/latency.sdc,[0-9]* items differ)
+	@grep -q '^port *cell_ready *setup .*MISMATCH' $(HANDOFF_DIR)/bad/latency.txt || \
+	  { echo "handoff-bad: FAIL (the latency case did not fail on cell_ready)"; exit 1; }
+	$(call handoff_bad_case,name,$(HANDOFF_DIR)/bad/name.sdc,[0-9]* warnings reading)
+	$(call handoff_bad_case,original,constraints/cfe_port.func.sdc,constraints not stand-alone)
+	@echo "handoff-bad: PASS (the check failed every bad case, as it must)"
+
+.PHONY: handoff handoff-check handoff-bad
