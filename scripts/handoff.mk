@@ -22,7 +22,7 @@ handoff_libs = $(call check_libs,$(2)) $(if $(filter cfe_top,$(1)),$(HANDOFF_DIR
 
 # Run a script with its log, showing its own lines only
 handoff_run = @mkdir -p $(HANDOFF_DIR)/check/logs && set -o pipefail && \
-  $(1) 2>&1 | tee $(HANDOFF_DIR)/check/logs/$(2).log | awk '/^(handoff_sdc|handoff_check|Error|\[ERROR)/'
+  $(1) 2>&1 | tee $(HANDOFF_DIR)/check/logs/$(2).log | awk '/^(handoff_sdc|handoff_check|liberty_check|liberty_arcs|Error|\[ERROR)/'
 
 # Copy the layout and the views that the flow writes
 define handoff_level
@@ -34,8 +34,13 @@ $(addprefix $(HANDOFF_DIR)/$(1)/,$(call handoff_views,$(1))): $(HANDOFF_DIR)/$(1
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(1)-handoff: $(call handoff_files,$(1)) $(call handoff_reports,$(1))
-	@echo "handoff: $(1) in $(HANDOFF_DIR)/$(1), its constraints checked against the original ones"
+# Check that the three timing views have the same pins and arcs
+$(HANDOFF_DIR)/check/$(1)_arcs.txt: $(addprefix $(HANDOFF_DIR)/$(1)/,$(1)_ss.lib $(1)_tt.lib $(1)_ff.lib) scripts/liberty_arcs.tcl
+	$$(call handoff_run,env LEVEL=$(1) LIBS="$$(filter %.lib,$$^)" REPORT=$$@ tclsh scripts/liberty_arcs.tcl,liberty_arcs_$(1)) || \
+	  { mv -f $$@ $$@.failed 2>/dev/null; exit 1; }
+
+$(1)-handoff: $(call handoff_files,$(1)) $(call handoff_reports,$(1)) $(HANDOFF_DIR)/check/$(1)_arcs.txt
+	@echo "handoff: $(1) in $(HANDOFF_DIR)/$(1), its constraints and timing views checked"
 .PHONY: $(1)-handoff
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
@@ -67,12 +72,42 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
   $(eval $(call handoff_sdc,$(level),$(corner),$(mode))))))
 
+# Time each interface of the top flat and through the partition's Liberty view
+# Both read the top's stand-alone functional constraints of the corner and the hand-off's netlists and parasitics.
+LIBERTY_CHECK_CORNERS := SS FF
+liberty_check_sdc = $(HANDOFF_DIR)/cfe_top/cfe_top_$(call handoff_lower,$(1)).func.sdc
+liberty_check_inputs = $(call liberty_check_sdc,$(1)) $(addprefix $(HANDOFF_DIR)/,cfe_top/cfe_top.v cfe_top/cfe_top.spef \
+  cfe_port/cfe_port.v cfe_port/cfe_port.spef) scripts/liberty_check.tcl
+define liberty_check_corner
+$(HANDOFF_DIR)/check/liberty_flat_$(1).txt: $(call liberty_check_inputs,$(1)) scripts/flat_timing.tcl
+	$$(call handoff_run,env STEP=flat LEVEL=cfe_top MODE=func CORNER=$(1) SDC=$(call liberty_check_sdc,$(1)) \
+	  LIBS="$(call check_libs,$(1))" PORT_NETLIST=$(HANDOFF_DIR)/cfe_port/cfe_port.v \
+	  PORT_SPEF=$(HANDOFF_DIR)/cfe_port/cfe_port.spef TOP_NETLIST=$(HANDOFF_DIR)/cfe_top/cfe_top.v \
+	  TOP_SPEF=$(HANDOFF_DIR)/cfe_top/cfe_top.spef PARTITIONS="$(CHECK_PARTITIONS)" ESTIMATE=0 OUTPUT=$$@ \
+	  sta -no_init -exit scripts/liberty_check.tcl,liberty_check_flat_$(1)) || { rm -f $$@; exit 1; }
+
+$(HANDOFF_DIR)/check/liberty_liberty_$(1).txt: $(call liberty_check_inputs,$(1)) scripts/handoff_check.tcl \
+    $(call handoff_libs,cfe_top,$(1))
+	$$(call handoff_run,env STEP=liberty LEVEL=cfe_top MODE=func CORNER=$(1) SDC=$(call liberty_check_sdc,$(1)) \
+	  LIBS="$(call handoff_libs,cfe_top,$(1))" NETLIST=$(HANDOFF_DIR)/cfe_top/cfe_top.v \
+	  SPEF=$(HANDOFF_DIR)/cfe_top/cfe_top.spef OUTPUT=$$@ \
+	  sta -no_init -exit scripts/liberty_check.tcl,liberty_check_liberty_$(1)) || { rm -f $$@; exit 1; }
+endef
+$(foreach corner,$(LIBERTY_CHECK_CORNERS),$(eval $(call liberty_check_corner,$(corner))))
+
+liberty_check_flat = $(foreach corner,$(LIBERTY_CHECK_CORNERS),$(HANDOFF_DIR)/check/liberty_flat_$(corner).txt)
+liberty_check_liberty = $(foreach corner,$(LIBERTY_CHECK_CORNERS),$(HANDOFF_DIR)/check/liberty_liberty_$(corner).txt)
+handoff-liberty-check: $(liberty_check_flat) $(liberty_check_liberty)
+	$(call handoff_run,env STEP=compare CORNER="$(LIBERTY_CHECK_CORNERS)" FLAT="$(liberty_check_flat)" \
+	  LIBERTY="$(liberty_check_liberty)" REPORT=$(HANDOFF_DIR)/check/liberty_check.txt \
+	  sta -no_init -exit scripts/liberty_check.tcl,liberty_check_compare)
+
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(level)-handoff)
 handoff-check: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_reports,$(level)))
 
-# Show that the check fails on constraints that are wrong or not stand-alone
-# Each case is made from the partition's own SS functional file, and counts only when the check ends with the FAIL
-# verdict of that case.
+# Show that each hand-off check fails on a wrong input
+# The constraints cases are made from the partition's SS functional file, and the view cases from its SS and TT timing
+# views. Each case counts only when its check ends with the FAIL verdict of that case.
 handoff_bad_sdc = $(HANDOFF_DIR)/cfe_port/cfe_port_ss.func.sdc
 handoff_bad_env = LEVEL=cfe_port MODE=func CORNER=SS LIBS="$(call handoff_libs,cfe_port,SS)" \
   NETLIST=$(HANDOFF_DIR)/cfe_port/cfe_port.v SPEF=$(HANDOFF_DIR)/cfe_port/cfe_port.spef \
@@ -87,7 +122,9 @@ define handoff_bad_case
 	  echo "handoff-bad: FAIL ($(1) failed for another reason, see $(HANDOFF_DIR)/bad/$(1).log)"; exit 1; fi
 endef
 handoff-bad: $(handoff_bad_sdc) $(HANDOFF_DIR)/check/cfe_port_ss.func.txt tests/cases/handoff_bad_latency.sed \
-    tests/cases/handoff_bad_name.sdc
+    tests/cases/handoff_bad_name.sdc tests/cases/handoff_bad_liberty.sed tests/cases/handoff_bad_arcs.sed \
+    $(addprefix $(HANDOFF_DIR)/cfe_port/,cfe_port_ss.lib cfe_port_tt.lib cfe_port_ff.lib) $(HANDOFF_DIR)/check/liberty_flat_SS.txt \
+    $(call liberty_check_inputs,SS) $(call handoff_libs,cfe_top,SS)
 	@mkdir -p $(HANDOFF_DIR)/bad
 	@sed -f tests/cases/handoff_bad_latency.sed $(handoff_bad_sdc) > $(HANDOFF_DIR)/bad/latency.sdc
 	@test "$$(diff $(handoff_bad_sdc) $(HANDOFF_DIR)/bad/latency.sdc | grep -c '^>')" = 1 || \
@@ -98,6 +135,30 @@ handoff-bad: $(handoff_bad_sdc) $(HANDOFF_DIR)/check/cfe_port_ss.func.txt tests/
 	  { echo "handoff-bad: FAIL (the latency case did not fail on cell_ready)"; exit 1; }
 	$(call handoff_bad_case,name,$(HANDOFF_DIR)/bad/name.sdc,[0-9]* warnings reading)
 	$(call handoff_bad_case,original,constraints/cfe_port.func.sdc,constraints not stand-alone)
-	@echo "handoff-bad: PASS (the check failed every bad case, as it must)"
+	@sed -f tests/cases/handoff_bad_liberty.sed $(HANDOFF_DIR)/cfe_port/cfe_port_ss.lib > $(HANDOFF_DIR)/bad/cfe_port_ss.lib
+	@test "$$(diff $(HANDOFF_DIR)/cfe_port/cfe_port_ss.lib $(HANDOFF_DIR)/bad/cfe_port_ss.lib | grep -c '^>')" -gt 0 || \
+	  { echo "handoff-bad: FAIL (the Liberty case changes nothing)"; exit 1; }
+	@echo "handoff-bad: liberty, expecting optimistic figures"
+	@if env STEP=liberty LEVEL=cfe_top MODE=func CORNER=SS SDC=$(call liberty_check_sdc,SS) \
+	    LIBS="$(call check_libs,SS) $(HANDOFF_DIR)/bad/cfe_port_ss.lib" NETLIST=$(HANDOFF_DIR)/cfe_top/cfe_top.v \
+	    SPEF=$(HANDOFF_DIR)/cfe_top/cfe_top.spef OUTPUT=$(HANDOFF_DIR)/bad/liberty_SS.txt \
+	    sta -no_init -exit scripts/liberty_check.tcl > $(HANDOFF_DIR)/bad/liberty.log 2>&1 && \
+	  env STEP=compare CORNER=SS FLAT=$(HANDOFF_DIR)/check/liberty_flat_SS.txt LIBERTY=$(HANDOFF_DIR)/bad/liberty_SS.txt \
+	    REPORT=$(HANDOFF_DIR)/bad/liberty_check.txt sta -no_init -exit scripts/liberty_check.tcl >> $(HANDOFF_DIR)/bad/liberty.log 2>&1; then \
+	  echo "handoff-bad: FAIL (liberty passed the check)"; exit 1; fi; \
+	grep -E '^liberty_check: .*FAIL' $(HANDOFF_DIR)/bad/liberty.log | tail -n 1; \
+	if ! grep -q '^liberty_check: .*: FAIL ([0-9]* figures optimistic' $(HANDOFF_DIR)/bad/liberty.log; then \
+	  echo "handoff-bad: FAIL (liberty failed for another reason, see $(HANDOFF_DIR)/bad/liberty.log)"; exit 1; fi
+	@grep -q '^rx_inputs *SS *setup .*OPTIMISTIC' $(HANDOFF_DIR)/bad/liberty_check.txt || \
+	  { echo "handoff-bad: FAIL (the Liberty case did not fail on the rx inputs)"; exit 1; }
+	@sed -f tests/cases/handoff_bad_arcs.sed $(HANDOFF_DIR)/cfe_port/cfe_port_tt.lib > $(HANDOFF_DIR)/bad/cfe_port_tt.lib
+	@echo "handoff-bad: arcs, expecting missing arcs"
+	@if env LEVEL=cfe_port LIBS="$(addprefix $(HANDOFF_DIR)/,cfe_port/cfe_port_ss.lib bad/cfe_port_tt.lib cfe_port/cfe_port_ff.lib)" \
+	    REPORT=$(HANDOFF_DIR)/bad/arcs.txt tclsh scripts/liberty_arcs.tcl > $(HANDOFF_DIR)/bad/arcs.log 2>&1; then \
+	  echo "handoff-bad: FAIL (arcs passed the check)"; exit 1; fi; \
+	grep -E '^liberty_arcs: cfe_port: FAIL' $(HANDOFF_DIR)/bad/arcs.log; \
+	if ! grep -q '^  missing: cell_ready related core_clk setup_rising' $(HANDOFF_DIR)/bad/arcs.txt; then \
+	  echo "handoff-bad: FAIL (arcs failed for another reason, see $(HANDOFF_DIR)/bad/arcs.log)"; exit 1; fi
+	@echo "handoff-bad: PASS (the checks failed every bad case, as they must)"
 
-.PHONY: handoff handoff-check handoff-bad
+.PHONY: handoff handoff-check handoff-bad handoff-liberty-check
