@@ -364,9 +364,11 @@ proc nearest {nets x y} {
 # Each group is a list of pins on the tree whose cells lead to its registers. The latest group at the start, or a
 # given arrival, sets the target, and each group whose registers arrive more than 12 ps before it gets one more
 # buffer in front of its pins, until none does. A buffer adds about 24 ps, so the target stays fixed: a moving
-# one would chase the latest group upwards. Fine balancing takes a group to within 6 ps, with a small SLVT pad
-# of about 12 ps once it is less than 30 ps early: the 24 ps pads and 12 ps tolerance left the top's partition
-# pins from 9 ps early to 9.8 ps late (route-6).
+# one would chase the latest group upwards. Fine balancing takes a group to within 6 ps with a smaller pad once it
+# is less than 30 ps early. Trimming then tries each pad of a group in every size and flavour from BUFx2 to BUFx5,
+# keeping the one that brings it nearest the target. The 24 ps pads and 12 ps tolerance left the top's partition
+# pins from 9 ps early to 9.8 ps late (route-6), and the small SLVT pad alone, at about 19 ps before a partition
+# pin, left two of them 9.2 and 10.2 ps late.
 set pad_count 0
 proc mean_arrival {iterms} {
   set arrivals {}
@@ -382,9 +384,16 @@ proc mean_arrival {iterms} {
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
-proc balance {label groups {target ""} {fine 0}} {
-  global design pad_count balance_quantile
+set trim_masters {}
+foreach size {2 3 4 5} {
+  foreach flavour {SL L R} {
+    lappend trim_masters BUFx${size}_ASAP7_75t_$flavour
+  }
+}
+proc balance {label groups {target ""} {fine 0} {trim 0}} {
+  global design pad_count balance_quantile trim_masters
   set tolerance [expr {$fine ? 6 : 12}]
+  set pads {}
   for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
     set means [dict map {name iterms} $groups {mean_arrival $iterms}]
@@ -410,7 +419,25 @@ proc balance {label groups {target ""} {fine 0}} {
       foreach iterm $iterms {
         reconnect $iterm $pad_net
       }
+      dict lappend pads $name [[$pad_net getFirstOutput] getInst]
     }
+  }
+  if {$trim} {
+    dict for {name group_pads} $pads {
+      foreach pad $group_pads {
+        set best ""
+        foreach master $trim_masters {
+          $pad swapMaster [[ord::get_db] findMaster $master]
+          set miss [expr {abs([mean_arrival [dict get $groups $name]] - $target)}]
+          if {$best eq "" || $miss < [lindex $best 1]} {
+            set best [list $master $miss]
+          }
+        }
+        $pad swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        puts [format "%s: %s pad %s takes %s, %.1f ps from %.1f ps" $design $name [$pad getName] {*}$best $target]
+      }
+    }
+    estimate_parasitics -placement
   }
   return $target
 }

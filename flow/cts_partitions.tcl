@@ -22,8 +22,8 @@ if {$internal eq ""} {
 # Lift the top's early leaves
 # The tree builder's leaves reached the top's registers from 266.0 to 320.0 ps at SS (route-6, flat), and the
 # earliest of them set the skew across the hierarchy against the partitions' latest registers (104.6 ps against
-# 100). Each leaf of registers below the hub that arrives more than 12 ps before the top's mean gets pads in front
-# of its buffer.
+# 100). Each leaf of registers below the hub that arrives more than 6 ps before the top's mean gets pads in front
+# of its buffer. With 12 ps, the earliest leaf stayed 12 ps before the mean at the tree stage.
 set hub_tree [lindex [tree_below $hub_net] 0]
 set leaves {}
 foreach {net loads} [builder_nets] {
@@ -34,7 +34,7 @@ foreach {net loads} [builder_nets] {
 set hub_input [[[$hub_net getFirstOutput] getInst] findITerm A]
 estimate_parasitics -placement
 set before $pad_count
-balance "top leaves" $leaves [mean_arrival [list $hub_input]]
+balance "top leaves" $leaves [mean_arrival [list $hub_input]] 1
 puts "$design: [expr {$pad_count - $before}] pads lift the early ones of [dict size $leaves] leaves below the hub"
 
 # Run a trunk from the pin's buffer to each partition pin, beside the hub
@@ -71,7 +71,7 @@ puts [format "%s: latest partition pin at %.1f ps, %d buffers before the hub, to
 # spread alone nearly filled the 100 ps skew limit across the hierarchy.
 set pin_target [expr {max($latest, $top_target - $internal)}]
 dict for {inst pin} $partition_pins {
-  balance "[$inst getName] clock pin" [dict create [$inst getName] [list $pin]] $pin_target 1
+  balance "[$inst getName] clock pin" [dict create [$inst getName] [list $pin]] $pin_target 1 1
 }
 puts [format "%s: partition pins aim at %.1f ps, their registers at about %.1f ps, the top's at %.1f ps" $design \
   $pin_target [expr {$pin_target + $internal}] $top_target]

@@ -253,3 +253,38 @@ sram-power-views-bad:
 	@echo "sram-power-views-bad: PASS ($$(cat $(CHECK_OUT)/bad/sram_power.log))"
 checks-bad: sram-power-views-bad
 .PHONY: sram-power-views sram-power-views-bad
+
+# Placement and global-route estimates of the top against its detailed route's extraction
+# A measurement for the flow's wire settings, with no verdict of its own. All three read the routed netlist.
+estimate_compare_stem = $(CHECK_OUT)/estimate/cfe_top
+define estimate_compare_run
+	env $(call backend_env,cfe_top) INPUT=$(BUILD)/cfe_top/$(1) PARASITICS=$(2) SPEF=$(BUILD)/cfe_top/reports/drt.spef \
+	  OUT=$(estimate_compare_stem).$(2) LIST=$(estimate_compare_stem) \
+	  openroad -exit -no_init -threads 4 scripts/estimate_compare.tcl > $(estimate_compare_stem).$(2).log 2>&1 || \
+	  { tail -n 20 $(estimate_compare_stem).$(2).log; exit 1; }
+endef
+estimate-compare:
+	@mkdir -p $(CHECK_OUT)/estimate
+	$(call estimate_compare_run,9_drt.odb,spef)
+	$(call estimate_compare_run,9_drt.odb,placement)
+	$(call estimate_compare_run,8_grt.odb,global_route)
+	@mkdir -p $(CHECK_OUT)/reports
+	python3 scripts/estimate_compare.py $(estimate_compare_stem) $(CHECK_OUT)/reports/estimate_compare.txt
+.PHONY: estimate-compare
+
+# Hold buffers of the top by stage and path class
+# A measurement for the run record, with no verdict of its own.
+hold_stages := 7_cts 7_shift 8_grt
+define hold_classes_run
+	env $(call backend_env,cfe_top) INPUT=$(BUILD)/cfe_top/$(1).odb REPORT=$(CHECK_OUT)/hold/$(1).txt \
+	  openroad -exit -no_init -threads 4 scripts/hold_classes.tcl > $(CHECK_OUT)/hold/$(1).log 2>&1 || \
+	  { tail -n 20 $(CHECK_OUT)/hold/$(1).log; exit 1; }
+endef
+hold-classes:
+	@mkdir -p $(CHECK_OUT)/hold $(CHECK_OUT)/reports
+	$(call hold_classes_run,7_cts)
+	$(call hold_classes_run,7_shift)
+	$(call hold_classes_run,8_grt)
+	python3 scripts/hold_classes.py $(CHECK_OUT)/reports/hold_classes.txt \
+	  $(foreach stage,$(hold_stages),$(stage)=$(CHECK_OUT)/hold/$(stage).txt)
+.PHONY: hold-classes
