@@ -4,13 +4,17 @@
 # Setup is repaired at the slow corner and hold at both, so every stage that repairs reads the fast views too.
 # The SRAMs have a typical view only, which serves both corners. The top reads the routed partition's views.
 backend_kit_libs = $(filter-out $(BUILD)/%,$($(1)_LIBS))
+# The top's typical view read none of the partition's, and lost every arc through a partition (217 arcs against
+# 541 at SS and FF, route-6).
 cfe_port_VIEW_LIBS_slow :=
+cfe_port_VIEW_LIBS_typical :=
 cfe_port_VIEW_LIBS_fast :=
 cfe_top_VIEW_LIBS_slow := $(BUILD)/cfe_port/views/cfe_port_ss.lib
+cfe_top_VIEW_LIBS_typical := $(BUILD)/cfe_port/views/cfe_port_tt.lib
 cfe_top_VIEW_LIBS_fast := $(BUILD)/cfe_port/views/cfe_port_ff.lib
 backend_slow_libs = $(call backend_kit_libs,$(1)) $($(1)_VIEW_LIBS_slow)
 backend_fast_libs = $(subst _SS_,_FF_,$(call backend_kit_libs,$(1))) $($(1)_VIEW_LIBS_fast)
-backend_typical_libs = $(subst _SS_,_TT_,$(call backend_kit_libs,$(1)))
+backend_typical_libs = $(subst _SS_,_TT_,$(call backend_kit_libs,$(1))) $($(1)_VIEW_LIBS_typical)
 
 # Fill and stream
 # The platform's fill list in every flavour that the flow places, since the filler beside a cell must share its
