@@ -94,6 +94,26 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 
+# Hold the top's clock cells in place
+# Legalizing the repairs moved the gate tree's root copies, and the incremental route took their net, nine loads
+# over 200 um, round the new buffers: 158 ps to one copy instead of 49, and hold at -109 ps behind it (route-7).
+# The partition's clock cells stay free, as before.
+set held_clock_cells {}
+if {$partition_master ne ""} {
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm GCLK]
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK" &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held_clock_cells $inst
+    }
+  }
+  puts "$design: [llength $held_clock_cells] clock cells held in place"
+}
+
 # Repair against routed parasitics
 # A repaired cell is legalized and its nets routed again. A full route after an overflowed incremental one can
 # undo the repair (the top went from +30.2 ps after it to -16.6 ps after the full route, route-6), so the repairs
@@ -116,6 +136,9 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$full_routes == 0} {
     break
   }
+}
+foreach inst $held_clock_cells {
+  $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 puts "$design: global route overflow $overflow"
