@@ -127,25 +127,25 @@ with the figures of run 7.
 Project checks (``make -k checks CHECK_FROM=signoff`` on partition run 10 and top run 7, then
 ``make cfe_port-check-final cfe_top-check-final cfe_top-check-final-bad`` and ``make checks-bad``):
 
-=====================  ====================================================================  ======
-check                  result                                                                verdict
-=====================  ====================================================================  ======
-capture skew           partition 1.4 to 2.1 ps, rx insertion 146.3 ps at SS; flat at the top  PASS
+=====================  ======================================================================  ======
+check                  result                                                                  verdict
+=====================  ======================================================================  ======
+capture skew           partition 1.4 to 2.1 ps, rx insertion 146.3 ps at SS; flat at the top   PASS
                        up to 2.7 ps, rx insertion 163.8 ps at SS (80.0 ps to the capture
                        flops)
-clock insertion, SS    top flops 266.0 to 320.0 ps, SRAMs 280.9 to 302.9 ps (54.1 ps of skew  FAIL
+clock insertion, SS    top flops 266.0 to 320.0 ps, SRAMs 280.9 to 302.9 ps (54.1 ps of skew   FAIL
                        with the flops), partitions 305.4 to 370.6 ps; 104.6 ps across the
                        hierarchy against 100 ps, the only group over its limit
-clock insertion, FF    every group within its limits                                         PASS
-flat timing            func: setup +34.4 ps at SS, hold +2.8 ps at FF; shift: hold +3.9 ps   PASS
+clock insertion, FF    every group within its limits                                           PASS
+flat timing            func: setup +34.4 ps at SS, hold +2.8 ps at FF; shift: hold +3.9 ps     PASS
                        at FF
-Vt mix                 6.8% SLVT at the top, 3.1% in the partition, 4.6% over all levels     PASS
-reset simulation       no control output unknown after reset                                 PASS
-scan shift             2 chains in the partition, 10 at the top                              PASS
-routed floorplans      partition utilization 57.6%; top channels 10.82 um, 80 strip pins,    PASS
+Vt mix                 6.8% SLVT at the top, 3.1% in the partition, 4.6% over all levels       PASS
+reset simulation       no control output unknown after reset                                   PASS
+scan shift             2 chains in the partition, 10 at the top                                PASS
+routed floorplans      partition utilization 57.6%; top channels 10.82 um, 80 strip pins,      PASS
                        chains clear of synchronizers; the bad strip case rejected
-bad inputs             ``make checks-bad``: every script failed its bad case                 PASS
-=====================  ====================================================================  ======
+bad inputs             ``make checks-bad``: every script failed its bad case                   PASS
+=====================  ======================================================================  ======
 
 route-5 against route-6, flat at SS: the top's flops from 328.6-412.2 to 266.0-320.0 ps, the SRAMs from
 304.4-367.4 to 280.9-302.9 ps, the partitions from 346.6-429.0 to 305.4-370.6 ps; skew among the top's flops and
@@ -155,3 +155,27 @@ SRAMs from 107.8 to 54.1 ps, across the hierarchy from 124.6 to 104.6 ps. The la
 9 ps early.
 
 CI (``.ci/run`` on a clean clone of 575b131): 8 passed, 0 failed.
+
+Capture-skew report
+-------------------
+
+``make capture-report CHECK_FROM=signoff`` (scripts of commit 145039f) on partition run 10 and the top's run 7
+folder passed at both levels. The top's netlist there is the same file as run 8's, and its SPEF differs from
+run 8's only in its date line. The figures equal those of the capture-skew check above. Lines of the two
+reports, for the widest port of the top and for the partition alone::
+
+  rx_clk1 SS rise late  spread   2.6 ps (limit 40 ps) pass, d - c from 92.2 ps (rx_data1[14]) to 94.8 ps (rx_ctrl1[1])
+  rx_clk1 SS fall late  spread   2.7 ps (limit 40 ps) pass, d - c from 88.0 ps (rx_data1[14]) to 90.6 ps (rx_ctrl1[1])
+  rx_clk1 SS worst input rx_ctrl1[1] fall, setup slack 59.0 ps
+  rx_clk1 FF fall late  spread   2.4 ps (limit 40 ps) pass, d - c from 35.8 ps (rx_data1[14]) to 38.3 ps (rx_ctrl1[1])
+  rx_clk1 FF worst input rx_ctrl1[1] fall, setup slack 126.5 ps
+  rx_clk  SS fall late  spread   2.0 ps (limit 40 ps) pass, d - c from -28.1 ps (rx_data[15]) to -26.1 ps (rx_ctrl[1])
+  rx_clk  SS worst input rx_ctrl[1] fall, setup slack 178.0 ps
+  rx_clk  FF fall late  spread   2.1 ps (limit 40 ps) pass, d - c from -21.3 ps (rx_data[15]) to -19.2 ps (rx_ctrl[1])
+  rx_clk  FF worst input rx_ctrl[1] fall, setup slack 185.4 ps
+
+``make checks`` now runs this report in place of the per-corner capture-skew targets, which stay available as
+``make check-capture-skew-LEVEL-CORNER``. ``make checks-bad`` passed, with ``capture_skew`` failing its bad case
+(four spreads over 40 ps) and the report failing each of its five faulty tables (an input missing, an edge
+missing, an unreadable value, a table cut short, and one input 45 ps late, a spread of 46.0 ps). Not run: the TT
+corner, shift mode, and the rest of ``make checks``.

@@ -20,8 +20,10 @@
 | route-6 | 953189c (reproduced by 575b131) | cfe_port | GDS, sign-off PASS (run 10) | +59.6 | 0 | +2.8 | 0 | 0 | 3,188.8 | 20,714 |
 | route-6 trials 1 to 6 | drafts of 575b131 (stopped runs, scratch) | cfe_top | clock tree (1, 3, 4, 6), global route (2, 5) | | | -46.5 (5, global route) | 0 (5) | not run | see runs/route-6.rst | |
 | route-6 | 575b131 | cfe_top | GDS, sign-off FAIL (run 7: ir and a stale slack row; electrical open), OPEN (run 8: ir, electrical) | +34.4 | 0 | +7.6 | 0 | 0 router, deck clean | 8,855.9 | 56,442 |
+| route-7 | 2a92caa | cfe_port | GDS, sign-off PASS (run 11) | +69.9 | 0 | +0.55 | 0 | 0 | 3,204.4 | 20,840 |
 
 The cell area is the standard-cell area of the placed or routed layout, macros left out. The cells
 placed are given where the run's record holds them.
 
-Each run that decided something has a record beside this table.
+Each run that decided something has a record beside this table. history.rst holds the detail of the open
+items, the RTL freeze and the known weaknesses, and top-mutants.rst the analysis of the top's surviving mutants.
