@@ -4,19 +4,19 @@ First placement of both levels
 Both levels were taken from synthesis through scan stitching and placement with ``make place THREADS=8``
 at commit 6f6d72b, with the committed functional constraints at SS, ideal clocks and placement parasitics.
 
-============================  ============  ===============
-figure                        cfe_port      cfe_top
-============================  ============  ===============
-cells after synthesis         21,682        54,905
-cells placed                  19,114        53,465
-flops                         4,014         11,607
+============================  ==============  ===============
+figure                        cfe_port        cfe_top
+============================  ==============  ===============
+cells after synthesis         21,682          54,905
+cells placed                  19,114          53,465
+flops                         4,014           11,607
 die (um)                      59.40 x 101.52  272.16 x 196.56
-utilization                   52.2%         73.8% with macros
-core_clk WNS / TNS (ps)       +134.1 / 0    -94.6 / -1,399
-rx_clk WNS (ps)               +123.9        +128.6
-hclk WNS (ps)                               +760.7
-SLVT share                    0.0%          4.1%
-============================  ============  ===============
+utilization                   52.2%           73.8% with macros
+core_clk WNS / TNS (ps)       +134.1 / 0      -94.6 / -1,399
+rx_clk WNS (ps)               +123.9          +128.6
+hclk WNS (ps)                                 +760.7
+SLVT share                    0.0%            4.1%
+============================  ==============  ===============
 
 The partition meets its target. Its worst path runs from ``cell_ready`` through a buffer tree to the 72 cell
 output registers, at +134 ps.

@@ -60,20 +60,20 @@ Sign-off run 2, on the same layout with that allowance and the pending list::
 Project checks (``make checks CHECK_FROM=signoff``, flat netlists of both levels with their extracted
 parasitics):
 
-=====================  ====================================================================  ======
-check                  result                                                                verdict
-=====================  ====================================================================  ======
-capture skew           3.8 to 4.2 ps spread per port at SS and FF; rx insertion 189 ps       PASS
-clock insertion, SS    top 329 to 436 ps, SRAMs 305 to 397 ps, partitions 330 to 422 ps;   FAIL
+=====================  ========================================================================  =======
+check                  result                                                                    verdict
+=====================  ========================================================================  =======
+capture skew           3.8 to 4.2 ps spread per port at SS and FF; rx insertion 189 ps           PASS
+clock insertion, SS    top 329 to 436 ps, SRAMs 305 to 397 ps, partitions 330 to 422 ps;         FAIL
                        131 ps across the hierarchy
-clock insertion, FF    top 202 to 311 ps, SRAMs 183 to 237 ps; 127 ps across the hierarchy  FAIL
-flat timing            func: core_clk setup -37.5 ps at SS (41 endpoints), hold -5.3 ps and    FAIL
+clock insertion, FF    top 202 to 311 ps, SRAMs 183 to 237 ps; 127 ps across the hierarchy       FAIL
+flat timing            func: core_clk setup -37.5 ps at SS (41 endpoints), hold -5.3 ps and      FAIL
                        -2.1 ps at FF; shift: rx_clk hold -60.4 ps at SS, -45.2 ps at FF
                        (18 capture paths a port)
-Vt mix                 0.8% SLVT over all levels                                             PASS
-reset simulation       RTL and netlists, no control output unknown after reset               PASS
-scan shift             10 chains at the top, 2 at the partition                              PASS
-=====================  ====================================================================  ======
+Vt mix                 0.8% SLVT over all levels                                                 PASS
+reset simulation       RTL and netlists, no control output unknown after reset                   PASS
+scan shift             10 chains at the top, 2 at the partition                                  PASS
+=====================  ========================================================================  =======
 
 The first flat run read core_clk setup -219 ps, hold -162 ps and rx_clk setup -420 ps at SS. Every one of
 those paths was an ingress FIFO crossing inside a partition, timed as a synchronous path because the top's

@@ -39,17 +39,17 @@ Before the top's own pass, its floorplan to global route ran in scratch folders 
 route-2 (same LEF outline and pins), one change at a time. Figures are the flow's own, at SS with placement
 parasitics.
 
-=====  ===================================================  ==================  ===========  ======================
-trial  change against the scripts of the pass               global placement    clock gate   registers' tree target
-                                                            overflow (tiles)    copies       at the gate tree (SS)
-=====  ===================================================  ==================  ===========  ======================
-route-3 layout (7de2d4e)                                    0.29%               156          351.5 ps
-t1     strip, M5 5.4 um, M7 10.8 um, M8 and M9 10.8 um      0.78%               453          408.6 ps
-t2     as t1 with M5 at 10.8 um                             0.76%               404          423.2 ps
-t3     as t1 with M7 at 21.6 um                             0.33%               525          409.2 ps
-t4     as t1 with no strip (to placement only)                                  (mean spread 53.1 um)
-t5     as t1 with the soft blockage over the strip          0.45%
-=====  ===================================================  ==================  ===========  ======================
+=======  ===============================================  ================  =====================  ======================
+trial    change against the scripts of the pass           global placement  clock gate             registers' tree target
+                                                          overflow (tiles)  copies                 at the gate tree (SS)
+=======  ===============================================  ================  =====================  ======================
+route-3  its layout (7de2d4e)                             0.29%             156                    351.5 ps
+t1       strip, M5 5.4 um, M7 10.8 um, M8 and M9 10.8 um  0.78%             453                    408.6 ps
+t2       as t1 with M5 at 10.8 um                         0.76%             404                    423.2 ps
+t3       as t1 with M7 at 21.6 um                         0.33%             525                    409.2 ps
+t4       as t1 with no strip (to placement only)                            (mean spread 53.1 um)
+t5       as t1 with the soft blockage over the strip      0.45%
+=======  ===============================================  ================  =====================  ======================
 
 The registers of a clock gate spread over 51 um on average in the route-3 placement, 76 to 83 um in t1 to t3 and
 53 um in t4. In t1's global placement 914 cells lay in the strip, among them 157 of ``u_ingress1`` and 57 of

@@ -164,23 +164,23 @@ Sign-off run 6 (``--record``) of this layout::
 Project checks (``make -k checks CHECK_FROM=signoff`` on partition run 9 and top run 6, then
 ``make cfe_port-check-final cfe_top-check-final cfe_top-check-final-bad``):
 
-=====================  ====================================================================  ======
-check                  result                                                                verdict
-=====================  ====================================================================  ======
-capture skew           partition 1.5 to 2.1 ps, rx insertion 164.5 ps at SS; flat at the top  PASS
+=====================  ========================================================================  =======
+check                  result                                                                    verdict
+=====================  ========================================================================  =======
+capture skew           partition 1.5 to 2.1 ps, rx insertion 164.5 ps at SS; flat at the top     PASS
                        up to 20.8 ps, rx insertion 184.9 ps at SS
-clock insertion, SS    top flops 328.6 to 412.2 ps, SRAMs 304.4 to 367.4 ps, partitions       FAIL
+clock insertion, SS    top flops 328.6 to 412.2 ps, SRAMs 304.4 to 367.4 ps, partitions          FAIL
                        346.6 to 429.0 ps; skew 83.6 ps in the top, 107.8 ps with the SRAMs,
                        124.6 ps across the hierarchy
-clock insertion, FF    top and SRAMs 91.4 ps, hierarchy 111.7 ps                             FAIL
-flat timing            func: SS passes; hold -1.3 ps at FF on 3 endpoints (``u_port2``        FAIL
+clock insertion, FF    top and SRAMs 91.4 ps, hierarchy 111.7 ps                                 FAIL
+flat timing            func: SS passes; hold -1.3 ps at FF on 3 endpoints (``u_port2``           FAIL
                        outputs into ``u_ingress2.desc_seq_q`` and ``desc_ptime_q``);
                        shift: PASS at SS and FF
-Vt mix                 2.4% SLVT at the top, 0.5% in the partition, 1.2% over all levels     PASS
-reset simulation       no control output unknown after reset                                 PASS
-scan shift             2 chains in the partition, 10 at the top                              PASS
-routed floorplans      partition utilization 56.8%; top channels 10.82 um, 80 strip pins,    PASS
+Vt mix                 2.4% SLVT at the top, 0.5% in the partition, 1.2% over all levels         PASS
+reset simulation       no control output unknown after reset                                     PASS
+scan shift             2 chains in the partition, 10 at the top                                  PASS
+routed floorplans      partition utilization 56.8%; top channels 10.82 um, 80 strip pins,        PASS
                        chains clear of synchronizers; the bad strip case rejected
-=====================  ====================================================================  ======
+=====================  ========================================================================  =======
 
 CI (``.ci/run`` on clean clones of d54e647 and 4ac961d): 8 passed, 0 failed each time.
