@@ -12,14 +12,279 @@ The figures below come from route-6, namely partition sign-off run 10, on the la
 the scripts of commit 953189c (which those of 575b131 reproduce), and top sign-off run 8, on the
 layout built with the scripts of commit 575b131. Run 8 repeated the figures of run 7 on the same
 layout, and the project's own checks read run 7's extraction. Each table names the run of each
-figure.
+figure. The partition has since been rebuilt with the flow of commit 2a92caa and signed off again in
+its sign-off run 11, and the top is being rebuilt around it. Until that build is signed off, these
+notes describe the route-6 block.
 
 
 Hand-off views
 --------------
 
-``make handoff`` builds the hand-off views of both levels, whose files and generators are listed
-here.
+``make handoff`` collects the views of both levels in ``build/handoff/LEVEL/`` (LEVEL is ``cfe_top`` or
+``cfe_port``) and checks them. It depends on the flow's own targets, so it runs a flow stage only where a view
+is out of date. You need only the ``cfe_top`` views. The ``cfe_port`` views are those that the top was built
+with, for a flat analysis of your own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 30 26
+
+   * - View
+     - File
+     - Made by
+     - Notes
+   * - Layout
+     - ``LEVEL.gds``
+     - ``flow/finish.tcl`` (``make LEVEL-final``)
+     - The ``cfe_top`` GDS holds the partitions. The SRAM layouts are the kit's.
+   * - Abstract
+     - ``LEVEL.lef``
+     - ``flow/views.tcl`` (``make LEVEL-views``)
+     - pins, supply pins, and obstructions up to the level's top routing layer
+   * - Timing models
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - ``flow/views.tcl`` (``make LEVEL-views``)
+     - one per corner, each written in a session with only that corner loaded
+   * - Netlist
+     - ``LEVEL.v``
+     - ``flow/finish.tcl``, copied by ``flow/views.tcl``
+     - the final netlist with scan chains, and the partitions as instances
+   * - Parasitics
+     - ``LEVEL.spef``
+     - ``flow/views.tcl`` (``make LEVEL-views``)
+     - extraction of the routed layout, one for every corner, since the kit has one set of extraction rules
+   * - Constraints
+     - ``LEVEL_CORNER.MODE.sdc``, CORNER ``ss``, ``tt`` or ``ff`` and MODE ``func`` or ``shift``
+     - ``scripts/handoff_sdc.tcl`` (``make LEVEL-handoff``)
+     - stand-alone, one per corner and mode, checked by ``scripts/handoff_check.tcl``
+
+``make LEVEL-handoff`` copies the layout and views from ``build/LEVEL/`` and writes the constraints
+(``scripts/handoff.mk``). The SPEF is the one that the flow extracts for its timing views. On route-6 it
+matches the sign-off's extraction of the same layouts line for line, apart from its header, at both levels.
+
+The route-6 views are those of partition sign-off run 10 and top sign-off runs 7 and 8 (layouts of commit
+575b131), checked with the scripts of commit 50ca549. ``make signoff`` writes only the partition's views, so
+the top's route-6 views were written by ``make cfe_top-views`` on the same layout.
+
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's constraints (``constraints/LEVEL.MODE.sdc``) count the ``core_clk`` and ``hclk`` budgets from the
+mean clock arrival at the level's registers, through a helper of the sign-off tool that you do not have. In the
+hand-off files each such budget is a number. The latency of the register nearest the mean is added to an input
+delay and taken from an output delay, the early latency for ``-min`` and the late one for ``-max``, which is
+how the timer reads a reference pin. That latency changes with the corner, so you must time each corner with
+its own file. The header of each file names its reference register and latencies. The rx budgets count from
+the ``rx_clkN`` pin and stay as they are, and ``constraints/`` gives the written reason for each exception.
+
+For example, ``out_ready`` has an input delay of 380 ps at most and 0 ps at least after the mean ``core_clk``
+arrival. On route-6 the reference register's latency is 249.6 ps early and 294.7 ps late at SS, and 173.6 ps
+and 201.9 ps at FF, so the hand-off files give:
+
+.. code-block:: tcl
+
+   # cfe_top_ss.func.sdc
+   set_input_delay 249.612 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {out_ready}]
+   set_input_delay 674.651 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {out_ready}]
+   # cfe_top_ff.func.sdc
+   set_input_delay 173.636 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {out_ready}]
+   set_input_delay 581.922 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {out_ready}]
+
+``scripts/handoff_sdc.tcl`` reads the routed database, the corner's libraries and the SPEF in OpenROAD, reads
+the project's constraints against the built clock tree as the flow does, and records the worst setup and hold
+slack of every clock and port under them. It then writes the constraints back with ``write_sdc``, with each
+reference register resolved to its latency. ``scripts/handoff_check.tcl`` then starts a fresh ``sta`` session on the corner's
+libraries, ``LEVEL.v``, ``LEVEL.spef`` and the hand-off file alone. It fails on any warning while it reads the
+file, on a file that sources anything or names a reference pin, and where any clock's or port's worst slack
+differs from the recorded one by more than 0.5 ps. ``make handoff-check`` runs these checks alone. Every file of
+route-6 passed, with its reports in ``build/handoff/check/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 16 16 16 16
+
+   * - Level
+     - Mode
+     - Corners
+     - Items compared
+     - Largest difference
+     - Worst setup
+     - Worst hold
+   * - ``cfe_port``
+     - func
+     - SS, TT, FF
+     - 834 each
+     - 0.001 ps
+     - +59.6 ps (SS)
+     - +2.8 ps (FF)
+   * - ``cfe_port``
+     - shift
+     - SS, TT, FF
+     - 834 each
+     - 0.001 ps
+     - +4579.2 ps (SS)
+     - +5.8 ps (FF)
+   * - ``cfe_top``
+     - func
+     - SS, TT, FF
+     - 532 each
+     - 0.001 ps
+     - +34.4 ps (SS)
+     - +7.6 ps (FF)
+   * - ``cfe_top``
+     - shift
+     - SS, TT, FF
+     - 532 each
+     - 0.001 ps
+     - +4344.3 ps (SS)
+     - +7.6 ps (FF)
+
+The ``cfe_top`` slacks are the top's own, with each partition timed through its Liberty view, so they leave out
+the paths inside the partitions. "What was checked and what was not" gives the flat figures.
+
+
+Timing views against the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` also holds the three timing views of each level to the same pins and arcs
+(``scripts/liberty_arcs.tcl``). On route-6 ``cfe_port`` passes, with 417 pins and 579 arcs in each view.
+``cfe_top`` fails. Its SS and FF views have 541 arcs, but its TT view has 217 and lacks every arc that passes
+through a partition (the rx inputs, ``rx_clkN``, ``rx_rst_nN`` and the partitions' scan ports), because the flow
+wrote the top's TT view without the partition's TT view loaded. ``make handoff`` therefore fails at ``cfe_top``
+on route-6, and you must not use that build's ``cfe_top_tt.lib``. Commit 490ad04 fixed the flow, so the next
+build's TT view will carry those arcs.
+
+``make handoff-liberty-check`` holds the partition's Liberty view to the layout that it models
+(``scripts/liberty_check.tcl``). It times the worst path of each interface of the top in the functional mode at
+SS and FF twice, once flat with the partition's netlist and SPEF in each of the four instances, and once with
+each partition as its Liberty view. Both runs read the same hand-off constraints, netlists and SPEF, so they
+differ only in the partition's model. The view may be pessimistic, but the check fails where it is optimistic
+by more than the hold uncertainty of 10 ps. A positive difference below means that the view is optimistic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 10 10 10 10 10
+
+   * - Paths
+     - Corner
+     - Setup flat (ps)
+     - Setup view (ps)
+     - Difference
+     - Hold flat (ps)
+     - Hold view (ps)
+     - Difference
+   * - rx inputs to the capture flops
+     - SS
+     - 59.0
+     - 63.1
+     - +4.1
+     - 270.2
+     - 274.3
+     - +4.1
+   * -
+     - FF
+     - 126.5
+     - 128.8
+     - +2.3
+     - 251.7
+     - 254.5
+     - +2.8
+   * - merged output, ``out_*``
+     - SS
+     - 309.1
+     - 309.1
+     - 0.0
+     - 81.6
+     - 81.6
+     - 0.0
+   * -
+     - FF
+     - 389.8
+     - 389.8
+     - 0.0
+     - 32.6
+     - 32.6
+     - 0.0
+   * - ``out_ready``
+     - SS
+     - 101.5
+     - 101.5
+     - 0.0
+     - 59.4
+     - 59.4
+     - 0.0
+   * -
+     - FF
+     - 281.8
+     - 281.8
+     - 0.0
+     - 15.9
+     - 15.9
+     - 0.0
+   * - AHB-Lite inputs and outputs
+     - SS
+     - 786.1
+     - 786.1
+     - 0.0
+     - 30.2
+     - 30.2
+     - 0.0
+   * -
+     - FF
+     - 920.1
+     - 920.1
+     - 0.0
+     - 7.6
+     - 7.6
+     - 0.0
+   * - top into the partitions
+     - SS
+     - 198.5
+     - 254.0
+     - +55.5 (fails)
+     - 84.9
+     - 90.5
+     - +5.6
+   * -
+     - FF
+     - 514.6
+     - 546.3
+     - +31.7 (fails)
+     - 13.3
+     - 18.5
+     - +5.2
+   * - partitions into the top
+     - SS
+     - 94.4
+     - 90.6
+     - -3.8
+     - 61.1
+     - 82.4
+     - +21.3 (fails)
+   * -
+     - FF
+     - 396.8
+     - 395.3
+     - -1.4
+     - 20.8
+     - 31.7
+     - +10.9 (fails)
+
+The check fails on route-6 on four figures. The partition's Liberty view is optimistic against flat timing for
+paths into the partition, by up to 55.5 ps at SS. The worst such path runs from ``u_ingress0.cell_ready_reg`` to
+``u_port0/cell_ready``, whose pin sees about 270 ps of slew at SS. The view gives that pin one setup figure,
+167.8 ps, whatever the slew, while flat the partition's first buffer behind the pin takes 50.3 ps at that slew.
+The view is also optimistic for hold on paths out of the partition, by 21.3 ps at SS. The worst, from
+``u_port3/desc_arrival[58]`` to ``u_ingress3.desc_arrival_q[58]_reg``, reaches that flop at 394.3 ps through the
+view and at 372.9 ps flat, against the same capture clock. Paths that do not cross a partition agree exactly.
+Time paths across the partition boundary flat, as the project's flat timing check does, and not through
+``cfe_port_*.lib``.
+
+``make handoff-bad`` shows each hand-off check failing on a wrong input. The constraints check fails on a file
+with the latency left out of one input delay, on a file that names a missing port, and on the project's own
+constraints. The Liberty check fails on a partition view with its setup constraints cut, and the arcs check on
+a partition view with the arcs of one pin removed.
 
 
 Pins
@@ -223,8 +488,108 @@ period of its domain (941 ps, 2.5 ns and 3.2 ns) to its synchronizer and has no 
 Capture skew per port
 ---------------------
 
-``make capture-report`` builds the per-port capture-skew report of both levels at SS and FF, which
-goes here.
+Each port's 16 data and 2 control inputs enter at the top's south pins and are captured inside its partition
+``u_portN``, every bit by one flop on the rising edge of ``rx_clkN`` and one on the falling edge. For each of
+these 36 flops the report gives d, the delay from the input pin to the flop's D pin, c, the delay from the
+``rx_clkN`` pin to the flop's clock pin at its capturing edge, and the offset d - c, each late and early with 5%
+OCV. The spread of d - c across a port's 18 inputs at each edge is limited to 40 ps at SS and FF
+(*Alyara-CFE specification*, "Timing budgets", "Ingress capture"), and the ``rx_clk`` insertion delay to 350 ps
+(*Alyara-CFE specification*, "Clock trees"). The worst input is the capture with the least setup or hold slack
+against the input window of 250 ps either side of each edge.
+
+You build the report with ``make capture-report CHECK_FROM=signoff``. It times each level flat from its
+sign-off netlist and extracted parasitics, the top through its four partitions, and writes
+``capture_report_cfe_top.txt`` and ``capture_report_cfe_port.txt`` in ``build/h_scripts/reports/``. It fails
+when an input or edge is missing at either corner or a line of its tables cannot be read.
+
+The figures below come from the route-6 layouts, top sign-off run 8 (scripts of commit 575b131) and partition
+sign-off run 10 (scripts of 953189c, which 575b131 reproduces), reported with the scripts of commit 145039f.
+Each spread is given late and early, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 14 14 18 30
+
+   * - Port
+     - Corner
+     - Spread, rising edge
+     - Spread, falling edge
+     - ``rx_clk`` insertion, capture flops and all flops
+     - Worst input
+   * - ``cfe_top``, ``rx_clk0``
+     - SS
+     - 2.1 and 1.5
+     - 2.1 and 1.6
+     - 80.0 and 163.8
+     - ``rx_ctrl0[1]`` falling, setup slack 59.4
+   * -
+     - FF
+     - 2.1 and 1.6
+     - 2.2 and 1.7
+     - 50.0 and 118.4
+     - ``rx_ctrl0[1]`` falling, setup slack 126.8
+   * - ``cfe_top``, ``rx_clk1``
+     - SS
+     - 2.6 and 2.1
+     - 2.7 and 2.1
+     - 80.1 and 163.8
+     - ``rx_ctrl1[1]`` falling, setup slack 59.0
+   * -
+     - FF
+     - 2.4 and 1.9
+     - 2.4 and 1.9
+     - 50.1 and 118.4
+     - ``rx_ctrl1[1]`` falling, setup slack 126.5
+   * - ``cfe_top``, ``rx_clk2``
+     - SS
+     - 2.2 and 1.6
+     - 2.2 and 1.7
+     - 80.0 and 163.7
+     - ``rx_ctrl2[1]`` falling, setup slack 59.4
+   * -
+     - FF
+     - 2.2 and 1.7
+     - 2.2 and 1.7
+     - 50.0 and 118.4
+     - ``rx_ctrl2[1]`` falling, setup slack 126.7
+   * - ``cfe_top``, ``rx_clk3``
+     - SS
+     - 2.3 and 1.8
+     - 2.3 and 1.8
+     - 80.0 and 163.8
+     - ``rx_ctrl3[1]`` falling, setup slack 59.2
+   * -
+     - FF
+     - 2.2 and 1.7
+     - 2.3 and 1.8
+     - 50.1 and 118.4
+     - ``rx_ctrl3[1]`` falling, setup slack 126.6
+   * - ``cfe_port`` alone, ``rx_clk``
+     - SS
+     - 1.9 and 1.4
+     - 2.0 and 1.4
+     - 60.5 and 146.3
+     - ``rx_ctrl[1]`` falling, setup slack 178.0
+   * -
+     - FF
+     - 2.0 and 1.6
+     - 2.1 and 1.6
+     - 38.0 and 106.5
+     - ``rx_ctrl[1]`` falling, setup slack 185.4
+
+No spread exceeds 2.7 ps against the 40 ps allowed, and no insertion delay exceeds 163.8 ps against 350 ps.
+Taken across both edges' 36 flops instead of one edge's 18, the spread is at most 6.8 ps (``rx_clk1`` at SS,
+late). At the top each bit reaches its flop about 168 ps after its pin at SS, against about 80 ps for the clock,
+so d - c is near +90 ps and every port's worst input is ``rx_ctrlN[1]`` on its falling edge. Its setup slack is
+59.0 to 59.4 ps at SS, while the least hold slack is 270.2 ps at SS and 251.7 ps at FF. Inside the partition
+alone d - c is near -26 ps at SS. The window at the pins stays as the specification states, and these slacks
+are the block's own margin beyond it.
+
+The report covers the functional mode at SS and FF only. TT is not reported, and neither is shift mode, in
+which every capture flop loads its scan input. Delays count from the pin as the timer carries it, with the
+constraints' ``BUFx4_ASAP7_75t_L`` driving each input, so the driver's delay into each pin's load is in both d
+and c. The top is timed with the partition's own extraction read into each of ``u_port0`` to ``u_port3`` by
+instance path. The partition of sign-off run 11 has not been reported yet.
 
 
 Resets
@@ -372,8 +737,8 @@ grid must deliver the supply to those straps with its own drop on top of the blo
    * - ``cfe_top``
      - 1.5% (10.5 mV)
      - ``VSS`` 1.91% (13.4 mV) at ``clock_branch_u_port0``, over its share (open), and ``VDD``
-       0.80% (5.6 mV). Estimate.
-     - top sign-off run 8
+       0.76% (5.3 mV). Estimate.
+     - ``signoff run --only power,ir`` with commit 537c9d9 on the route-6 layout
 
 Until the top's ``VSS`` drop is closed, the top's 1.91% and the partition's worst 0.17% can add to
 2.08%, over the 2% per rail.
@@ -392,23 +757,24 @@ functional mode, from activity without cell delays, so glitch power is left out.
      - 3.90 mW, 1.62 mW of it in the clock network
      - partition sign-off run 10
    * - ``cfe_top`` in all (estimate)
-     - 87.1 mW
-     - top sign-off run 8
+     - 57.2 mW
+     - ``signoff run --only power,ir`` with commit 537c9d9 on the route-6 layout
    * - the top's own cells
      - 18.6 mW (clock 9.5, sequential 7.1, combinational 2.0)
      - same
    * - the four partitions
-     - 15.6 mW
+     - 15.6 mW, at the 3.90 mW of partition sign-off run 10 each
      - same
    * - the ten SRAMs (estimate)
-     - 52.9 mW
+     - 23.0 mW
      - same
 
 The specification takes each ``fakeram_256x64`` at 2.5 mW and each ``fakeram7_256x32`` at 1.5 mW
-(23.0 mW for the ten) as their whole power. In run 8 the SRAMs' Liberty views still had their power
-groups, so the sign-off counted the kit's 29.9 mW (about 3.0 mW a macro) and the specification's
-23.0 mW together. With the specification's figures alone the block would draw about 57.2 mW, and
-the top's static drop would be lower near the SRAMs.
+(23.0 mW for the ten) as their whole power. Top sign-off runs 7 and 8 read 87.1 mW, because the
+SRAMs' Liberty views still had their power groups there, so the kit's 29.9 mW (about 3.0 mW a
+macro) was counted on top of the specification's 23.0 mW. Since commit 537c9d9 the sign-off reads
+the SRAMs through copies of their views without power groups (``make sram-power-views``). The
+partition of sign-off run 11 draws 3.82 mW.
 
 
 Estimates
@@ -474,6 +840,17 @@ What was checked and what was not
    * - Scan shift through every chain, four-state reset simulation
      - pass. The scan shift runs two-state, so an unknown at ``scan_out`` is not seen.
      - project checks on runs 10 and 7
+   * - Hand-off constraints against the original constraints
+     - every file of both levels within 0.5 ps at SS, TT and FF in both modes
+     - ``make handoff`` on runs 10 and 8
+   * - Timing views with the same pins and arcs
+     - met in the partition. The top's TT view lacks every arc through a partition (fixed in the
+       flow for the next build).
+     - same
+   * - Partition's Liberty view against flat timing
+     - optimistic by up to 55.5 ps (setup at SS) into the partition and 21.3 ps (hold at SS) out
+       of it. Time those paths flat.
+     - ``make handoff-liberty-check`` on runs 10 and 8
 
 Not checked: antenna rules (the kit has none), dynamic drop, electromigration, crosstalk, timing of
 a scan capture mode (none is defined), DRC outside the windows that the deck ran on, the range of
