@@ -71,7 +71,7 @@ Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The project's constraints (``constraints/LEVEL.MODE.sdc``) count the ``core_clk`` and ``hclk`` budgets from the
-mean clock arrival at the level's registers, through a helper of the sign-off tool that you do not have. In the
+mean clock arrival at the level's registers, through a procedure of the sign-off tool that you do not have. In the
 hand-off files each such budget is a number. The latency of the register nearest the mean is added to an input
 delay and taken from an output delay, the early latency for ``-min`` and the late one for ``-max``, which is
 how the timer reads a reference pin. That latency changes with the corner, so you must time each corner with
