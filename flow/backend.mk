@@ -88,7 +88,7 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$
 $(1)-final: $(BUILD)/$(1)/final.gds
 
 $(BUILD)/$(1)/views.sha256: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v flow/setup.tcl flow/views.tcl flow/$(1).tcl \
-    $(wildcard constraints/$(1).*.sdc) $($(1)_VIEW_LIBS_slow) $($(1)_VIEW_LIBS_fast) FORCE
+    $(wildcard constraints/$(1).*.sdc) $($(1)_VIEW_LIBS_slow) $($(1)_VIEW_LIBS_typical) $($(1)_VIEW_LIBS_fast) FORCE
 	$$(call flow_stamp,$(foreach corner,slow typical fast,$(call backend_views_env,$(1),$(corner))))
 $(call backend_VIEWS,$(1)) &: $(BUILD)/$(1)/views.sha256
 	$$(call flow_run,$(1),11_views_slow,env $(call backend_views_env,$(1),slow) INPUT=$(BUILD)/$(1)/final.odb \

@@ -53,7 +53,7 @@ proc describe {item} {
 # Find a register's clock pin
 proc clock_pin {cell} {
   foreach pin [get_pins -quiet -of_objects $cell] {
-    if {[get_property $pin lib_pin_name] eq "CLK"} {
+    if {[get_property $pin lib_pin_name] in {CLK clk}} {
       return $pin
     }
   }
@@ -75,10 +75,10 @@ proc clock_arrival {pin} {
   return $latest
 }
 
-# Classify each buffer
-# A buffer that reaches a partition pin, or is reached from one, serves the partition boundary; one whose loads
-# are all scan inputs serves the scan chains; one that reaches an SRAM pin serves its hold time. The rest follow
-# the clocks of the worst hold path through the buffer.
+# Classify each buffer by the worst hold path through it
+# A path that starts or ends at a partition pin serves the partition boundary, one that ends at a scan input the
+# scan chains, one that ends at an SRAM pin that SRAM's hold time. The rest are named by their clocks. A buffer on
+# no timed path is classed by the loads that it reaches through buffers.
 sta::worst_slack_cmd min
 set report [open $::env(REPORT) w]
 set count 0
@@ -86,34 +86,41 @@ foreach inst [$block getInsts] {
   if {![string match hold* [$inst getName]]} {
     continue
   }
-  set start [describe [driver_before [$inst findITerm A]]]
-  set ends [lmap item [loads_after [$inst findITerm Y]] {describe $item}]
-  set all [join [concat $ends [list $start]]]
   set skew ""
-  if {[regexp {:cfe_port\M} $all]} {
-    set class partition_boundary
-  } elseif {$ends ne "" && [llength [lsearch -all -regexp $ends {/SI:}]] == [llength $ends]} {
-    set class scan
-  } elseif {[regexp {:fakeram} [join $ends]]} {
-    set class sram_input
+  set path [find_timing_paths -path_delay min -through [get_pins [$inst getName]/A] -group_path_count 1]
+  if {$path eq ""} {
+    set ends [lmap item [loads_after [$inst findITerm Y]] {describe $item}]
+    set start [describe [driver_before [$inst findITerm A]]]
+    set class [expr {$ends ne "" && [llength [lsearch -all -regexp $ends {/SI:}]] == [llength $ends] ? "scan" : "untimed"}]
   } else {
-    set path [find_timing_paths -path_delay min -through [get_pins [$inst getName]/A] -group_path_count 1]
-    if {$path eq ""} {
-      set class unconstrained
+    set from_pin [get_property $path startpoint]
+    set to_pin [get_property $path endpoint]
+    set from [get_cells -quiet -of_objects $from_pin]
+    set to [get_cells -quiet -of_objects $to_pin]
+    set start [get_full_name $from_pin]
+    set ends [list [get_full_name $to_pin]]
+    set from_master [expr {$from eq "" ? "port" : [get_property $from ref_name]}]
+    set to_master [expr {$to eq "" ? "port" : [get_property $to ref_name]}]
+    set launch [get_property [get_property $path startpoint_clock] full_name]
+    set capture [get_property [get_property $path endpoint_clock] full_name]
+    if {$from_master eq "cfe_port" || $to_master eq "cfe_port"} {
+      set class partition_boundary
+    } elseif {[get_property $to_pin lib_pin_name] eq "SI"} {
+      set class scan
+    } elseif {[string match fakeram* $to_master]} {
+      set class sram_input
+    } elseif {$launch ne $capture} {
+      set class crossing_${launch}_${capture}
     } else {
-      set launch [get_property [get_property $path startpoint_clock] full_name]
-      set capture [get_property [get_property $path endpoint_clock] full_name]
-      set class [expr {$launch eq $capture ? "register_$capture" : "crossing_${launch}_${capture}"}]
-      set from [get_cells -quiet -of_objects [get_property $path startpoint]]
-      set to [get_cells -quiet -of_objects [get_property $path endpoint]]
-      set from_clock [clock_pin $from]
-      set to_clock [clock_pin $to]
-      if {$from_clock ne "" && $to_clock ne ""} {
-        set launch_time [clock_arrival $from_clock]
-        set capture_time [clock_arrival $to_clock]
-        if {$launch_time ne "" && $capture_time ne ""} {
-          set skew [format %.1f [expr {$capture_time - $launch_time}]]
-        }
+      set class register_$capture
+    }
+    set from_clock [expr {$from eq "" ? "" : [clock_pin $from]}]
+    set to_clock [expr {$to eq "" ? "" : [clock_pin $to]}]
+    if {$from_clock ne "" && $to_clock ne ""} {
+      set launch_time [clock_arrival $from_clock]
+      set capture_time [clock_arrival $to_clock]
+      if {$launch_time ne "" && $capture_time ne ""} {
+        set skew [format %.1f [expr {$capture_time - $launch_time}]]
       }
     }
   }
