@@ -14,12 +14,12 @@ set top_register_cap 300.0
 # partition pin arrived 150.5 ps after the top's pin at SS, at 80 um 138.5 ps (placement estimates of the tree
 # stage on one placement): the SLVT BUFx16f's own delay outweighs the longer wire.
 set trunk_count 0
-proc trunk {net x y} {
+proc trunk {net x y {spacing 80.0}} {
   global dbu trunk_count clock_flavour
   lassign [[$net getFirstOutput] getAvgXY] -> from_x from_y
   set rise [expr {abs($y - $from_y)}]
   set length [expr {$rise + abs($x - $from_x)}]
-  set steps [expr {int(ceil($length / (80.0 * $dbu)))}]
+  set steps [expr {int(ceil($length / ($spacing * $dbu)))}]
   for {set step 1} {$step < $steps} {incr step} {
     set distance [expr {double($length) * $step / $steps}]
     if {$distance <= $rise} {
@@ -52,6 +52,34 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     break
   }
 }
+
+# Reach the far loads of the tree's inner nets through repeaters
+# The copies of a split driver share its input net. The gate tree's root copies spread over 200 um from one
+# BUFx16f, and with global-route parasitics one of them arrived 158 ps after that driver (49 ps on placement
+# estimates), which left hold at -110 ps behind it (route-7). Each load of an inner net of three or more loads
+# that lies over 50 um from the driver is fed through repeaters at most 40 um apart.
+set far_loads 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" ||
+      ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set inner [lmap iterm $loads {expr {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
+  if {[llength $loads] < 3 || [llength $inner] != [llength $loads]} {
+    continue
+  }
+  lassign [$driver getAvgXY] -> driver_x driver_y
+  foreach load $loads {
+    lassign [$load getAvgXY] -> x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 50 * $dbu} {
+      reconnect $load [trunk $net $x $y 40.0]
+      incr far_loads
+    }
+  }
+}
+puts "$design: $far_loads far loads of the tree's inner nets fed through repeaters"
 
 # Feed the top's core_clk trees from a hub at their roots
 # The port buffer stands at the north pin, and its one net reached the register tree, the gate tree and the

@@ -92,6 +92,7 @@ pin_access
 set overflow [route -congestion_report_file $build/reports/grt_congestion.rpt -congestion_iterations 50 -verbose]
 estimate_parasitics -global_routing
 report_worst_slack -max
+report_worst_slack -min
 report_tns
 
 # Hold the top's clock cells in place
