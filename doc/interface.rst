@@ -424,6 +424,11 @@ byte k of a fragment is byte k mod 16 of cell k / 16 (rounded down). Every cell 
 16 bytes, and the last carries 0 to 16. It carries 0 only when the fragment ends with no payload
 byte in it, for example with a ``stream_data_length`` of 0 or an early close.
 
+One of the 8 cells is kept for a closing cell. A payload cell that finds 7 cells waiting is dropped
+and its fragment closes with ``OVERFLOW``, and a closing cell that finds 8 waiting stays in the
+partition until a cell is taken. A fragment of at most 8 cells that finds the buffer empty therefore
+never overflows, however long ``cell_ready`` stays low.
+
 Arrival stamp
 ~~~~~~~~~~~~~
 

@@ -849,7 +849,7 @@ interface* by an engineer other than the RTL's author. ``cfe_port`` is tested wh
    * - ``+test=frames``
      - Parsing and stripping, with payload lengths 1 to 16 mod 16, padded minimum frames with and
        without VLAN, a maximum frame, bad FCS, XGMII errors, unknown stream, bad format, short and
-       over-long frames.
+       over-long frames. One stream ID in every pair of port 0's entries, each pair matched by a frame.
    * - ``+test=model``
      - Replays the frames that the reference model generated (``tb/vectors``) and checks every
        record and port counter against the model's expected results.
@@ -858,7 +858,9 @@ interface* by an engineer other than the RTL's author. ``cfe_port`` is tested wh
    * - ``+test=pool_full``
      - ``out_ready`` low for 5 us on all four ports, a descriptor at a full pool, two 9,018-byte
        frames, and 20 us of data without terminate under a watchdog. Records and drop counts are
-       checked, and the pool must take 64 pages of traffic again when idle.
+       checked, and the pool must take 64 pages of traffic again when idle. Before that, port 0's
+       cell buffer is filled behind a stalled reorder unit by a fragment of exactly 8 cells, which
+       must close good, and one that overflows.
    * - ``+test=reorder_gap``
      - Gaps, holes, duplicates, stale numbers, a lost fragment followed by later ones, timeouts and
        a restarted talker.

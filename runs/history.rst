@@ -98,11 +98,12 @@ Known weaknesses
   mode. A differential simulation of each mutant's netlist against the RTL over the 12 bench runs and random
   reset runs, and a reading of the RTL, showed this. runs/top-mutants.rst gives the argument for each one and
   corrects the earlier reasons for mutants 106, 109 and 6.
-* Four mutants of the partition survive in partition runs 10 and 11 and have not been analysed: 20
-  (``u_table.hit[1]`` stuck at 0 in ``first_hit``, cfe_stream_table.sv:80), 23 (``space_for_close`` stuck at 1
-  in ``u_strip.pending_status``, cfe_strip.sv:182), 102 (``cell_full`` inverted in ``u_strip.drop_cell``,
-  cfe_strip.sv:118) and 108 (``flush_cell`` stuck at 0 in ``u_strip.cell_contents``, cfe_strip.sv:154). The
-  partition still catches 93.3% of its 30 mutants and 90% of its 20 control mutants.
+* One mutant of the partition survives, 108 (``flush_cell`` stuck at 0 in ``u_strip.cell_contents``,
+  cfe_strip.sv:154). It changes only bytes of ``cell_data`` past ``cell_bytes`` in the last cell of a fragment,
+  which the interface leaves undefined and the merge masks, so no test through the top can catch it. Mutants 20,
+  23 and 102, which survived partition runs 10 and 11, are caught by the entry pair sweep in ``frames`` and the
+  cell buffer fill in ``pool_full``. With that bench the partition's mutant check catches 30 of 30 mutants and 19
+  of 20 control mutants. runs/port-mutants.rst gives the argument for each and a differential simulation.
 * The ingress FIFO's reset handshake has no formal proof. It rests on the minimum reset length of 32 ns and on
   the bench's reset runs.
 * With the output stalled, the split of lost fragments between the partition's OVERFLOW counter and the top's

@@ -26,4 +26,5 @@ The cell area is the standard-cell area of the placed or routed layout, macros l
 placed are given where the run's record holds them.
 
 Each run that decided something has a record beside this table. history.rst holds the detail of the open
-items, the RTL freeze and the known weaknesses, and top-mutants.rst the analysis of the top's surviving mutants.
+items, the RTL freeze and the known weaknesses, top-mutants.rst the analysis of the top's surviving mutants, and
+port-mutants.rst that of the partition's.
