@@ -26,7 +26,7 @@ test:
 # The partition is signed off first, since the top's run reads its verdict. Every step runs even when an earlier
 # one fails, and the target fails at the end if any did.
 signoff:
-	$(MAKE) gds cfe_port-views
+	$(MAKE) gds cfe_port-views sram-power-views
 	@status=0; \
 	  signoff run signoff/cfe_port.toml || status=1; \
 	  signoff run signoff/cfe_top.toml || status=1; \
