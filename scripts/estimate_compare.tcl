@@ -141,7 +141,11 @@ close $file
 # Write the setup slack of each endpoint
 set file [open $out.slack w]
 foreach endpoint $endpoints {
-  set path [find_timing_paths -path_delay max -corner slow -to [get_pins $endpoint]]
+  set object [get_pins -quiet $endpoint]
+  if {$object eq ""} {
+    set object [get_ports $endpoint]
+  }
+  set path [find_timing_paths -path_delay max -corner slow -to $object]
   puts $file "$endpoint [number [get_property $path slack]]"
 }
 close $file
