@@ -623,8 +623,9 @@ of core, or 272.16 um with the margins. Its height is the sum of these rows.
      - 16.20 um
      - the ingress registers above each partition and the crossbar's wires to the banks. The
        plan's count of about 560 wires asked for 31 um. 16.2 um routed without overflow in
-       route-6, although the incremental route after the timing repair overflowed a few gcells of
-       this band by one track.
+       route-6 and route-7. In route-6 the incremental route after the timing repair overflowed a
+       few gcells under the SRAM row by one track; with long nets broken at 90 um, route-7's
+       incremental routes left none.
    * - SRAM row
      - 44.16 um
      - 42 um macros with 1.08 um halos. The five pairs and their register channels take

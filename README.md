@@ -14,11 +14,10 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Targets and measured results
 
-Route-6 built both levels (runs/route-6.rst). Its partition was built with the scripts of commit 953189c, which
-those of 575b131 reproduce, and passed partition sign-off run 10. Its top was built with the scripts of 575b131
-and signed off in top runs 7 and 8, which gave the same figures. The partition was then rebuilt with the flow of
-commit 2a92caa and passed partition sign-off run 11, which gives its sign-off figures below. The project's own
-checks (`make checks`) have not run on that partition yet, so their figures are route-6's.
+Route-7 built both levels (runs/route-7.rst). The partition was built with the flow of commit 2a92caa, whose
+layout the scripts of 7e59c63 reproduce, and passed partition sign-off run 12 with the bench of 5845e34. The top
+was built with the scripts of 7e59c63 and signed off in top run 10 (OPEN), whose figures run 9 on the same
+layout gave too. The project's own checks (`make checks`) ran on those two sign-off runs.
 
 *Signoff* marks a figure of the `signoff` command on the routed layout with extracted parasitics, and *flat* a
 figure of the project's scripts, which time both levels together. Every figure that includes the SRAMs rests on
@@ -26,50 +25,48 @@ their abstract models and is an estimate.
 
 | target | limit | cfe_port | cfe_top | commit and run |
 |---|---|---|---|---|
-| setup, signoff, worst of SS, TT and FF, both modes | no negative slack | +69.9 ps | +34.4 ps | 2a92caa partition run 11, 575b131 top run 7 |
-| hold, signoff, worst of SS, TT and FF, both modes | no negative slack | +0.55 ps at FF, +17.5 ps at SS | +7.6 ps at FF, +21.3 ps at SS | same |
-| slew, capacitance, fanout, signoff | Liberty's limits | met | 19 pins of four long nets over at SS (up to 0.570 ns), 4 at TT and 10 at FF (open) | same |
+| setup, signoff, worst of SS, TT and FF, both modes | no negative slack | +69.9 ps | +31.8 ps | 2a92caa partition run 12, 7e59c63 top run 10 |
+| hold, signoff, worst of SS, TT and FF, both modes | no negative slack | +0.55 ps at FF | +9.7 ps | same |
+| slew, capacitance, fanout, signoff | Liberty's limits | met | 109 pins of one 101-load net over at SS (up to 0.434 ns), 118 at FF up to 0.466 ns (open) | same |
 | a buffer at every port, signoff | all ports | met | met | same |
-| clock-pin slew, signoff | 60 ps at TT | 50.4 ps | 36.9 ps | same |
-| DRC and LVS, signoff | clean | clean (0 router markers, deck clean on the 36 of 60 windows that it ran, LVS by trace) | clean (0 router markers, deck clean on the 112 of 560 windows that it ran, LVS by trace) | same |
+| clock-pin slew, signoff | 60 ps at TT | 50.4 ps | 40.7 ps | same |
+| DRC and LVS, signoff | clean | clean (0 router markers, deck clean, LVS by trace) | clean (0 router markers, deck clean on its 258 rules, LVS by trace) | same |
 | scan chains clear of synchronizers, signoff crossings | pass | pass | pass | same |
-| die area, signoff goal | the outlines at freeze, 5,934.0 to 5,934.1 um2 and 53,642.6 to 53,642.9 um2 | 59.4 x 99.9 um = 5,934.1 um2, goal met | 272.16 x 197.1 um = 53,642.7 um2 (the goal came after top run 7 and has not been judged at the top) | same |
-| static IR drop, signoff | 0.5% and 1.5% | 0.13% | 1.91% on VSS at one clock branch buffer (open, estimate) | 2a92caa partition run 11, 575b131 top run 7 and the power run below |
-| power, signoff, workload run at TT | | 3.82 mW | 57.2 mW (estimate), 38.6 mW of it in macros: 23.0 mW for the ten SRAMs at the specification's figures and 4 x 3.90 mW for the partitions | 2a92caa partition run 11, `signoff run --only power,ir` with commit 537c9d9 on the route-6 top |
-| capture skew per port | 40 ps at SS and FF | 1.4 to 2.1 ps | up to 2.7 ps (flat) | 953189c and 575b131, `make checks` on partition run 10 and top run 7 |
-| rx_clk insertion | 350 ps | 146.3 ps at SS to all rx flops, 60.5 ps to the capture flops | 163.8 ps at SS to all rx flops, 80.0 ps to the capture flops (flat) | same |
-| core_clk insertion and skew | 350, 595, 80 and 100 ps | 190.8 to 221.8 ps at SS inside the partition (clock-tree stage) | top flops 266.0 to 320.0 ps at SS, SRAMs 280.9 to 302.9 ps, partitions 305.4 to 370.6 ps, skew 54.1 ps in the top with the SRAMs and 104.6 ps across the hierarchy (flat, fails 100 ps at SS, passes at FF) | same |
-| utilization | 58% in the partition | 57.8% routed (3,204.4 um2 of cells) | 74.1% of the core with macros (8,855.9 um2 of its own cells) | 2a92caa partition run 11, 575b131 top run 7 |
-| channels between partitions | at most 12 um | | 10.82 um | routed floorplan check, top run 7 |
-| SLVT share | at most 25% | 3.1% | 6.8% of its own, 4.6% over all levels (flat) | `make checks` on partition run 10 and top run 7 |
-| cells | 22,000 and 16,000 (estimates) | 20,840 placed and routed | 56,442 placed and routed of its own, 139,298 over all levels with route-6's partition | 2a92caa partition run 11, 575b131 top run 7 |
-| logic cells after synthesis | at most 66,000 and 48,000 (1.5 x 44,000 and 32,000) | 18,128 | 46,849 | same |
-| output throughput | at least 1,000 words per 1,000 cycles | | 1,000 | bench workload run, top run 7 |
+| die area, signoff goal | the outlines at freeze, 5,934.0 to 5,934.1 um2 and 53,642.6 to 53,642.9 um2 | 59.4 x 99.9 um, goal met | 272.16 x 197.1 um, goal met | same |
+| static IR drop, signoff | 0.5% and 1.5% | 0.13% | 0.89% on VSS, 0.64% on VDD (estimate) | same |
+| power, signoff, workload run at TT | | 3.82 mW | 57.7 mW (estimate), 38.3 mW of it in macros: 23.0 mW for the ten SRAMs at the specification's figures and the partitions' own runs | same |
+| capture skew per port | 40 ps at SS and FF | up to 3.8 ps | up to 4.1 ps (flat) | `make checks` on partition run 12 and top run 9 |
+| rx_clk insertion | 350 ps | 142.8 ps at SS to all rx flops, 63.1 ps to the capture flops | 160.2 ps at SS to all rx flops of port 0, 82.6 ps to its capture flops (flat) | same |
+| core_clk insertion and skew | 350, 595, 80 and 100 ps | inside the partition, see the top | top flops 278.3 to 361.4 ps at SS (fails 350), SRAMs 313.2 to 340.1 ps, partitions 313.3 to 370.1 ps; skew 83.1 ps in the top with the SRAMs (fails 80) and 91.7 ps across the hierarchy (passes 100); all pass at FF (flat) | same |
+| utilization | 58% in the partition | 57.8% routed (3,204.4 um2 of cells) | 74.9% of the core with macros (9,302.2 um2 of its own cells) | 2a92caa partition run 12, 7e59c63 top run 10 |
+| SLVT share | at most 25% | 3.1% | 5.8% of its own, 4.2% over all levels (flat) | `make checks` on partition run 12 and top run 9 |
+| cells | 22,000 and 16,000 (estimates) | 20,840 placed and routed | 59,414 placed and routed of its own, 142,774 over all levels | same |
+| logic cells after synthesis | at most 66,000 and 48,000 (1.5 x 44,000 and 32,000) | 18,128 | 46,849 | 2a92caa partition run 12, 7e59c63 top run 10 |
+| output throughput | at least 1,000 words per 1,000 cycles | | 1,000 | bench workload run, top run 10 |
 | frames of known streams dropped | 0 | | 0 | same |
-| bench runs, RTL and gate level | all pass | 12 of 12 on RTL, 24 of 24 at gate level | 12 of 12 on RTL, 24 of 24 at gate level | 2a92caa partition run 11, 575b131 top run 7 |
-| mutants caught | 85% of 30, 70% of 20 | 93.3%, 90% | 90%, 80% | same |
+| bench runs, RTL and gate level | all pass | 12 of 12 on RTL, 24 of 24 at gate level | 12 of 12 on RTL, 24 of 24 at gate level | 2a92caa partition run 12, 7e59c63 top run 10 |
+| mutants caught | 85% of 30, 70% of 20 | 100%, 95% | 90%, 80% | same |
 | coverage | 90% of lines and branches | 99.5% lines, 98.2% branches | 99.3% lines, 98.9% branches | same |
-| scan shift through every chain | all pass | 2 of 2 chains | 10 of 10 chains | `make checks` on partition run 10 and top run 7 |
-| flat timing across the hierarchy | no negative slack | | func setup +34.4 ps at SS and hold +2.8 ps at FF, shift hold +3.9 ps at FF | same |
+| scan shift through every chain | all pass | 2 of 2 chains | 10 of 10 chains | `make checks` on partition run 12 and top run 9 |
+| flat timing across the hierarchy | no negative slack | | func setup +31.8 ps at SS and hold +0.4 ps at FF; shift hold -0.5 ps at FF on `out_data[8]` (fails) | same |
 | reset simulation, four-state | no control output unknown | | pass | same |
 
-The top's power of 87.1 mW in runs 7 and 8 counted each SRAM twice, once from its Liberty view and once at the
+The top's power of 87.1 mW in route-6's runs counted each SRAM twice, once from its Liberty view and once at the
 specification's figure. Since commit 537c9d9 the sign-off reads the SRAMs through views without power groups
-(`make sram-power-views`), and the route-6 top reads 57.2 mW, with VSS still at 1.91% and VDD at 0.76%.
-runs/signoff.csv holds the figures that `signoff run --record` wrote for the last recorded run of each level.
+(`make sram-power-views`). runs/signoff.csv holds the figures that `signoff run --record` wrote for the last
+recorded run of each level.
 
 ## Status
 
-`cfe_port` is **signed off**. Partition sign-off run 11 (`signoff run signoff/cfe_port.toml --record`) gave
+`cfe_port` is **signed off**. Partition sign-off run 12 (`signoff run signoff/cfe_port.toml --record`) gave
 SIGNOFF PASS with 27 checks passed, on the layout built with the flow of commit 2a92caa (layer RC from the
-routed top's extraction, repair wires limited to 90 um). The flow has changed since (commits 079ed42 and
-bf13db9), so the rebuild now running takes the partition through its clock tree and later stages again, and
-that layout is to be signed off in turn.
+routed top's extraction, repair wires limited to 90 um), which the scripts of 7e59c63 reproduce.
 
-`cfe_top` is **not signed off**. Its last full sign-off, top run 8 on the route-6 layout, is OPEN with 27 checks
-passed and two items open in signoff/pending (slew and static drop). The project's clock-insertion check fails
-on the skew across the hierarchy. The top is being rebuilt (route-7) around the new partition, and its column
-keeps route-6's figures until that build is signed off.
+`cfe_top` is **not signed off**. Top sign-off run 10 on the route-7 layout is OPEN with 28 checks passed and one
+item open in signoff/pending: the slew of one 101-load select net. Setup, hold, drop, DRC, LVS and the locked
+outline pass. Two of the project's checks fail: the clock-insertion check on the top's latest flops (361.4 ps
+against 350 ps) and the skew among the top's flops and SRAMs (83.1 ps against 80 ps), and the flat timing check
+on one output port in the shift mode (-0.5 ps at FF). The skew across the hierarchy passes now (91.7 ps).
 
 The design is signed off once one `make signoff` gives SIGNOFF PASS at both levels and every project check
 passes, which has not happened yet. The RTL is frozen, with the outlines of 59.4 x 99.9 um for `cfe_port` and
@@ -79,19 +76,20 @@ passes, which has not happened yet. The RTL is frozen, with the outlines of 59.4
 
 | item | figure | row in signoff/pending | detail |
 |---|---|---|---|
-| top slew on long nets | 19 pins at SS up to 0.570 ns against 0.32 ns | `cfe_top:electrical` | runs/route-6.rst, runs/history.rst |
-| top static drop | 1.91% on VSS against 1.5% at `clock_branch_u_port0` (estimate) | `cfe_top:ir` | same |
-| core_clk skew across the hierarchy | 104.6 ps at SS against 100 ps (`make check-clock-insertion`) | none yet | runs/history.rst |
-| partition's Liberty view across the boundary | optimistic by up to 55.5 ps (setup) and 21.3 ps (hold) at SS against flat timing (`make handoff-liberty-check`) | none yet | doc/integration.rst, "Hand-off views" |
-| the top's TT view | lacked every arc through a partition on route-6, so `make handoff` fails at `cfe_top` (flow fixed in commit 490ad04) | none, fixed in the next build | same |
+| top slew on one high-fanout net | 109 pins at SS up to 0.434 ns against 0.32 ns, all loads of net10108 (101 loads on one BUFx10) | `cfe_top:electrical` | runs/route-7.rst |
+| core_clk insertion to the top's flops | 361.4 ps at SS against 350 ps, and 83.1 ps of skew among the top's flops and SRAMs against 80 ps (`make check-clock-insertion-SS`) | `clock-insertion` | runs/route-7.rst |
+| flat timing in the shift mode | hold -0.5 ps at FF on `out_data[8]` (`make check-flat-timing-shift-FF`) | `flat-timing` | runs/route-7.rst |
+| partition's Liberty view across the boundary | optimistic by up to 55.5 ps (setup) and 21.3 ps (hold) at SS against flat timing on route-6 (`make handoff-liberty-check`; not yet run on route-7) | `handoff-liberty-check` | doc/integration.rst, "Hand-off views" |
+| the top's TT view | lacked every arc through a partition on route-6 (flow fixed in commit 490ad04; `make handoff` not yet run on route-7) | none, fixed in the flow | same |
 
 ## Known weaknesses
 
-Each is detailed in runs/history.rst, and the surviving mutants in runs/top-mutants.rst.
+Each is detailed in runs/history.rst, and the surviving mutants in runs/top-mutants.rst and runs/port-mutants.rst.
 
 - Seven mutants of the top survive (4, 6, 19, 101, 105, 106 and 109). Within the specification's clock rates and reset
   lengths no test through the ports can kill any of them.
-- Four mutants of the partition survive (20, 23, 102 and 108, partition runs 10 and 11) and have not been analysed.
+- One mutant of the partition survives (108): it changes only cell bytes past `cell_bytes`, which the top
+  masks. Mutants 20, 23 and 102 are caught since commit 5845e34.
 - The ingress FIFO's reset handshake has no formal proof.
 - With the output stalled, the bench checks the OVERFLOW and POOL_DROP counters as ranges.
 - The scan shift simulation runs two-state, so it cannot see an unknown at `scan_out`.
@@ -99,9 +97,12 @@ Each is detailed in runs/history.rst, and the surviving mutants in runs/top-muta
 - The flat scripts join the two levels' extractions by instance path.
 - The routed floorplan check finds some synchronizer first stages by name alone.
 - The ECO swaps flavours only, so it can neither add cells nor strengthen an SLVT driver.
-- The top's tree-stage fixes of route-6 were each judged on one placement.
-- Slew before detailed routing is judged on estimated wires, and the 90 um wire limit has not been tried on the top
-  yet.
+- The top's tree-stage fixes were each judged on one placement.
+- The estimates still read the worst paths about 17 ps better than the extraction (route-7), against the aim of
+  10 ps.
+- Global route's hold repair added 645 buffers in route-7 (190 in route-6), since its clock arrivals differ more
+  from the tree stage's estimates.
+- The partition's hold margin is thin: +0.55 ps at FF alone and +0.4 ps flat.
 - The partition's Liberty view is optimistic across the boundary, so those paths must be timed flat.
 - Every figure that rests on the SRAMs' abstract models is an estimate.
 

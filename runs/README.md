@@ -20,7 +20,10 @@
 | route-6 | 953189c (reproduced by 575b131) | cfe_port | GDS, sign-off PASS (run 10) | +59.6 | 0 | +2.8 | 0 | 0 | 3,188.8 | 20,714 |
 | route-6 trials 1 to 6 | drafts of 575b131 (stopped runs, scratch) | cfe_top | clock tree (1, 3, 4, 6), global route (2, 5) | | | -46.5 (5, global route) | 0 (5) | not run | see runs/route-6.rst | |
 | route-6 | 575b131 | cfe_top | GDS, sign-off FAIL (run 7: ir and a stale slack row; electrical open), OPEN (run 8: ir, electrical) | +34.4 | 0 | +7.6 | 0 | 0 router, deck clean | 8,855.9 | 56,442 |
-| route-7 | 2a92caa | cfe_port | GDS, sign-off PASS (run 11) | +69.9 | 0 | +0.55 | 0 | 0 | 3,204.4 | 20,840 |
+| route-7 | 2a92caa (reproduced by 7e59c63) | cfe_port | GDS, sign-off PASS (run 11; run 12 with the bench of 5845e34) | +69.9 | 0 | +0.55 | 0 | 0 | 3,204.4 | 20,840 |
+| route-7 trial a | 079ed42 | cfe_top | clock tree (stopped: its script was edited while it ran) | | | | | not run | 8,238.7 placed | 51,555 placed |
+| route-7 trial b | 079ed42, bf13db9 | cfe_top | global route (stopped: hold -109.2 ps after the first route, -52.8 ps after repair) | -11.4 (global route) | -14.9 | -52.8 | 0 | not run | see runs/route-7.rst | |
+| route-7 | 7e59c63 | cfe_top | GDS, sign-off FAIL (run 9: a stale drop row; electrical open), OPEN (run 10: electrical) | +31.8 | 0 | +9.7 | 0 | 0 router, deck clean | 9,302.2 | 59,414 |
 
 The cell area is the standard-cell area of the placed or routed layout, macros left out. The cells
 placed are given where the run's record holds them.
