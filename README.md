@@ -104,6 +104,10 @@ Each is detailed in runs/history.rst, and the surviving mutants in runs/top-muta
   from the tree stage's estimates.
 - The partition's hold margin is thin: +0.55 ps at FF alone and +0.4 ps flat.
 - The partition's Liberty view is optimistic across the boundary, so those paths must be timed flat.
+- `duplicates` finds three repeats among this pass's scripts: the parasitic-annotation check of
+  scripts/handoff_check.tcl repeats 15 lines of scripts/flat_timing.tcl, and two loops repeat in shape only
+  (the net bounding boxes of scripts/estimate_compare.tcl and scripts/wire_rc.tcl, the rx input names of
+  scripts/capture_report.tcl and scripts/capture_skew.tcl). They are to be folded into shared procedures.
 - Every figure that rests on the SRAMs' abstract models is an estimate.
 
 ## Building and testing
