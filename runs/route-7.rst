@@ -290,8 +290,31 @@ through its Liberty view, passes it.
 
 The routed floorplan checks (``make cfe_port-check-final cfe_top-check-final cfe_top-check-final-bad``) and
 ``make checks-bad`` passed. The scan shift passed through the partition's 2 chains and the top's 10 (27,669
-flops). Not run on route-7: ``make handoff`` and its checks (the hand-off views, the stand-alone SDC check, the
-Liberty view against flat timing), and one ``make signoff`` from an empty build/.
+flops). Not run on route-7: one ``make signoff`` from an empty build/.
+
+Hand-off (``make -k handoff handoff-liberty-check`` on the route-7 layouts, scripts of 64fb974)
+----------------------------------------------------------------------------------------------
+
+The stand-alone constraints of both levels, one per corner and mode, each read cleanly in a fresh session and
+matched the original constraints' slack of every clock and port (12 files, all PASS). The three timing views of
+each level carry the same pins and arcs (PASS at both levels); the top's typical view now holds the arcs through
+the partitions that route-6's lacked. The partition's Liberty view against flat timing, worst path of each
+class, Liberty slack less flat slack in ps (positive is optimistic):
+
+=====================  ==========  ==========  ==========  ==========
+class                  SS setup    SS hold     FF setup    FF hold
+=====================  ==========  ==========  ==========  ==========
+rx inputs              +4.2        +4.3        +2.3        +2.9
+out_* outputs          0.0         0.0         0.0         0.0
+out_ready              0.0         0.0         0.0         0.0
+AHB                    0.0         0.0         0.0         0.0
+into the partitions    +34.7       +8.5        +21.9       +7.4
+out of the partitions  +1.0        +21.1       +4.8        +11.3
+=====================  ==========  ==========  ==========  ==========
+
+Four figures are optimistic by more than the check's 10 ps, so ``make handoff-liberty-check`` fails (pending
+row ``handoff-liberty-check``); route-6 read +55.5 ps into the partitions at SS. Paths across the partition
+boundary are timed flat.
 
 Weaknesses
 ----------

@@ -79,8 +79,7 @@ passes, which has not happened yet. The RTL is frozen, with the outlines of 59.4
 | top slew on one high-fanout net | 109 pins at SS up to 0.434 ns against 0.32 ns, all loads of net10108 (101 loads on one BUFx10) | `cfe_top:electrical` | runs/route-7.rst |
 | core_clk insertion to the top's flops | 361.4 ps at SS against 350 ps, and 83.1 ps of skew among the top's flops and SRAMs against 80 ps (`make check-clock-insertion-SS`) | `clock-insertion` | runs/route-7.rst |
 | flat timing in the shift mode | hold -0.5 ps at FF on `out_data[8]` (`make check-flat-timing-shift-FF`) | `flat-timing` | runs/route-7.rst |
-| partition's Liberty view across the boundary | optimistic by up to 55.5 ps (setup) and 21.3 ps (hold) at SS against flat timing on route-6 (`make handoff-liberty-check`; not yet run on route-7) | `handoff-liberty-check` | doc/integration.rst, "Hand-off views" |
-| the top's TT view | lacked every arc through a partition on route-6 (flow fixed in commit 490ad04; `make handoff` not yet run on route-7) | none, fixed in the flow | same |
+| partition's Liberty view across the boundary | optimistic by up to 34.7 ps (setup into the partitions) and 21.1 ps (hold out of them) at SS against flat timing on route-7 (`make handoff-liberty-check`) | `handoff-liberty-check` | runs/route-7.rst, doc/integration.rst |
 
 ## Known weaknesses
 
