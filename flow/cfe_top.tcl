@@ -117,6 +117,12 @@ set repair_utilization 90
 # A 71-load net of the top met 260 ps on estimated wires at SS and routed to 352 ps at FF against the libraries'
 # 320 ps (route-5, sign-off run 6), beyond what a flavour swap of its driver could mend.
 set electrical_slew 220
+# Fanout limit of every repair
+# Placement estimates read the slew of a net of many loads in a small box well: the detailed router joins its pins
+# in long chains. In route-7 a BUFx10 driving 100 loads within 22 um read 120 ps on estimated wires and 434 ps
+# extracted at SS (12.2 kohm of segments), and one of 93 loads 335 ps; every net of 80 loads or fewer stayed
+# under 275 ps (top sign-off run 9). 64 loads splits the nets of that kind and leaves the rest as they were.
+set max_fanout 64
 
 # Repair margins, in ps
 # Detailed routing cost the top 49 ps of setup against global route, most of it clock skew, so the tree stage and
@@ -124,6 +130,13 @@ set electrical_slew 220
 # worse than the block alone.
 set setup_margin 30
 set hold_margin 10
+# The core outputs keep 15 ps of hold beyond the margin in every repair. Their budgets count from the registers'
+# mean arrival, and the registers that the top sees are its own: flat, with the partitions' registers about 30 ps
+# later among them, the mean moved later, and out_data[8] missed hold by 0.5 ps at FF in the shift mode while
+# the top's own timing passed it (route-7, flat timing): the flat reference pin stood at 221.3 ps at FF, against
+# the top's register mean of 212.1 ps at the tree stage. The partitions lie later still at SS, hence 15 ps.
+set output_hold_extra 15
+set output_hold_ports {out_valid out_data[*] out_last scan_out[1] scan_out[3] scan_out[5] scan_out[7] scan_out[8]}
 # The ECO repairs hold to the same margin: 15 ps beyond it flagged 11,216 endpoints, nearly every register.
 set eco_hold_extra 0
 

@@ -11,5 +11,6 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 set slow_libs $::env(LIB_FILES)
 set ::env(LIB_FILES) {}
+set ::repair_stage 1
 source [file dirname [info script]]/setup.tcl
 

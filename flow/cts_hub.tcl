@@ -57,7 +57,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 # The copies of a split driver share its input net. The gate tree's root copies spread over 200 um from one
 # BUFx16f, and with global-route parasitics one of them arrived 158 ps after that driver (49 ps on placement
 # estimates), which left hold at -110 ps behind it (route-7). Each load of an inner net of three or more loads
-# that lies over 50 um from the driver is fed through repeaters at most 40 um apart.
+# that lies over 50 um from the driver is fed through repeaters at most 80 um apart, the trunk's spacing. At 40 um
+# apart (route-7) the repeaters delayed the latest gate groups to 336.9 ps at SS on placement estimates, which put
+# the top's latest flop at 361.4 ps against the insertion limit of 350 ps.
 set far_loads 0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -74,7 +76,7 @@ foreach net [$block getNets] {
   foreach load $loads {
     lassign [$load getAvgXY] -> x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > 50 * $dbu} {
-      reconnect $load [trunk $net $x $y 40.0]
+      reconnect $load [trunk $net $x $y]
       incr far_loads
     }
   }

@@ -83,6 +83,11 @@ proc read_constraints {sdc} {
     error "constraints in $sdc do not read cleanly: $message"
   }
   puts "read $sdc"
+  # The repair stages (flow/corners.tcl) hold the level's listed outputs to an extra hold margin, counted from
+  # the same reference as the constraints' own budget.
+  if {[info exists ::repair_stage] && [info exists ::output_hold_extra] && [info exists ::core_outside]} {
+    set_output_delay {*}$::core_outside -min [expr {-$::output_hold_extra}] [get_ports $::output_hold_ports]
+  }
 }
 
 # Repair slew and capacitance with the scan controls free
@@ -90,9 +95,10 @@ proc read_constraints {sdc} {
 # of the tree stage once shared one unbuffered test-enable net of 246 pins. repair_design meets the slew limit at
 # the slow corner only, and the scan flops' SE pins load a net more at FF (61 to 80 fF of pins at SS, 74 to 92 at
 # FF on one 75-load scan-enable net, which met the limit at SS and reached 321.7 ps at FF against the libraries' 320). The repair is therefore held to
-# $electrical_slew ps at every net, 260 ps unless the level's settings give less. No fanout limit is set: one of 24
-# loads cost the partition about 100 ps of setup slack at placement. The constraints are read again after the
-# repair, and the design-wide limit is lifted so that reports and later repairs see the libraries' own.
+# $electrical_slew ps at every net, 260 ps unless the level's settings give less. A fanout limit is set only where
+# the level's settings give one ($max_fanout): one of 24 loads cost the partition about 100 ps of setup slack at
+# placement. The constraints are read again after the repair, and the design-wide limits are lifted so that
+# reports and later repairs see the libraries' own.
 if {![info exists ::electrical_slew]} {
   set ::electrical_slew 260
 }
@@ -103,8 +109,14 @@ set max_wire_length 90
 proc repair_electrical {args} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   set_max_transition $::electrical_slew [current_design]
+  if {[info exists ::max_fanout]} {
+    set_max_fanout $::max_fanout [current_design]
+  }
   repair_design -max_wire_length $::max_wire_length {*}$args
   set_max_transition 1e6 [current_design]
+  if {[info exists ::max_fanout]} {
+    set_max_fanout 1e6 [current_design]
+  }
   read_constraints $::env(SDC_FILE)
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
