@@ -23,12 +23,19 @@ if {$internal eq ""} {
 # The tree builder's leaves reached the top's registers from 266.0 to 320.0 ps at SS (route-6, flat), and the
 # earliest of them set the skew across the hierarchy against the partitions' latest registers (104.6 ps against
 # 100). Each leaf of registers below the hub that arrives more than 6 ps before the top's mean gets pads in front
-# of its buffer. With 12 ps, the earliest leaf stayed 12 ps before the mean at the tree stage.
-set hub_tree [lindex [tree_below $hub_net] 0]
+# of its buffer. With 12 ps, the earliest leaf stayed 12 ps before the mean at the tree stage. Every buffer net
+# below the hub whose loads are all registers counts as a leaf, the copies of split drivers among them: with the
+# tree builder's own nets alone, the registers on copies were left out and arrived from 262.9 ps, 42 ps before
+# the mean of 305.4 ps at SS (a trial tree stage on route-7's placement with the far-load repeaters 80 um apart,
+# placement estimates).
 set leaves {}
-foreach {net loads} [builder_nets] {
-  if {[registers_only $loads] && [lsearch -exact $hub_tree $net] >= 0} {
-    dict set leaves [$net getName] [list [[[$net getFirstOutput] getInst] findITerm A]]
+foreach net [lindex [tree_below $hub_net] 0] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[registers_only [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+    dict set leaves [$net getName] [list [[$driver getInst] findITerm A]]
   }
 }
 set hub_input [[[$hub_net getFirstOutput] getInst] findITerm A]
