@@ -28,6 +28,25 @@ if {$internal eq ""} {
 # tree builder's own nets alone, the registers on copies were left out and arrived from 262.9 ps, 42 ps before
 # the mean of 305.4 ps at SS (a trial tree stage on route-7's placement with the far-load repeaters 80 um apart,
 # placement estimates).
+# Registers that hang on an inner net of the tree, beside buffers, first get a leaf buffer of their own, so that
+# they can be lifted too: one register on a split copy of an inner driver arrived at 260.6 ps, 34 ps before the
+# next earliest register (tree stage of 21152d4, placement estimates).
+set own_leaves 0
+foreach net [lindex [tree_below $hub_net] 0] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set registers [lmap iterm $loads {expr {[registers_only [list $iterm]] ? $iterm : [continue]}}]
+  if {$registers ne "" && [llength $registers] < [llength $loads]} {
+    set leaf [clock_buffer BUFx12f_ASAP7_75t_$clock_flavour clock_leaf_[incr own_leaves] {*}[centre $registers] $net]
+    foreach iterm $registers {
+      reconnect $iterm $leaf
+    }
+  }
+}
+puts "$design: $own_leaves leaf buffers for registers on inner nets of the tree"
 set leaves {}
 foreach net [lindex [tree_below $hub_net] 0] {
   set driver [$net getFirstOutput]
