@@ -61,7 +61,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(call handoff_lower,$(2)).$(3).sdc $(HANDOFF_DIR)/chec
 # A failed check's report is moved aside, so that make runs the check again.
 $(HANDOFF_DIR)/check/$(1)_$(call handoff_lower,$(2)).$(3).txt: $(HANDOFF_DIR)/$(1)/$(1)_$(call handoff_lower,$(2)).$(3).sdc \
     $(HANDOFF_DIR)/check/$(1)_$(call handoff_lower,$(2)).$(3).slack $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).spef \
-    scripts/handoff_check.tcl $(call handoff_libs,$(1),$(2))
+    scripts/handoff_check.tcl scripts/load_checks.tcl $(call handoff_libs,$(1),$(2))
 	$$(call handoff_run,env LEVEL=$(1) MODE=$(3) CORNER=$(2) LIBS="$(call handoff_libs,$(1),$(2))" \
 	  NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef \
 	  SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(call handoff_lower,$(2)).$(3).sdc \
@@ -79,14 +79,14 @@ liberty_check_sdc = $(HANDOFF_DIR)/cfe_top/cfe_top_$(call handoff_lower,$(1)).fu
 liberty_check_inputs = $(call liberty_check_sdc,$(1)) $(addprefix $(HANDOFF_DIR)/,cfe_top/cfe_top.v cfe_top/cfe_top.spef \
   cfe_port/cfe_port.v cfe_port/cfe_port.spef) scripts/liberty_check.tcl
 define liberty_check_corner
-$(HANDOFF_DIR)/check/liberty_flat_$(1).txt: $(call liberty_check_inputs,$(1)) scripts/flat_timing.tcl
+$(HANDOFF_DIR)/check/liberty_flat_$(1).txt: $(call liberty_check_inputs,$(1)) scripts/flat_timing.tcl scripts/load_checks.tcl
 	$$(call handoff_run,env STEP=flat LEVEL=cfe_top MODE=func CORNER=$(1) SDC=$(call liberty_check_sdc,$(1)) \
 	  LIBS="$(call check_libs,$(1))" PORT_NETLIST=$(HANDOFF_DIR)/cfe_port/cfe_port.v \
 	  PORT_SPEF=$(HANDOFF_DIR)/cfe_port/cfe_port.spef TOP_NETLIST=$(HANDOFF_DIR)/cfe_top/cfe_top.v \
 	  TOP_SPEF=$(HANDOFF_DIR)/cfe_top/cfe_top.spef PARTITIONS="$(CHECK_PARTITIONS)" ESTIMATE=0 OUTPUT=$$@ \
 	  sta -no_init -exit scripts/liberty_check.tcl,liberty_check_flat_$(1)) || { rm -f $$@; exit 1; }
 
-$(HANDOFF_DIR)/check/liberty_liberty_$(1).txt: $(call liberty_check_inputs,$(1)) scripts/handoff_check.tcl \
+$(HANDOFF_DIR)/check/liberty_liberty_$(1).txt: $(call liberty_check_inputs,$(1)) scripts/handoff_check.tcl scripts/load_checks.tcl \
     $(call handoff_libs,cfe_top,$(1))
 	$$(call handoff_run,env STEP=liberty LEVEL=cfe_top MODE=func CORNER=$(1) SDC=$(call liberty_check_sdc,$(1)) \
 	  LIBS="$(call handoff_libs,cfe_top,$(1))" NETLIST=$(HANDOFF_DIR)/cfe_top/cfe_top.v \

@@ -49,18 +49,8 @@ if {[catch {link_design $level} message]} {
 }
 
 # Check that every cell has a timing view
-# Taps, fill and decap cells have only a LEF view, so they alone may stay black boxes.
-set cells 0
-foreach cell [get_cells -hierarchical *] {
-  if {[get_property $cell is_hierarchical]} {
-    continue
-  }
-  incr cells
-  if {[get_property $cell liberty_cell] eq "NULL" &&
-      ![regexp {^(TAPCELL|FILLER|DECAP)} [get_property $cell ref_name]]} {
-    cannot_run "[get_full_name $cell] ([get_property $cell ref_name]) has no Liberty view"
-  }
-}
+source [file join [file dirname [info script]] load_checks.tcl]
+set cells [linked_cells cannot_run]
 puts "$script: linked $level, $cells cells, [llength $::env(LIBS)] Liberty files"
 
 # Refuse constraints that lean on anything outside the file
@@ -99,40 +89,7 @@ if {[catch {read_spef $::env(SPEF)} message]} {
 }
 
 # Fail on a driver without parasitics, unless its net has no load
-# The report lists unannotated drivers, then partly annotated drivers, each followed by its unannotated loads.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  cannot_run "parasitic annotation report not understood"
-}
-set section ""
-set missing {}
-foreach line [split $annotation \n] {
-  if {[regexp {^Found \d+ (unannotated|partially)} $line -> section]} {
-    continue
-  }
-  if {$section ne "unannotated" || ![regexp {^ (\S+)$} $line -> name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin ne ""} {
-    set net [get_nets -quiet -of_objects $pin]
-  } elseif {[get_ports -quiet $name] ne ""} {
-    set net [get_nets -quiet $name]
-  } else {
-    cannot_run "unannotated driver $name not found"
-  }
-  if {$net eq "" || $net eq "NULL"} {
-    continue
-  }
-  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $loads] + [llength $ports] > 0} {
-    lappend missing $name
-  }
-}
+lassign [unannotated_drivers cannot_run] missing partial unannotated
 if {[llength $missing] > 0 || $partial > 0} {
   cannot_run "[llength $missing] loaded drivers without parasitics (first [lindex $missing 0]), $partial partly annotated"
 }
