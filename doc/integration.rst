@@ -8,13 +8,17 @@ route on M1 to M7, and M8 and M9 carry only its power mesh, so your signals cann
 below M8 and must keep clear of its mesh on M8 and M9. The ports and registers are specified in
 *Alyara-CFE interface*, and the floorplan and budgets in *Alyara-CFE specification*.
 
-The figures below come from route-6, namely partition sign-off run 10, on the layout built with
-the scripts of commit 953189c (which those of 575b131 reproduce), and top sign-off run 8, on the
-layout built with the scripts of commit 575b131. Run 8 repeated the figures of run 7 on the same
-layout, and the project's own checks read run 7's extraction. Each table names the run of each
-figure. The partition has since been rebuilt with the flow of commit 2a92caa and signed off again in
-its sign-off run 11, and the top is being rebuilt around it. Until that build is signed off, these
-notes describe the route-6 block.
+The figures below come from route-8, one ``make signoff`` from an empty build directory on commit
+3664704, which built both levels and ran the sign-off of each on its layout, partition sign-off
+run 13 and top sign-off run 11. The project's own checks are those of ``make checks`` in the same
+``make signoff``, and the hand-off figures come from ``make handoff handoff-liberty-check`` on the
+route-8 layouts (scripts of 3664704). Each table names the run of each figure.
+
+Partition sign-off run 13 gave SIGNOFF PASS. Top sign-off run 11 ended FAIL on two items that hold
+the run against the project's own records, while every check of the layout passed. The pending list
+still named the slew miss of route-7, which route-8 no longer has, and route-7's recorded setup
+slack (+31.8 ps) lies further than its tolerance of 18.8 ps from route-8's +5.3 ps. How route-8
+was reached is recorded in ``runs/route-8.rst``.
 
 
 Hand-off views
@@ -59,12 +63,14 @@ with, for a flat analysis of your own.
      - stand-alone, one per corner and mode, checked by ``scripts/handoff_check.tcl``
 
 ``make LEVEL-handoff`` copies the layout and views from ``build/LEVEL/`` and writes the constraints
-(``scripts/handoff.mk``). The SPEF is the one that the flow extracts for its timing views. On route-6 it
-matches the sign-off's extraction of the same layouts line for line, apart from its header, at both levels.
+(``scripts/handoff.mk``). The SPEF is the one that the flow extracts for its timing views. On route-8 it
+matches the sign-off's extraction of the same layouts (runs 13 and 11) line for line, apart from its date
+line, at both levels.
 
-The route-6 views are those of partition sign-off run 10 and top sign-off runs 7 and 8 (layouts of commit
-575b131), checked with the scripts of commit 50ca549. ``make signoff`` writes only the partition's views, so
-the top's route-6 views were written by ``make cfe_top-views`` on the same layout.
+The route-8 views are those of the layouts of partition sign-off run 13 and top sign-off run 11 (commit
+3664704), collected and checked by ``make handoff handoff-liberty-check`` with the scripts of the same commit.
+The GDS and netlist of each level are the files that its sign-off read. ``make signoff`` writes only the
+partition's views, so the hand-off wrote the top's views itself (``make cfe_top-views``) on the same layout.
 
 
 Stand-alone constraints
@@ -79,17 +85,18 @@ its own file. The header of each file names its reference register and latencies
 the ``rx_clkN`` pin and stay as they are, and ``constraints/`` gives the written reason for each exception.
 
 For example, ``out_ready`` has an input delay of 380 ps at most and 0 ps at least after the mean ``core_clk``
-arrival. On route-6 the reference register's latency is 249.6 ps early and 294.7 ps late at SS, and 173.6 ps
-and 201.9 ps at FF, so the hand-off files give:
+arrival. On route-8 the reference register at SS is ``u_reorder.g_stream[46].state[1]_reg``, with a latency
+of 255.8 ps early and 306.0 ps late, and at FF ``u_regs.reorder_timeout_q[7]_reg``, with 180.4 ps and
+208.8 ps, so the hand-off files give:
 
 .. code-block:: tcl
 
    # cfe_top_ss.func.sdc
-   set_input_delay 249.612 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {out_ready}]
-   set_input_delay 674.651 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {out_ready}]
+   set_input_delay 255.78 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {out_ready}]
+   set_input_delay 685.999 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {out_ready}]
    # cfe_top_ff.func.sdc
-   set_input_delay 173.636 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {out_ready}]
-   set_input_delay 581.922 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {out_ready}]
+   set_input_delay 180.368 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {out_ready}]
+   set_input_delay 588.803 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {out_ready}]
 
 ``scripts/handoff_sdc.tcl`` reads the routed database, the corner's libraries and the SPEF in OpenROAD, reads
 the project's constraints against the built clock tree as the flow does, and records the worst setup and hold
@@ -98,7 +105,7 @@ reference register resolved to its latency. ``scripts/handoff_check.tcl`` then s
 libraries, ``LEVEL.v``, ``LEVEL.spef`` and the hand-off file alone. It fails on any warning while it reads the
 file, on a file that sources anything or names a reference pin, and where any clock's or port's worst slack
 differs from the recorded one by more than 0.5 ps. ``make handoff-check`` runs these checks alone. Every file of
-route-6 passed, with its reports in ``build/handoff/check/``.
+route-8 passed, with its reports in ``build/handoff/check/``.
 
 .. list-table::
    :header-rows: 1
@@ -116,44 +123,43 @@ route-6 passed, with its reports in ``build/handoff/check/``.
      - SS, TT, FF
      - 834 each
      - 0.001 ps
-     - +59.6 ps (SS)
-     - +2.8 ps (FF)
+     - +69.9 ps (SS)
+     - +0.6 ps (FF)
    * - ``cfe_port``
      - shift
      - SS, TT, FF
      - 834 each
      - 0.001 ps
-     - +4579.2 ps (SS)
-     - +5.8 ps (FF)
+     - +4579.5 ps (SS)
+     - +7.0 ps (FF)
    * - ``cfe_top``
      - func
      - SS, TT, FF
      - 532 each
      - 0.001 ps
-     - +34.4 ps (SS)
-     - +7.6 ps (FF)
+     - +5.3 ps (SS)
+     - +2.7 ps (FF, estimate)
    * - ``cfe_top``
      - shift
      - SS, TT, FF
      - 532 each
      - 0.001 ps
-     - +4344.3 ps (SS)
-     - +7.6 ps (FF)
+     - +4341.4 ps (SS)
+     - +2.7 ps (FF, estimate)
 
 The ``cfe_top`` slacks are the top's own, with each partition timed through its Liberty view, so they leave out
-the paths inside the partitions. "What was checked and what was not" gives the flat figures.
+the paths inside the partitions. The top's worst hold in both modes ends at an SRAM address pin
+(``u_pool.u_bank0.u_sram_hi.u_ram/addr_in[6]``), so it is an estimate. "What was checked and what was not"
+gives the flat figures.
 
 
 Timing views against the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` also holds the three timing views of each level to the same pins and arcs
-(``scripts/liberty_arcs.tcl``). On route-6 ``cfe_port`` passes, with 417 pins and 579 arcs in each view.
-``cfe_top`` fails. Its SS and FF views have 541 arcs, but its TT view has 217 and lacks every arc that passes
-through a partition (the rx inputs, ``rx_clkN``, ``rx_rst_nN`` and the partitions' scan ports), because the flow
-wrote the top's TT view without the partition's TT view loaded. ``make handoff`` therefore fails at ``cfe_top``
-on route-6, and you must not use that build's ``cfe_top_tt.lib``. Commit 490ad04 fixed the flow, so the next
-build's TT view will carry those arcs.
+(``scripts/liberty_arcs.tcl``). On route-8 both levels pass. Each ``cfe_port`` view has 417 pins and 579 arcs,
+and each ``cfe_top`` view 262 pins and 541 arcs, so the top's TT view carries the arcs that pass through a
+partition (the rx inputs, ``rx_clkN``, ``rx_rst_nN`` and the partitions' scan ports) as its SS and FF views do.
 
 ``make handoff-liberty-check`` holds the partition's Liberty view to the layout that it models
 (``scripts/liberty_check.tcl``). It times the worst path of each interface of the top in the functional mode at
@@ -176,110 +182,121 @@ by more than the hold uncertainty of 10 ps. A positive difference below means th
      - Difference
    * - rx inputs to the capture flops
      - SS
-     - 59.0
-     - 63.1
-     - +4.1
-     - 270.2
-     - 274.3
-     - +4.1
+     - 59.9
+     - 64.1
+     - +4.2
+     - 267.2
+     - 271.5
+     - +4.3
    * -
      - FF
-     - 126.5
-     - 128.8
+     - 127.4
+     - 129.7
      - +2.3
-     - 251.7
-     - 254.5
-     - +2.8
+     - 248.5
+     - 251.4
+     - +2.9
    * - merged output, ``out_*``
      - SS
-     - 309.1
-     - 309.1
+     - 319.2
+     - 319.2
      - 0.0
-     - 81.6
-     - 81.6
+     - 86.3
+     - 86.3
      - 0.0
    * -
      - FF
-     - 389.8
-     - 389.8
+     - 407.0
+     - 407.0
      - 0.0
-     - 32.6
-     - 32.6
+     - 32.1
+     - 32.1
      - 0.0
    * - ``out_ready``
      - SS
-     - 101.5
-     - 101.5
+     - 140.7
+     - 140.7
      - 0.0
-     - 59.4
-     - 59.4
+     - 49.7
+     - 49.7
      - 0.0
    * -
      - FF
-     - 281.8
-     - 281.8
+     - 310.6
+     - 310.6
      - 0.0
-     - 15.9
-     - 15.9
+     - 20.7
+     - 20.7
      - 0.0
    * - AHB-Lite inputs and outputs
      - SS
-     - 786.1
-     - 786.1
+     - 733.8
+     - 733.8
      - 0.0
-     - 30.2
-     - 30.2
+     - 30.0
+     - 30.0
      - 0.0
    * -
      - FF
-     - 920.1
-     - 920.1
+     - 895.9
+     - 895.9
      - 0.0
-     - 7.6
-     - 7.6
+     - 7.3
+     - 7.3
      - 0.0
    * - top into the partitions
      - SS
-     - 198.5
-     - 254.0
-     - +55.5 (fails)
-     - 84.9
-     - 90.5
-     - +5.6
+     - 242.0
+     - 285.6
+     - +43.6 (fails)
+     - 102.3
+     - 111.0
+     - +8.6
    * -
      - FF
-     - 514.6
-     - 546.3
-     - +31.7 (fails)
-     - 13.3
-     - 18.5
-     - +5.2
+     - 521.3
+     - 552.0
+     - +30.7 (fails)
+     - 29.4
+     - 36.8
+     - +7.5
    * - partitions into the top
      - SS
-     - 94.4
-     - 90.6
-     - -3.8
-     - 61.1
-     - 82.4
-     - +21.3 (fails)
+     - 33.5
+     - 29.1
+     - -4.4
+     - 52.4
+     - 73.9
+     - +21.5 (fails)
    * -
      - FF
-     - 396.8
-     - 395.3
-     - -1.4
-     - 20.8
-     - 31.7
-     - +10.9 (fails)
+     - 377.8
+     - 377.6
+     - -0.2
+     - 7.7
+     - 19.0
+     - +11.2 (fails)
 
-The check fails on route-6 on four figures. The partition's Liberty view is optimistic against flat timing for
-paths into the partition, by up to 55.5 ps at SS. The worst such path runs from ``u_ingress0.cell_ready_reg`` to
-``u_port0/cell_ready``, whose pin sees about 270 ps of slew at SS. The view gives that pin one setup figure,
-167.8 ps, whatever the slew, while flat the partition's first buffer behind the pin takes 50.3 ps at that slew.
-The view is also optimistic for hold on paths out of the partition, by 21.3 ps at SS. The worst, from
-``u_port3/desc_arrival[58]`` to ``u_ingress3.desc_arrival_q[58]_reg``, reaches that flop at 394.3 ps through the
-view and at 372.9 ps flat, against the same capture clock. Paths that do not cross a partition agree exactly.
-Time paths across the partition boundary flat, as the project's flat timing check does, and not through
-``cfe_port_*.lib``.
+The check fails on route-8 on four figures. The partition's Liberty view is optimistic against flat timing for
+paths into the partition, by up to 43.6 ps at SS. The worst such path runs from ``u_regs.core_addr_q[3]_reg``
+near the west edge to ``u_port3/cfg_addr[3]`` and on to ``u_port3/u_regs.address[3]_reg``, and the pin sees
+150 ps of slew at SS at the end of its long route. The view gives each input pin one scalar setup constraint,
+taken at the view's ideal input slew, whatever the slew (-48.7 ps for a falling ``cfg_addr[3]``). Flat, the hold
+buffer right behind the pin takes 48.6 ps at that slew, against 20.0 ps at an ideal slew, and the slew adds
+30.9 ps to the path inside the partition. Most of the rest is the partition's own 5% OCV, which the scalar
+leaves out. Without derating, its 109.5 ps from pin to flop and its 176.5 ps of clock to that flop, with the
+flop's 18.4 ps setup time, give -48.6 ps, the view's figure to within 0.1 ps. The buffer delays and these two
+paths were measured in an OpenSTA session of their own on the partition's hand-off netlist, SPEF and SS
+constraints, with the pin's slew set to 0 and to 150 ps and the derates at 1.
+
+The view is also optimistic for hold on paths out of the partition, by 21.5 ps at SS. It has one timing table
+per arc, which the timer reads for early and late paths alike, so an early path out of a partition is timed
+with the same clock-to-output as a late one, less only the top's 5% early derate. From ``u_port3``'s
+``core_clk`` pin to ``desc_ptime[14]`` the view gives 290.5 ps at SS (its table's 306.0 ps less that derate),
+while the partition's early path takes 270.5 ps flat. That path reaches ``u_ingress3.desc_ptime_q[14]_reg``
+at 414.9 ps through the view and at 393.8 ps flat, against the same capture clock. Paths that do not cross a
+partition agree exactly. Time paths across the partition boundary flat, as the project's flat timing check
+does, and not through ``cfe_port_*.lib``.
 
 ``make handoff-bad`` shows each hand-off check failing on a wrong input. The constraints check fails on a file
 with the latency left out of one input delay, on a file that names a missing port, and on the project's own
@@ -302,7 +319,7 @@ partition's own pins.
    * - Edge
      - Layer
      - Pins, in order
-     - Place (top sign-off run 8)
+     - Place (top sign-off run 11)
    * - North
      - M5
      - ``out_ready``, ``out_valid``, ``out_last``, ``out_data[0]`` to ``out_data[63]``,
@@ -360,64 +377,64 @@ and the skew limits are 80 ps within the top and 100 ps across the hierarchy.
      - Run
    * - ``core_clk`` (941 ps), the top's flops
      - 11,519
-     - 266.0 to 320.0
-     - 178.9 to 222.7
-     - clock-insertion check on top run 7 and partition run 10
+     - 280.8 to 331.5
+     - 186.6 to 241.1
+     - clock-insertion check, ``make checks`` in the route-8 ``make signoff``
    * - ``core_clk``, the SRAM clock pins
      - 10
-     - 280.9 to 302.9
-     - 183.3 to 196.9
+     - 287.6 to 322.0
+     - 190.0 to 216.9
      - same
    * - ``core_clk``, the flops of ``u_port0``
      - 3,322
-     - 318.7 to 356.9
-     - 229.1 to 258.4
+     - 307.7 to 344.5
+     - 216.0 to 250.0
      - same
    * - ``core_clk``, the flops of ``u_port1``
      - 3,322
-     - 306.3 to 344.5
-     - 213.3 to 242.6
+     - 309.1 to 345.8
+     - 209.4 to 243.4
      - same
    * - ``core_clk``, the flops of ``u_port2``
      - 3,322
-     - 332.4 to 370.6
-     - 228.5 to 257.7
+     - 309.1 to 345.8
+     - 206.8 to 240.9
      - same
    * - ``core_clk``, the flops of ``u_port3``
      - 3,322
-     - 305.4 to 343.7
-     - 217.4 to 246.6
+     - 315.9 to 352.6
+     - 217.9 to 252.0
      - same
    * - ``core_clk`` skew, top and SRAMs
      - 11,529
-     - 54.1
-     - 43.8
+     - 50.7
+     - 54.5
      - same
    * - ``core_clk`` skew across the hierarchy
      - 24,817
-     - 104.6 (over the 100 ps limit, open)
-     - 79.5
+     - 71.8
+     - 65.4
      - same
    * - ``core_clk``, mean at the top's registers
      -
-     - 272.1
-     - 187.8
-     - top sign-off run 8
+     - 280.9
+     - 194.6
+     - top sign-off run 11
    * - ``rx_clk0`` to ``rx_clk3`` (3.2 ns), the latest capture flop
      - 36 each
-     - 80.0 to 80.1
-     - 50.0 to 50.1
-     - capture-skew check on top run 7 and partition run 10
+     - 82.6 to 82.7
+     - 52.8
+     - capture-skew check, ``make checks`` in the route-8 ``make signoff``
    * - ``rx_clk0`` to ``rx_clk3``, the latest of all rx flops
      - 693 each
-     - 163.7 to 163.8
-     - 118.4
+     - 160.2 to 160.3
+     - 117.6
      - same
    * - ``hclk`` (2.5 ns), mean at its registers
      - 102
-     -  81.0
-     -  54.2
-     - top sign-off run 8
+     - 79.9
+     - 53.6
+     - top sign-off run 11
 
 ``core_clk`` enters at the north edge near the centre and ``hclk`` at the west edge. Each
 ``rx_clkN`` enters under its partition, in the middle of its port's group. No project check
@@ -502,9 +519,9 @@ sign-off netlist and extracted parasitics, the top through its four partitions, 
 ``capture_report_cfe_top.txt`` and ``capture_report_cfe_port.txt`` in ``build/h_scripts/reports/``. It fails
 when an input or edge is missing at either corner or a line of its tables cannot be read.
 
-The figures below come from the route-6 layouts, top sign-off run 8 (scripts of commit 575b131) and partition
-sign-off run 10 (scripts of 953189c, which 575b131 reproduces), reported with the scripts of commit 145039f.
-Each spread is given late and early, in ps.
+The figures below come from ``make checks`` in the route-8 ``make signoff`` (commit 3664704), which read the
+layouts and extraction of top sign-off run 11 and partition sign-off run 13. Each spread is given late and
+early, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -518,78 +535,78 @@ Each spread is given late and early, in ps.
      - Worst input
    * - ``cfe_top``, ``rx_clk0``
      - SS
-     - 2.1 and 1.5
-     - 2.1 and 1.6
-     - 80.0 and 163.8
-     - ``rx_ctrl0[1]`` falling, setup slack 59.4
+     - 3.9 and 2.9
+     - 3.8 and 2.9
+     - 82.6 and 160.2
+     - ``rx_ctrl0[1]`` falling, setup slack 60.3
    * -
      - FF
-     - 2.1 and 1.6
-     - 2.2 and 1.7
-     - 50.0 and 118.4
-     - ``rx_ctrl0[1]`` falling, setup slack 126.8
+     - 3.9 and 3.0
+     - 3.8 and 2.9
+     - 52.8 and 117.6
+     - ``rx_ctrl0[1]`` falling, setup slack 127.7
    * - ``cfe_top``, ``rx_clk1``
      - SS
-     - 2.6 and 2.1
-     - 2.7 and 2.1
-     - 80.1 and 163.8
-     - ``rx_ctrl1[1]`` falling, setup slack 59.0
+     - 4.1 and 3.1
+     - 4.0 and 3.0
+     - 82.7 and 160.3
+     - ``rx_ctrl1[1]`` falling, setup slack 59.9
    * -
      - FF
-     - 2.4 and 1.9
-     - 2.4 and 1.9
-     - 50.1 and 118.4
-     - ``rx_ctrl1[1]`` falling, setup slack 126.5
+     - 4.0 and 3.1
+     - 3.9 and 3.1
+     - 52.8 and 117.6
+     - ``rx_ctrl1[1]`` falling, setup slack 127.4
    * - ``cfe_top``, ``rx_clk2``
      - SS
-     - 2.2 and 1.6
-     - 2.2 and 1.7
-     - 80.0 and 163.7
-     - ``rx_ctrl2[1]`` falling, setup slack 59.4
+     - 4.0 and 3.0
+     - 3.9 and 2.9
+     - 82.6 and 160.2
+     - ``rx_ctrl2[1]`` falling, setup slack 60.3
    * -
      - FF
-     - 2.2 and 1.7
-     - 2.2 and 1.7
-     - 50.0 and 118.4
-     - ``rx_ctrl2[1]`` falling, setup slack 126.7
+     - 3.9 and 3.1
+     - 3.9 and 3.0
+     - 52.8 and 117.6
+     - ``rx_ctrl2[1]`` falling, setup slack 127.6
    * - ``cfe_top``, ``rx_clk3``
      - SS
-     - 2.3 and 1.8
-     - 2.3 and 1.8
-     - 80.0 and 163.8
-     - ``rx_ctrl3[1]`` falling, setup slack 59.2
+     - 3.9 and 2.9
+     - 3.8 and 2.9
+     - 82.6 and 160.2
+     - ``rx_ctrl3[1]`` falling, setup slack 60.1
    * -
      - FF
-     - 2.2 and 1.7
-     - 2.3 and 1.8
-     - 50.1 and 118.4
-     - ``rx_ctrl3[1]`` falling, setup slack 126.6
+     - 3.9 and 3.0
+     - 3.8 and 2.9
+     - 52.8 and 117.6
+     - ``rx_ctrl3[1]`` falling, setup slack 127.5
    * - ``cfe_port`` alone, ``rx_clk``
      - SS
-     - 1.9 and 1.4
-     - 2.0 and 1.4
-     - 60.5 and 146.3
-     - ``rx_ctrl[1]`` falling, setup slack 178.0
+     - 3.7 and 2.8
+     - 3.6 and 2.7
+     - 63.1 and 142.8
+     - ``rx_ctrl[1]`` falling, setup slack 178.9
    * -
      - FF
-     - 2.0 and 1.6
-     - 2.1 and 1.6
-     - 38.0 and 106.5
-     - ``rx_ctrl[1]`` falling, setup slack 185.4
+     - 3.8 and 2.9
+     - 3.7 and 2.9
+     - 40.7 and 105.7
+     - ``rx_ctrl[1]`` falling, setup slack 186.3
 
-No spread exceeds 2.7 ps against the 40 ps allowed, and no insertion delay exceeds 163.8 ps against 350 ps.
-Taken across both edges' 36 flops instead of one edge's 18, the spread is at most 6.8 ps (``rx_clk1`` at SS,
-late). At the top each bit reaches its flop about 168 ps after its pin at SS, against about 80 ps for the clock,
+No spread exceeds 4.1 ps against the 40 ps allowed, and no insertion delay exceeds 160.3 ps against 350 ps.
+Taken across both edges' 36 flops instead of one edge's 18, the spread is at most 8.5 ps (``rx_clk1`` at SS,
+late). At the top each bit reaches its flop about 168 ps after its pin at SS, against 74 to 83 ps for the clock,
 so d - c is near +90 ps and every port's worst input is ``rx_ctrlN[1]`` on its falling edge. Its setup slack is
-59.0 to 59.4 ps at SS, while the least hold slack is 270.2 ps at SS and 251.7 ps at FF. Inside the partition
-alone d - c is near -26 ps at SS. The window at the pins stays as the specification states, and these slacks
+59.9 to 60.3 ps at SS, while the least hold slack is 267.2 ps at SS and 248.5 ps at FF. Inside the partition
+alone d - c is near -27 ps at SS. The window at the pins stays as the specification states, and these slacks
 are the block's own margin beyond it.
 
 The report covers the functional mode at SS and FF only. TT is not reported, and neither is shift mode, in
 which every capture flop loads its scan input. Delays count from the pin as the timer carries it, with the
 constraints' ``BUFx4_ASAP7_75t_L`` driving each input, so the driver's delay into each pin's load is in both d
 and c. The top is timed with the partition's own extraction read into each of ``u_port0`` to ``u_port3`` by
-instance path. The partition of sign-off run 11 has not been reported yet.
+instance path.
 
 
 Resets
@@ -679,9 +696,10 @@ chains hold 27,669 flops, and the longest takes 11,517 shift cycles (115.2 us at
      - 100
      - no
 
-The chain figures come from the scan shift simulation through every chain on partition run 10 and
-top run 7, which passed. In shift mode hold is met at FF with +3.9 ps on ``core_clk``, +9.0 ps on
-the rx clocks and +9.2 ps on ``hclk`` (flat timing on the same runs).
+The chain figures come from the scan shift simulation through every chain, which passed in
+``make checks`` in the route-8 ``make signoff`` on the netlists of partition run 13 and top run 11.
+In shift mode hold is met at FF with +2.7 ps on ``core_clk``, +3.4 ps on ``rx_clk3`` and +7.0 ps on
+the other rx clocks, and +7.7 ps on ``hclk`` (flat timing in the same ``make checks``).
 
 
 Power
@@ -732,16 +750,15 @@ grid must deliver the supply to those straps with its own drop on top of the blo
      - Run
    * - ``cfe_port``
      - 0.5% (3.5 mV)
-     - 0.17% (1.2 mV)
-     - partition sign-off run 10
+     - ``VSS`` 0.13% (0.94 mV) and ``VDD`` 0.12% (0.87 mV), both at ``clkbuf_3_4__f_net44``
+     - partition sign-off run 13
    * - ``cfe_top``
      - 1.5% (10.5 mV)
-     - ``VSS`` 1.91% (13.4 mV) at ``clock_branch_u_port0``, over its share (open), and ``VDD``
-       0.76% (5.3 mV). Estimate.
-     - ``signoff run --only power,ir`` with commit 537c9d9 on the route-6 layout
+     - ``VSS`` 0.58% (4.08 mV) at ``clkbuf_leaf_289_net1`` and ``VDD`` 0.60% (4.22 mV) at
+       ``clkbuf_leaf_17_clock_gates_48710_clk``. Estimate.
+     - top sign-off run 11
 
-Until the top's ``VSS`` drop is closed, the top's 1.91% and the partition's worst 0.17% can add to
-2.08%, over the 2% per rail.
+The top's worst 0.60% and the partition's worst 0.13% add to at most 0.73% per rail, within the 2%.
 
 The power below is that of the bench's workload run (all four ports at line rate) at TT in
 functional mode, from activity without cell delays, so glitch power is left out.
@@ -754,27 +771,25 @@ functional mode, from activity without cell delays, so glitch power is left out.
      - Power
      - Run
    * - ``cfe_port``, each
-     - 3.90 mW, 1.62 mW of it in the clock network
-     - partition sign-off run 10
+     - 3.82 mW, 1.54 mW of it in the clock network
+     - partition sign-off run 13
    * - ``cfe_top`` in all (estimate)
-     - 57.2 mW
-     - ``signoff run --only power,ir`` with commit 537c9d9 on the route-6 layout
+     - 57.5 mW
+     - top sign-off run 11
    * - the top's own cells
-     - 18.6 mW (clock 9.5, sequential 7.1, combinational 2.0)
+     - 19.2 mW (clock 9.9, sequential 7.0, combinational 2.3)
      - same
    * - the four partitions
-     - 15.6 mW, at the 3.90 mW of partition sign-off run 10 each
+     - 15.3 mW, at the 3.82 mW of partition sign-off run 13 each
      - same
    * - the ten SRAMs (estimate)
      - 23.0 mW
      - same
 
 The specification takes each ``fakeram_256x64`` at 2.5 mW and each ``fakeram7_256x32`` at 1.5 mW
-(23.0 mW for the ten) as their whole power. Top sign-off runs 7 and 8 read 87.1 mW, because the
-SRAMs' Liberty views still had their power groups there, so the kit's 29.9 mW (about 3.0 mW a
-macro) was counted on top of the specification's 23.0 mW. Since commit 537c9d9 the sign-off reads
-the SRAMs through copies of their views without power groups (``make sram-power-views``). The
-partition of sign-off run 11 draws 3.82 mW.
+(23.0 mW for the ten) as their whole power. The sign-off therefore reads the SRAMs through copies of
+their Liberty views without power groups (``make sram-power-views``), so the kit's own figures of
+about 3.0 mW a macro are not counted on top.
 
 
 Estimates
@@ -782,7 +797,8 @@ Estimates
 
 The kit's SRAM models are abstract and typical only, so every figure that rests on them is an
 estimate. These are the timing of paths into and out of the SRAMs (timed with 10% derate at every
-corner), their clock-pin insertion, the block's power and the top's static drop. DRC and LVS take
+corner), among them the top's worst hold, their clock-pin insertion, the block's power and the top's
+static drop. DRC and LVS take
 the SRAMs as black boxes with their LEF pins. Treat these figures as estimates until you replace
 the macros.
 
@@ -797,27 +813,35 @@ What was checked and what was not
    * - Check
      - Result
      - Run
+   * - Sign-off verdict
+     - partition SIGNOFF PASS. Top SIGNOFF FAIL on the two record items named at the start of these
+       notes only.
+     - partition sign-off run 13 and top sign-off run 11
    * - Setup and hold at SS, TT and FF, both modes, extracted, 5% OCV
-     - partition +59.6 ps and +2.8 ps, top +34.4 ps and +7.6 ps
-     - sign-off runs 10 and 8
+     - partition +69.9 ps and +0.6 ps, top +5.3 ps and +2.7 ps (the hold at an SRAM input, estimate)
+     - same
    * - Flat timing of both levels together
-     - setup +34.4 ps at SS and hold +2.8 ps at FF, and in shift mode hold +3.9 ps at FF
-     - project check on runs 10 and 7
+     - setup +5.3 ps at SS and hold +0.6 ps at FF, and in shift mode hold +2.7 ps at FF
+     - ``make checks`` in the route-8 ``make signoff``
    * - Clock insertion and skew
-     - every limit met but the skew across the hierarchy at SS (104.6 ps, open)
+     - every limit met. At SS the top's latest flop is at 331.5 ps against 350 ps, with 50.7 ps of
+       skew within the top and 71.8 ps across the hierarchy.
      - same
    * - Capture skew
-     - 1.4 to 2.7 ps against 40 ps at SS and FF
+     - 2.7 to 4.1 ps against 40 ps at SS and FF
+     - same
+   * - Vt mix
+     - SLVT 5.1% of the top's cells, 3.1% of each partition's and 4.0% of the whole, against 25%
      - same
    * - Clock-pin slew at TT
-     - 30.0 ps and 36.9 ps against 60 ps
-     - sign-off runs 10 and 8
+     - 50.4 ps and 40.3 ps against 60 ps
+     - partition sign-off run 13 and top sign-off run 11
    * - Slew and capacitance
-     - met in the partition. At the top 19 pins are over the slew limit at SS, up to 0.570 ns
-       against 0.32 ns (open).
+     - met at both levels. The worst pins reach 0.319 ns in the partition (FF) and 0.307 ns at the top
+       (SS), against 0.32 ns.
      - same
    * - Static IR drop
-     - met in the partition. At the top ``VSS`` reads 1.91% against 1.5% (open, estimate).
+     - met, with 0.13% in the partition and 0.60% at the top (estimate)
      - same
    * - DRC
      - 0 router violations. The deck ran on 36 of the partition's 60 windows and 112 of the top's
@@ -827,7 +851,7 @@ What was checked and what was not
      - the GDS's metal and vias traced to the cells' pins, clean. The kit has no LVS deck, so no
        device was extracted, and the top traced the partitions only to their pins.
      - same
-   * - Equivalence with the synthesized netlist
+   * - Equivalence with the synthesized netlist and the RTL
      - proved, with ``scan_en`` and ``test_mode`` at 0
      - same
    * - Clock-domain crossings
@@ -835,22 +859,21 @@ What was checked and what was not
        verified, and the partition's own run verifies the synchronizer behind it.
      - same
    * - Bench on RTL and gate level, coverage, mutants
-     - every run passes, with 99.5% and 99.3% of lines covered and 93.3% and 90% of mutants caught
+     - every run passes, with 99.5% and 99.3% of lines covered and 100% and 90% of mutants caught
      - same
    * - Scan shift through every chain, four-state reset simulation
      - pass. The scan shift runs two-state, so an unknown at ``scan_out`` is not seen.
-     - project checks on runs 10 and 7
+     - ``make checks`` in the route-8 ``make signoff``
    * - Hand-off constraints against the original constraints
-     - every file of both levels within 0.5 ps at SS, TT and FF in both modes
-     - ``make handoff`` on runs 10 and 8
+     - every file of both levels within 0.5 ps at SS, TT and FF in both modes (0.001 ps at most)
+     - ``make handoff handoff-liberty-check`` on the route-8 layouts
    * - Timing views with the same pins and arcs
-     - met in the partition. The top's TT view lacks every arc through a partition (fixed in the
-       flow for the next build).
+     - met at both levels, the top's TT view included
      - same
    * - Partition's Liberty view against flat timing
-     - optimistic by up to 55.5 ps (setup at SS) into the partition and 21.3 ps (hold at SS) out
+     - optimistic by up to 43.6 ps (setup at SS) into the partition and 21.5 ps (hold at SS) out
        of it. Time those paths flat.
-     - ``make handoff-liberty-check`` on runs 10 and 8
+     - same
 
 Not checked: antenna rules (the kit has none), dynamic drop, electromigration, crosstalk, timing of
 a scan capture mode (none is defined), DRC outside the windows that the deck ran on, the range of
