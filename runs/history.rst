@@ -8,55 +8,35 @@ this file give the tool's own lines.
 Open items
 ----------
 
-Top slew on long nets
-~~~~~~~~~~~~~~~~~~~~~
+Closed since route-6
+~~~~~~~~~~~~~~~~~~~~
 
-Top sign-off run 7 (route-6, commit 575b131) found 19 pins over the slew limit at SS, up to 0.570 ns against
-0.32 ns, with 4 at TT and 10 at FF. They lie on four nets whose drivers, buffers added by the placement repair,
-stand 100 to 145 um from their loads. Every repair before routing held slew to 220 ps on estimated wires, which
-these nets met. Their routed wires do not. The ECO swaps flavours only and cannot strengthen a driver that is
-already SLVT. The row ``cfe_top:electrical`` in signoff/pending holds the figure.
-
-The flow of commit 2a92caa limits every repair to wires of 90 um (``repair_design -max_wire_length 90``), with
-layer RC and placement wire RC taken from the routed top's extraction (*Alyara-CFE specification*, "Wire
-estimates and repair limits"). The top has not been routed with it yet.
-
-Top static drop
-~~~~~~~~~~~~~~~
-
-Top sign-off run 7 read 1.91% on VSS (13.4 mV) against the top's share of 1.5% at ``clock_branch_u_port0``, the
-SLVT branch buffer of partition 0's clock pin, in the row just above that partition's halo. With an LVT buffer
-there, route-5 read 1.30% at the same cell. VDD passes. The row ``cfe_top:ir`` holds the figure.
-
-The sign-off run with the SRAMs' power counted once (``signoff run signoff/cfe_top.toml --only power,ir`` with
-commit 537c9d9 on the route-6 layout) read 1.909% on VSS at the same cell and 0.757% on VDD (0.804% in run 7),
-since the hot spot is a clock buffer far from the SRAMs. The branch buffers need a place clear of the
-partition's halo, or more vias to the rails of that row.
-
-core_clk skew across the hierarchy
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make check-clock-insertion`` on top run 7 read 104.6 ps of skew across the hierarchy at SS against 100 ps.
-Every other limit of that check passes (top flops 266.0 to 320.0 ps, SRAMs 280.9 to 302.9 ps with 54.1 ps of
-skew among them, partitions 305.4 to 370.6 ps, and every figure at FF). The latest sinks are ``u_port2``'s. At the
-tree stage its pin arrived 42.7 ps before the target of 138.5 ps on its short trunk and took two pads of about
-26 ps, which left it 9.8 ps past the target, while the 12 ps tolerance let ``u_port1`` and ``u_port3`` stay up to
-9 ps early. The flow of commit 2a92caa balances the partition pins to 6 ps with small pads, and that of commit
-079ed42 tries each pad in every size and flavour. Neither has been tried on a routed top yet. No row in
-signoff/pending holds this miss yet.
+* Top slew on long routed nets (route-6, four nets up to 0.570 ns at SS): closed in route-7 by layer RC and
+  placement wire RC from the routed top's extraction and a 90 um wire limit for every repair (commit 2a92caa).
+* Top static drop (route-6, 1.91% on VSS at ``clock_branch_u_port0``): closed in route-7 by the partitions' grid
+  halo of 0.54 um, so that the core grid's straps reach the first row above the partitions (0.89% in route-7,
+  0.60% in route-8).
+* Top slew on one high-fanout net (route-7, net10108, 100 loads, 0.434 ns at SS): closed in route-8 by a fanout
+  limit of 64 in the top's repairs (commit 7b903cb). Route-8's worst slew is 0.307 ns at SS.
+* core_clk insertion and skew (route-6: 104.6 ps across the hierarchy; route-7: the top's latest flop at
+  361.4 ps and 83.1 ps in the top): closed in route-8 (commits 7b903cb, 21152d4 and 3664704), with the top's flops
+  at 280.8 to 331.5 ps, 50.7 ps of skew in the top and 71.8 ps across the hierarchy at SS.
+* Flat hold in the shift mode at ``out_data[8]`` (route-7, -0.5 ps at FF): closed in route-8 by 15 ps of extra
+  hold on the core outputs in every repair (commit 7b903cb), +2.7 ps at FF.
+* The top's TT view without the partition arcs (route-6): closed by commit 490ad04; both levels' three views
+  carry the same arcs since route-7.
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
-On route-6, ``make handoff-liberty-check`` (scripts of commit 50ca549) finds the partition's Liberty view
-optimistic against flat timing by 55.5 ps (setup at SS into ``cell_ready``), 31.7 ps (setup at FF), 21.3 ps
-(hold at SS out of the partition) and 10.9 ps (hold at FF), against its tolerance of 10 ps. The view gives the
-``cell_ready`` pin one setup figure whatever its slew, while about 270 ps of slew reaches that pin at SS. Paths
-across the partition boundary must be timed flat, as ``make check-flat-timing`` does, which passes on route-6.
-The top's TT view of route-6 lacks every arc through a partition (217 arcs against 541 at SS and FF), because
-the flow wrote it without the partition's TT view. Commit 490ad04 fixed the flow, and the next build's view will
-carry them. No row in signoff/pending holds either miss yet. *Alyara-CFE integration notes*, "Hand-off views",
-gives the figures.
+``make handoff-liberty-check`` on route-8's layouts finds the partition's Liberty view optimistic against flat
+timing by 43.6 ps (setup at SS into the partitions), 30.7 ps (setup at FF), 21.5 ps (hold at SS out of the
+partitions) and 11.2 ps (hold at FF), against its tolerance of 10 ps. The view gives each input pin one setup
+figure, taken at an ideal input slew and without the partition's own derates, while up to about 270 ps of slew
+reaches some of those pins at SS; each output arc has one table for early and late paths alike. Paths across the
+partition boundary must be timed flat, as ``make check-flat-timing`` does, which passes on route-8. The row
+``handoff-liberty-check`` in signoff/pending holds the figures. Writing the views with the input slew that the
+top delivers, and the derates applied, is the next step; it has not been tried.
 
 Limits of the ECO and of global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -119,12 +99,13 @@ Known weaknesses
   name pattern and by a D input fed from a flop of another clock through buffers and inverters. A first stage
   fed through other logic, or a reset synchronizer's (whose D is tied), is found by the name alone.
 * The ECO's slew repair swaps only the driver's flavour, so a net whose driver is already SLVT keeps its miss.
-* The top's tree-stage fixes of route-6 (trunk spacing, SRAM feeds, the split of wide tree nets) were each judged
-  on one placement's tree-stage estimates and, for the split, one global route. None was tried on another
-  placement.
-* The repairs before routing judge slew on estimated wires, which four nets of the top exceeded by up to 350 ps
-  once routed (route-6). The 90 um wire limit of commit 2a92caa bounds a driver's distance to its loads, but it
-  has not been tried on the top yet.
+* The top's tree-stage fixes (trunk spacing, SRAM feeds, the split of wide tree nets, route-8's leaf lift and
+  repeater spacing) were each judged on one or two placements' tree-stage estimates.
+* The repairs before routing judge slew on estimated wires. Long nets (route-6) and a net of 100 loads (route-7)
+  routed far above their estimates; the 90 um wire limit and the fanout limit of 64 bound both kinds, and
+  route-7 and route-8 show no other such net, but the estimate of a net's routed chain is still not modelled.
+* The top's margins after detailed routing are thin (route-8: +5.3 ps setup, +2.7 ps hold at sign-off), since
+  detailed route loses about 27 ps of setup against global route and the ECO acts only on a negative figure.
 * The partition's Liberty view is optimistic for paths into and out of the partition (see "Hand-off views"
   above), so the top's own sign-off slack on those paths must be confirmed by flat timing.
 * Every figure that rests on the SRAMs' abstract models (top power, top IR drop, SRAM paths) is an estimate.
@@ -136,3 +117,7 @@ Resolved since route-6:
   top reads 57.2 mW (estimate).
 * The loop over the tree builder's buffer nets in flow/cts_hub.tcl repeated eight lines of the leaf split in
   flow/cts.tcl. Commit 2a92caa folded both into one procedure.
+* The view and parasitic-annotation checks of scripts/flat_timing.tcl and scripts/handoff_check.tcl are shared
+  procedures in scripts/load_checks.tcl since route-8; the flat timing, clock insertion and hand-off reports of
+  route-8 came out the same with them, and ``make checks-bad`` and ``make handoff-bad`` still fail every bad
+  case.

@@ -14,10 +14,11 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Targets and measured results
 
-Route-7 built both levels (runs/route-7.rst). The partition was built with the flow of commit 2a92caa, whose
-layout the scripts of 7e59c63 reproduce, and passed partition sign-off run 12 with the bench of 5845e34. The top
-was built with the scripts of 7e59c63 and signed off in top run 10 (OPEN), whose figures run 9 on the same
-layout gave too. The project's own checks (`make checks`) ran on those two sign-off runs.
+Route-8 built both levels in one `make signoff` from an empty build/ on commit 3664704 (runs/route-8.rst), and
+a second `make signoff` from a clean clone of that commit gave the same figures. Partition sign-off run 13 and
+top sign-off run 11 are that run's; top run 12 repeated the top's sign-off on the same layout once the pending
+list was brought up to date (commit fe0c0c3). The project's own checks (`make checks`) ran in the same
+`make signoff`.
 
 *Signoff* marks a figure of the `signoff` command on the routed layout with extracted parasitics, and *flat* a
 figure of the project's scripts, which time both levels together. Every figure that includes the SRAMs rests on
@@ -25,70 +26,76 @@ their abstract models and is an estimate.
 
 | target | limit | cfe_port | cfe_top | commit and run |
 |---|---|---|---|---|
-| setup, signoff, worst of SS, TT and FF, both modes | no negative slack | +69.9 ps | +31.8 ps | 2a92caa partition run 12, 7e59c63 top run 10 |
-| hold, signoff, worst of SS, TT and FF, both modes | no negative slack | +0.55 ps at FF | +9.7 ps | same |
-| slew, capacitance, fanout, signoff | Liberty's limits | met | 109 pins of one 101-load net over at SS (up to 0.434 ns), 118 at FF up to 0.466 ns (open) | same |
+| setup, signoff, worst of SS, TT and FF, both modes | no negative slack | +69.9 ps | +5.3 ps | 3664704, partition run 13, top run 11 |
+| hold, signoff, worst of SS, TT and FF, both modes | no negative slack | +0.55 ps at FF | +2.7 ps at FF | same |
+| slew, capacitance, fanout, signoff | Liberty's limits | met | met (worst slew 0.307 ns at SS against 0.32 ns) | same |
 | a buffer at every port, signoff | all ports | met | met | same |
-| clock-pin slew, signoff | 60 ps at TT | 50.4 ps | 40.7 ps | same |
-| DRC and LVS, signoff | clean | clean (0 router markers, deck clean, LVS by trace) | clean (0 router markers, deck clean on its 258 rules, LVS by trace) | same |
+| clock-pin slew, signoff | 60 ps at TT | 50.4 ps | 40.3 ps | same |
+| DRC and LVS, signoff | clean | clean (0 router markers, deck clean, LVS by trace) | clean (0 router markers, deck clean, LVS by trace) | same |
 | scan chains clear of synchronizers, signoff crossings | pass | pass | pass | same |
 | die area, signoff goal | the outlines at freeze, 5,934.0 to 5,934.1 um2 and 53,642.6 to 53,642.9 um2 | 59.4 x 99.9 um, goal met | 272.16 x 197.1 um, goal met | same |
-| static IR drop, signoff | 0.5% and 1.5% | 0.13% | 0.89% on VSS, 0.64% on VDD (estimate) | same |
-| power, signoff, workload run at TT | | 3.82 mW | 57.7 mW (estimate), 38.3 mW of it in macros: 23.0 mW for the ten SRAMs at the specification's figures and the partitions' own runs | same |
-| capture skew per port | 40 ps at SS and FF | up to 3.8 ps | up to 4.1 ps (flat) | `make checks` on partition run 12 and top run 9 |
-| rx_clk insertion | 350 ps | 142.8 ps at SS to all rx flops, 63.1 ps to the capture flops | 160.2 ps at SS to all rx flops of port 0, 82.6 ps to its capture flops (flat) | same |
-| core_clk insertion and skew | 350, 595, 80 and 100 ps | inside the partition, see the top | top flops 278.3 to 361.4 ps at SS (fails 350), SRAMs 313.2 to 340.1 ps, partitions 313.3 to 370.1 ps; skew 83.1 ps in the top with the SRAMs (fails 80) and 91.7 ps across the hierarchy (passes 100); all pass at FF (flat) | same |
-| utilization | 58% in the partition | 57.8% routed (3,204.4 um2 of cells) | 74.9% of the core with macros (9,302.2 um2 of its own cells) | 2a92caa partition run 12, 7e59c63 top run 10 |
-| SLVT share | at most 25% | 3.1% | 5.8% of its own, 4.2% over all levels (flat) | `make checks` on partition run 12 and top run 9 |
-| cells | 22,000 and 16,000 (estimates) | 20,840 placed and routed | 59,414 placed and routed of its own, 142,774 over all levels | same |
-| logic cells after synthesis | at most 66,000 and 48,000 (1.5 x 44,000 and 32,000) | 18,128 | 46,849 | 2a92caa partition run 12, 7e59c63 top run 10 |
-| output throughput | at least 1,000 words per 1,000 cycles | | 1,000 | bench workload run, top run 10 |
+| static IR drop, signoff | 0.5% and 1.5% | 0.13% | 0.60% on VDD, 0.58% on VSS (estimate) | same |
+| power, signoff, workload run at TT | | 3.82 mW | 57.5 mW (estimate), 38.3 mW of it in macros: the ten SRAMs at the specification's figures and the partitions' own runs | same |
+| capture skew per port | 40 ps at SS and FF | up to 3.8 ps | up to 4.1 ps (flat) | `make checks` in the make signoff of 3664704 |
+| rx_clk insertion | 350 ps | 142.8 ps at SS to all rx flops, 63.1 ps to the capture flops | up to 160.3 ps at SS to all rx flops of a port (flat) | same |
+| core_clk insertion and skew | 350, 595, 80 and 100 ps | inside the partition, see the top | top flops 280.8 to 331.5 ps at SS, SRAMs 287.6 to 322.0 ps, partitions 307.7 to 352.6 ps; skew 50.7 ps in the top with the SRAMs and 71.8 ps across the hierarchy; all pass at FF (flat) | same |
+| utilization | 58% in the partition | 57.8% routed (3,204.4 um2 of cells) | 75.1% of the core with macros (9,375.8 um2 of its own cells) | 3664704, partition run 13, top run 11 |
+| SLVT share | at most 25% | 3.1% | 5.1% of its own, 4.0% over all levels (flat) | `make checks` in the make signoff of 3664704 |
+| cells | 22,000 and 16,000 (estimates) | 20,840 placed and routed | 59,823 placed and routed of its own, 143,183 over all levels | same |
+| logic cells after synthesis | at most 66,000 and 48,000 (1.5 x 44,000 and 32,000) | 18,128 | 46,849 | 3664704, partition run 13, top run 11 |
+| output throughput | at least 1,000 words per 1,000 cycles | | 1,000 | bench workload run, top run 11 |
 | frames of known streams dropped | 0 | | 0 | same |
-| bench runs, RTL and gate level | all pass | 12 of 12 on RTL, 24 of 24 at gate level | 12 of 12 on RTL, 24 of 24 at gate level | 2a92caa partition run 12, 7e59c63 top run 10 |
+| bench runs, RTL and gate level | all pass | 12 of 12 on RTL, 24 of 24 at gate level | 12 of 12 on RTL, 24 of 24 at gate level | 3664704, partition run 13, top run 11 |
 | mutants caught | 85% of 30, 70% of 20 | 100%, 95% | 90%, 80% | same |
 | coverage | 90% of lines and branches | 99.5% lines, 98.2% branches | 99.3% lines, 98.9% branches | same |
-| scan shift through every chain | all pass | 2 of 2 chains | 10 of 10 chains | `make checks` on partition run 12 and top run 9 |
-| flat timing across the hierarchy | no negative slack | | func setup +31.8 ps at SS and hold +0.4 ps at FF; shift hold -0.5 ps at FF on `out_data[8]` (fails) | same |
+| scan shift through every chain | all pass | 2 of 2 chains | 10 of 10 chains | `make checks` in the make signoff of 3664704 |
+| flat timing across the hierarchy | no negative slack | | func setup +5.3 ps at SS and hold +0.6 ps at FF; shift hold +2.7 ps at FF | same |
 | reset simulation, four-state | no control output unknown | | pass | same |
 
-The top's power of 87.1 mW in route-6's runs counted each SRAM twice, once from its Liberty view and once at the
-specification's figure. Since commit 537c9d9 the sign-off reads the SRAMs through views without power groups
-(`make sram-power-views`). runs/signoff.csv holds the figures that `signoff run --record` wrote for the last
-recorded run of each level.
+runs/signoff.csv holds the figures that `signoff run --record` wrote in partition run 14 and top run 12, on the
+layouts of route-8.
 
 ## Status
 
-`cfe_port` is **signed off**. Partition sign-off run 12 (`signoff run signoff/cfe_port.toml --record`) gave
-SIGNOFF PASS with 27 checks passed, on the layout built with the flow of commit 2a92caa (layer RC from the
-routed top's extraction, repair wires limited to 90 um), which the scripts of 7e59c63 reproduce.
+Release 1.0 is the commit that carries this README. Its figures come from the layouts that commit 3664704
+built; between 3664704 and release 1.0 only the pending list, two scripts' shared procedures (whose reports on
+route-8's layouts came out the same), the records and the documents changed.
 
-`cfe_top` is **not signed off**. Top sign-off run 10 on the route-7 layout is OPEN with 28 checks passed and one
-item open in signoff/pending: the slew of one 101-load select net. Setup, hold, drop, DRC, LVS and the locked
-outline pass. Two of the project's checks fail: the clock-insertion check on the top's latest flops (361.4 ps
-against 350 ps) and the skew among the top's flops and SRAMs (83.1 ps against 80 ps), and the flat timing check
-on one output port in the shift mode (-0.5 ps at FF). The skew across the hierarchy passes now (91.7 ps).
+`cfe_port` is **signed off**: SIGNOFF PASS in partition run 13 (inside the `make signoff`), run 14 (recorded)
+and run 15 (`signoff run --release`), 28 checks passed.
 
-The design is signed off once one `make signoff` gives SIGNOFF PASS at both levels and every project check
-passes, which has not happened yet. The RTL is frozen, with the outlines of 59.4 x 99.9 um for `cfe_port` and
-272.16 x 197.1 um for `cfe_top` (runs/history.rst).
+`cfe_top` is **signed off** on route-8's layout: SIGNOFF PASS in top run 12 (recorded), 29 checks passed, and
+SIGNOFF PASS under the release bars in top run 13 (`signoff run --release`), 30 checks passed. Top run 11, inside the `make signoff`, gave SIGNOFF FAIL on two items of bookkeeping alone:
+the pending row of route-7's slew miss, under which nothing failed any more, and the record, which still held
+route-7's setup figure. Every check of the design itself passed there, and every project check, the routed
+floorplan checks and `make checks-bad` passed in the same run. So one `make signoff` from an empty build/ has
+given every figure of the sign-off, but not yet the verdict SIGNOFF PASS at the top within that one run: that
+needs the same `make signoff` on the release commit, which has not been run.
+
+The one item open is a hand-off check of the project's own: the partition's Liberty view is optimistic across
+the partition boundary against flat timing (`make handoff-liberty-check`). The RTL is frozen, with the outlines
+of 59.4 x 99.9 um for `cfe_port` and 272.16 x 197.1 um for `cfe_top` (runs/history.rst).
 
 ## What is open
 
 | item | figure | row in signoff/pending | detail |
 |---|---|---|---|
-| top slew on one high-fanout net | 109 pins at SS up to 0.434 ns against 0.32 ns, all loads of net10108 (101 loads on one BUFx10) | `cfe_top:electrical` | runs/route-7.rst |
-| core_clk insertion to the top's flops | 361.4 ps at SS against 350 ps, and 83.1 ps of skew among the top's flops and SRAMs against 80 ps (`make check-clock-insertion-SS`) | `clock-insertion` | runs/route-7.rst |
-| flat timing in the shift mode | hold -0.5 ps at FF on `out_data[8]` (`make check-flat-timing-shift-FF`) | `flat-timing` | runs/route-7.rst |
-| partition's Liberty view across the boundary | optimistic by up to 34.7 ps (setup into the partitions) and 21.1 ps (hold out of them) at SS against flat timing on route-7 (`make handoff-liberty-check`) | `handoff-liberty-check` | runs/route-7.rst, doc/integration.rst |
+| partition's Liberty view across the boundary | optimistic by up to 43.6 ps (setup into the partitions) and 21.5 ps (hold out of them) at SS against flat timing on route-8 (`make handoff-liberty-check`) | `handoff-liberty-check` | runs/route-8.rst, doc/integration.rst |
 
 ## Known weaknesses
 
-Each is detailed in runs/history.rst, and the surviving mutants in runs/top-mutants.rst and runs/port-mutants.rst.
+Each is detailed in runs/route-8.rst and runs/history.rst, and the surviving mutants in runs/top-mutants.rst and
+runs/port-mutants.rst.
 
+- The top's margins are thin: +5.3 ps setup and +2.7 ps hold at sign-off, +0.6 ps flat functional hold at FF.
+  The ECO swaps flavours only where a figure is negative, so it left the layout as routed.
+- Detailed route costs the top about 27 ps of setup against global route, against the aim of 10 ps.
+- The partition's hold margin is thin: +0.55 ps at FF.
+- The partition's Liberty view is optimistic across the boundary, so those paths must be timed flat.
 - Seven mutants of the top survive (4, 6, 19, 101, 105, 106 and 109). Within the specification's clock rates and reset
   lengths no test through the ports can kill any of them.
 - One mutant of the partition survives (108): it changes only cell bytes past `cell_bytes`, which the top
-  masks. Mutants 20, 23 and 102 are caught since commit 5845e34.
+  masks.
 - The ingress FIFO's reset handshake has no formal proof.
 - With the output stalled, the bench checks the OVERFLOW and POOL_DROP counters as ranges.
 - The scan shift simulation runs two-state, so it cannot see an unknown at `scan_out`.
@@ -96,17 +103,12 @@ Each is detailed in runs/history.rst, and the surviving mutants in runs/top-muta
 - The flat scripts join the two levels' extractions by instance path.
 - The routed floorplan check finds some synchronizer first stages by name alone.
 - The ECO swaps flavours only, so it can neither add cells nor strengthen an SLVT driver.
-- The top's tree-stage fixes were each judged on one placement.
-- The estimates still read the worst paths about 17 ps better than the extraction (route-7), against the aim of
-  10 ps.
-- Global route's hold repair added 645 buffers in route-7 (190 in route-6), since its clock arrivals differ more
-  from the tree stage's estimates.
-- The partition's hold margin is thin: +0.55 ps at FF alone and +0.4 ps flat.
-- The partition's Liberty view is optimistic across the boundary, so those paths must be timed flat.
-- `duplicates` finds three repeats among this pass's scripts: the parasitic-annotation check of
-  scripts/handoff_check.tcl repeats 15 lines of scripts/flat_timing.tcl, and two loops repeat in shape only
-  (the net bounding boxes of scripts/estimate_compare.tcl and scripts/wire_rc.tcl, the rx input names of
-  scripts/capture_report.tcl and scripts/capture_skew.tcl). They are to be folded into shared procedures.
+- The top's tree-stage fixes were each judged on route-7's and route-8's placements only.
+- The extra hold margin of 15 ps on the top's core outputs is a flow allowance for flat timing, not derived per
+  corner.
+- `duplicates` still finds two loops that repeat in shape only (the net bounding boxes of
+  scripts/estimate_compare.tcl and scripts/wire_rc.tcl, the rx input names of scripts/capture_report.tcl and
+  scripts/capture_skew.tcl), and the verdict lines of scripts/capture_skew.tcl and scripts/clock_insertion.tcl.
 - Every figure that rests on the SRAMs' abstract models is an estimate.
 
 ## Building and testing

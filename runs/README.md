@@ -24,6 +24,12 @@
 | route-7 trial a | 079ed42 | cfe_top | clock tree (stopped: its script was edited while it ran) | | | | | not run | 8,238.7 placed | 51,555 placed |
 | route-7 trial b | 079ed42, bf13db9 | cfe_top | global route (stopped: hold -109.2 ps after the first route, -52.8 ps after repair) | -11.4 (global route) | -14.9 | -52.8 | 0 | not run | see runs/route-7.rst | |
 | route-7 | 7e59c63 | cfe_top | GDS, sign-off FAIL (run 9: a stale drop row; electrical open), OPEN (run 10: electrical) | +31.8 | 0 | +9.7 | 0 | 0 router, deck clean | 9,302.2 | 59,414 |
+| route-8 trial cts80 | route-7's scripts with the repeater spacing of 7b903cb (tree stage on route-7's placement, scratch) | cfe_top | clock tree | +30.8 | 0 | +8.0 | not run | not run | see runs/route-8.rst | |
+| route-8 stopped run | make signoff from empty begun on 7b903cb, whose top tree stage read the script of 21152d4 (stopped after that stage) | both | partition GDS, top clock tree | +32.2 (top tree) | 0 | +7.7 | | not run | | |
+| route-8 trial t2 | 3664704 (tree stage on 21152d4's placement, scratch) | cfe_top | clock tree | +30.3 | 0 | +7.7 | not run | not run | see runs/route-8.rst | |
+| route-8 | 3664704 | cfe_port | GDS, sign-off PASS (run 13 in make signoff; run 14 recorded; run 15 release) | +69.9 | 0 | +0.55 | 0 | 0 | 3,204.4 | 20,840 |
+| route-8 | 3664704 | cfe_top | GDS, sign-off FAIL (run 11 in make signoff: a stale pending row and the old record), PASS (run 12 recorded, fe0c0c3), release run 13 | +5.3 | 0 | +2.7 | 0 | 0 router, deck clean | 9,375.8 | 59,823 |
+| route-8 clean clone | 3664704 | both | the same as route-8, figures equal | +69.9, +5.3 | 0 | +0.55, +2.7 | 0 | 0 | 3,204.4, 9,375.8 | 20,840, 59,823 |
 
 The cell area is the standard-cell area of the placed or routed layout, macros left out. The cells
 placed are given where the run's record holds them.
