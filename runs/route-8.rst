@@ -199,8 +199,8 @@ Clean-clone rerun
 ``make signoff`` ran from a clean clone of 3664704 (``git clone``, empty build/, empty home folder, the flow at 8
 threads), beside the first run. Its figures equal the first run's at both levels: the partition's setup
 0.069943 ns, hold 0.000554 ns and power 3.8214 mW, the top's setup 0.005321 ns, hold 0.002711 ns, power
-57.515 mW, 59,823 cells placed and wire length 576,596 um. It ended as the first did (the partition PASS, the top
-FAIL on the same two bookkeeping items). The lock check was not applicable there, since the clone lies outside the
+57.515 mW, 59,823 cells placed and wire length 576,596 um. It ended as the first did: the partition PASS, the top
+FAIL on the same two bookkeeping items, every project check and ``make checks-bad`` passing. The lock check was not applicable there, since the clone lies outside the
 project's folder.
 
 Sign-off after the pending list
