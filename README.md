@@ -57,7 +57,7 @@ layouts of route-8.
 
 ## Status
 
-Release 1.0 is the commit that carries this README. Its figures come from the layouts that commit 3664704
+Release 1.0 is the commit tagged `release-1.0`. Its figures come from the layouts that commit 3664704
 built; between 3664704 and release 1.0 only the pending list, two scripts' shared procedures (whose reports on
 route-8's layouts came out the same), the records and the documents changed.
 
