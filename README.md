@@ -61,12 +61,12 @@ Release 1.0 is the commit tagged `release-1.0`. Its figures come from the layout
 built; between 3664704 and release 1.0 only the pending list, two scripts' shared procedures (whose reports on
 route-8's layouts came out the same), the records and the documents changed.
 
-`cfe_port` is **signed off**: SIGNOFF PASS in partition run 13 (inside the `make signoff`), run 14 (recorded)
-and run 15 (`signoff run --release`), 28 checks passed.
+`cfe_port` is **signed off**: SIGNOFF PASS in partition run 13 (inside the `make signoff`, 28 checks passed),
+run 14 (recorded) and run 15 (`signoff run --release`, 28 checks passed).
 
-`cfe_top` is **signed off** on route-8's layout: SIGNOFF PASS in top run 12 (recorded), 29 checks passed, and
-SIGNOFF PASS under the release bars in top run 13 (`signoff run --release`), 30 checks passed. Top run 11, inside the `make signoff`, gave SIGNOFF FAIL on two items of bookkeeping alone:
-the pending row of route-7's slew miss, under which nothing failed any more, and the record, which still held
+`cfe_top` is **signed off** on route-8's layout: SIGNOFF PASS in top run 12 (recorded, 29 checks passed) and
+under the release bars in top run 13 (`signoff run --release`, 30 checks passed). Top run 11, inside the
+`make signoff`, gave SIGNOFF FAIL on two items of bookkeeping alone: the pending row of route-7's slew miss, under which nothing failed any more, and the record, which still held
 route-7's setup figure. Every check of the design itself passed there, and every project check, the routed
 floorplan checks and `make checks-bad` passed in the same run. So one `make signoff` from an empty build/ has
 given every figure of the sign-off, but not yet the verdict SIGNOFF PASS at the top within that one run: that
