@@ -32,7 +32,13 @@ backend_env = $(call flow_env,$(1)) LIB_FILES="$(call backend_slow_libs,$(1))" \
   FAST_LIB_FILES="$(call backend_fast_libs,$(1))" SHIFT_SDC_FILE=$($(1)_SHIFT_SDC)
 backend_final_env = $(call flow_env,$(1)) FILL_CELLS="$(BACKEND_FILL_CELLS)" GDS_FILES="$($(1)_GDS)" \
   FLOW_HOME=$(FLOW_HOME)
-backend_views_env = $(call flow_env,$(1)) LIB_FILES="$(call backend_$(2)_libs,$(1))" CORNER=$(2)
+backend_views_env = $(call flow_env,$(1)) LIB_FILES="$(call backend_$(2)_libs,$(1))" CORNER=$(2) \
+  REFINE_VIEWS=$($(1)_REFINE_VIEWS)
+# The top reads the partition's timing views, so they are refined with the partition's own timing
+# (flow/view_model.tcl). The top's views are left as write_timing_model writes them: the refinement's early-derate
+# check concerns the level that reads a view, which for the top is the chip.
+cfe_port_REFINE_VIEWS := 1
+cfe_top_REFINE_VIEWS := 0
 
 # Stage inputs beyond the previous checkpoint
 backend_IN = flow/setup.tcl flow/corners.tcl flow/$(2).tcl flow/$(1).tcl $($(1)_SDC) $($(1)_SHIFT_SDC) \
@@ -87,7 +93,7 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/finish.tcl)
 $(1)-final: $(BUILD)/$(1)/final.gds
 
-$(BUILD)/$(1)/views.sha256: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v flow/setup.tcl flow/views.tcl flow/$(1).tcl \
+$(BUILD)/$(1)/views.sha256: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.v flow/setup.tcl flow/views.tcl flow/view_model.tcl flow/$(1).tcl \
     $(wildcard constraints/$(1).*.sdc) $($(1)_VIEW_LIBS_slow) $($(1)_VIEW_LIBS_typical) $($(1)_VIEW_LIBS_fast) FORCE
 	$$(call flow_stamp,$(foreach corner,slow typical fast,$(call backend_views_env,$(1),$(corner))))
 $(call backend_VIEWS,$(1)) &: $(BUILD)/$(1)/views.sha256

@@ -27,10 +27,16 @@ report_worst_slack -min
 report_clock_latency
 
 # Write the timing model
-# write_timing_model adds the clock source latency to the arcs, so it is taken out first.
+# write_timing_model adds the clock source latency to the arcs, so it is taken out first. A view to be refined is
+# written aside, and refined once the reports below have read the session's own constraints.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$suffix -cell_name $design $views/${design}_$suffix.lib
-puts "wrote $views/${design}_$suffix.lib"
+set view $views/${design}_$suffix.lib
+if {$::env(REFINE_VIEWS)} {
+  write_timing_model -library_name ${design}_$suffix -cell_name $design $view.raw
+} else {
+  write_timing_model -library_name ${design}_$suffix -cell_name $design $view
+  puts "wrote $view"
+}
 
 # Write the views that do not depend on the corner
 if {$corner eq "slow"} {
@@ -71,5 +77,14 @@ if {$capture_rise_pattern ne ""} {
   puts $report [format "spread %.1f" $spread]
   close $report
   puts [format "%s: capture spread %.1f ps at the %s corner" $design $spread $corner]
+}
+
+# Refine the timing model
+# The refinement changes the session's constraints (derates, uncertainty, input delays and slews), so it comes last.
+if {$::env(REFINE_VIEWS)} {
+  source [file dirname [info script]]/view_model.tcl
+  puts [view_model::refine $view.raw $view]
+  file delete $view.raw
+  puts "wrote $view"
 }
 stage_done "views at the $corner corner"
