@@ -107,7 +107,8 @@ handoff-check: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_reports,$(level)
 
 # Show that each hand-off check fails on a wrong input
 # The constraints cases are made from the partition's SS functional file, and the view cases from its SS and TT timing
-# views. Each case counts only when its check ends with the FAIL verdict of that case.
+# views. Each case counts only when its check ends with the FAIL verdict of that case. The view refinement's cases
+# run on the partition's hand-off netlist and parasitics at SS.
 handoff_bad_sdc = $(HANDOFF_DIR)/cfe_port/cfe_port_ss.func.sdc
 handoff_bad_env = LEVEL=cfe_port MODE=func CORNER=SS LIBS="$(call handoff_libs,cfe_port,SS)" \
   NETLIST=$(HANDOFF_DIR)/cfe_port/cfe_port.v SPEF=$(HANDOFF_DIR)/cfe_port/cfe_port.spef \
@@ -124,7 +125,7 @@ endef
 handoff-bad: $(handoff_bad_sdc) $(HANDOFF_DIR)/check/cfe_port_ss.func.txt tests/cases/handoff_bad_latency.sed \
     tests/cases/handoff_bad_name.sdc tests/cases/handoff_bad_liberty.sed tests/cases/handoff_bad_arcs.sed \
     $(addprefix $(HANDOFF_DIR)/cfe_port/,cfe_port_ss.lib cfe_port_tt.lib cfe_port_ff.lib) $(HANDOFF_DIR)/check/liberty_flat_SS.txt \
-    $(call liberty_check_inputs,SS) $(call handoff_libs,cfe_top,SS)
+    $(call liberty_check_inputs,SS) $(call handoff_libs,cfe_top,SS) scripts/view_model_bad.tcl flow/view_model.tcl
 	@mkdir -p $(HANDOFF_DIR)/bad
 	@sed -f tests/cases/handoff_bad_latency.sed $(handoff_bad_sdc) > $(HANDOFF_DIR)/bad/latency.sdc
 	@test "$$(diff $(handoff_bad_sdc) $(HANDOFF_DIR)/bad/latency.sdc | grep -c '^>')" = 1 || \
@@ -159,6 +160,12 @@ handoff-bad: $(handoff_bad_sdc) $(HANDOFF_DIR)/check/cfe_port_ss.func.txt tests/
 	grep -E '^liberty_arcs: cfe_port: FAIL' $(HANDOFF_DIR)/bad/arcs.log; \
 	if ! grep -q '^  missing: cell_ready related core_clk setup_rising' $(HANDOFF_DIR)/bad/arcs.txt; then \
 	  echo "handoff-bad: FAIL (arcs failed for another reason, see $(HANDOFF_DIR)/bad/arcs.log)"; exit 1; fi
+	@echo "handoff-bad: view refinement, expecting each case to stop it"
+	@env LIBS="$(call check_libs,SS)" NETLIST=$(HANDOFF_DIR)/cfe_port/cfe_port.v SPEF=$(HANDOFF_DIR)/cfe_port/cfe_port.spef \
+	    SDC=constraints/cfe_port.func.sdc OUT=$(HANDOFF_DIR)/bad sta -no_init -exit scripts/view_model_bad.tcl \
+	    > $(HANDOFF_DIR)/bad/view_model.log 2>&1 || { grep '^view_model_bad:' $(HANDOFF_DIR)/bad/view_model.log; \
+	  echo "handoff-bad: FAIL (view refinement, see $(HANDOFF_DIR)/bad/view_model.log)"; exit 1; }
+	@grep '^view_model_bad:' $(HANDOFF_DIR)/bad/view_model.log
 	@echo "handoff-bad: PASS (the checks failed every bad case, as they must)"
 
 .PHONY: handoff handoff-check handoff-bad handoff-liberty-check
