@@ -33,12 +33,15 @@ backend_env = $(call flow_env,$(1)) LIB_FILES="$(call backend_slow_libs,$(1))" \
 backend_final_env = $(call flow_env,$(1)) FILL_CELLS="$(BACKEND_FILL_CELLS)" GDS_FILES="$($(1)_GDS)" \
   FLOW_HOME=$(FLOW_HOME)
 backend_views_env = $(call flow_env,$(1)) LIB_FILES="$(call backend_$(2)_libs,$(1))" CORNER=$(2) \
-  REFINE_VIEWS=$($(1)_REFINE_VIEWS)
-# The top reads the partition's timing views, so they are refined with the partition's own timing
-# (flow/view_model.tcl). The top's views are left as write_timing_model writes them: the refinement's early-derate
-# check concerns the level that reads a view, which for the top is the chip.
-cfe_port_REFINE_VIEWS := 1
-cfe_top_REFINE_VIEWS := 0
+  VIEW_EARLY_DERATE=$($(1)_VIEW_EARLY_DERATE) VIEW_KEPT_INPUTS="$($(1)_VIEW_KEPT_INPUTS)"
+# Refinement of a level's timing views (flow/view_model.tcl)
+# The early derate of the reading level: the top's constraints derate the partitions' views early by 0.86, and
+# the chip's derate on the top is not known here. The kept inputs are each level's asynchronous resets, bounded by
+# a set_max_delay that ignores clock latency: their figures stay as written.
+cfe_port_VIEW_EARLY_DERATE := 0.86
+cfe_top_VIEW_EARLY_DERATE :=
+cfe_port_VIEW_KEPT_INPUTS := rx_rst_n
+cfe_top_VIEW_KEPT_INPUTS := core_rst_n hresetn rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3
 
 # Stage inputs beyond the previous checkpoint
 backend_IN = flow/setup.tcl flow/corners.tcl flow/$(2).tcl flow/$(1).tcl $($(1)_SDC) $($(1)_SHIFT_SDC) \

@@ -31,12 +31,7 @@ report_clock_latency
 # written aside, and refined once the reports below have read the session's own constraints.
 set_clock_latency -source 0 [all_clocks]
 set view $views/${design}_$suffix.lib
-if {$::env(REFINE_VIEWS)} {
-  write_timing_model -library_name ${design}_$suffix -cell_name $design $view.raw
-} else {
-  write_timing_model -library_name ${design}_$suffix -cell_name $design $view
-  puts "wrote $view"
-}
+write_timing_model -library_name ${design}_$suffix -cell_name $design $view.raw
 
 # Write the views that do not depend on the corner
 if {$corner eq "slow"} {
@@ -81,10 +76,11 @@ if {$capture_rise_pattern ne ""} {
 
 # Refine the timing model
 # The refinement changes the session's constraints (derates, uncertainty, input delays and slews), so it comes last.
-if {$::env(REFINE_VIEWS)} {
-  source [file dirname [info script]]/view_model.tcl
-  puts [view_model::refine $view.raw $view]
-  file delete $view.raw
-  puts "wrote $view"
-}
+# VIEW_EARLY_DERATE is the early derate that the reading level puts on this level's cells, or empty where that
+# level is the chip, and VIEW_KEPT_INPUTS the inputs whose figures stay as written.
+source [file dirname [info script]]/view_model.tcl
+set view_model::kept_pins $::env(VIEW_KEPT_INPUTS)
+puts [view_model::refine $view.raw $view $::env(VIEW_EARLY_DERATE)]
+file delete $view.raw
+puts "wrote $view"
 stage_done "views at the $corner corner"

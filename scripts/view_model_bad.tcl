@@ -37,6 +37,7 @@ set raw $::env(OUT)/view_model.raw
 write_timing_model -library_name cfe_port_ss -cell_name cfe_port $raw
 source [file join [file dirname [info script]] .. flow view_model.tcl]
 set view_model::slews {5}
+set view_model::kept_pins {rx_rst_n}
 
 # Make the written case
 set handle [open $raw r]
@@ -67,12 +68,11 @@ close $handle
 set failed 0
 foreach {case input derate pattern} [list \
     written $written 0.86 {timed .* against the written} \
-    early $raw 0.95 {the early path is .* shorter than the top reads it}] {
-  set view_model::top_early_derate $derate
+    early $raw 0.95 {the early path is .* shorter than the reading level takes it}] {
   # The refinement leaves the derates at 1.0, so each case starts from the partition's constraints' figures again.
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
-  if {![catch {view_model::refine $input $::env(OUT)/view_model_$case.lib} message]} {
+  if {![catch {view_model::refine $input $::env(OUT)/view_model_$case.lib $derate} message]} {
     puts "view_model_bad: $case: the refinement passed its bad case"
     incr failed
   } elseif {![regexp $pattern $message]} {
