@@ -40,6 +40,9 @@ backend_views_env = $(call flow_env,$(1)) LIB_FILES="$(call backend_$(2)_libs,$(
 # a set_max_delay that ignores clock latency: their figures stay as written.
 cfe_port_VIEW_EARLY_DERATE := 0.86
 cfe_top_VIEW_EARLY_DERATE :=
+# The ECO swaps flavours below the margins at the top, and only on misses in the partition (flow/eco.tcl).
+cfe_port_ECO_TO_MARGINS := 0
+cfe_top_ECO_TO_MARGINS := 1
 cfe_port_VIEW_KEPT_INPUTS := rx_rst_n
 cfe_top_VIEW_KEPT_INPUTS := core_rst_n hresetn rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3
 
@@ -82,9 +85,10 @@ $(BUILD)/$(1)/9_drt.odb: $(BUILD)/$(1)/9_drt.sha256
 $(1)-route: $(BUILD)/$(1)/9_drt.odb
 
 $(BUILD)/$(1)/9_eco.sha256: $(BUILD)/$(1)/9_drt.odb $(call backend_IN,$(1),eco) FORCE
-	$$(call flow_stamp,$(call backend_env,$(1)))
+	$$(call flow_stamp,$(call backend_env,$(1)) ECO_TO_MARGINS=$($(1)_ECO_TO_MARGINS))
 $(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/9_eco.sha256
-	$$(call flow_run,$(1),9_eco,env $(call backend_env,$(1)) INPUT=$(BUILD)/$(1)/9_drt.odb RESULT=$$@ \
+	$$(call flow_run,$(1),9_eco,env $(call backend_env,$(1)) ECO_TO_MARGINS=$($(1)_ECO_TO_MARGINS) \
+	  INPUT=$(BUILD)/$(1)/9_drt.odb RESULT=$$@ \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl)
 $(1)-eco: $(BUILD)/$(1)/9_eco.odb
 

@@ -180,7 +180,18 @@ puts [format "%s: before the ECO, setup %.1f ps, hold %.1f ps, %d slew and capac
   $setup $hold $electrical]
 
 # Swap flavours against the level's margins: setup first, then slew, then hold without giving setup back
-if {$setup < 0 || $hold < 0 || $electrical > 0} {
+# ECO_TO_MARGINS=1 runs the swaps wherever a figure lies below its margin, and 0 only where one is negative. The
+# top repairs to its margins: on route-8's routed top it took setup from +5.3 to +29.9 ps with 258 cells to SLVT
+# (scratch trial). The partition repairs only misses, so that its routed layout stands as signed off.
+if {![info exists ::env(ECO_TO_MARGINS)] || $::env(ECO_TO_MARGINS) ni {0 1}} {
+  error "eco: set ECO_TO_MARGINS to 0 or 1"
+}
+if {$::env(ECO_TO_MARGINS)} {
+  set repair [expr {$setup < $setup_margin || $hold < $hold_margin || $electrical > 0}]
+} else {
+  set repair [expr {$setup < 0 || $hold < 0 || $electrical > 0}]
+}
+if {$repair} {
   set to_slvt [swap_for_setup $setup_margin]
   incr to_slvt [swap_for_slew]
   set to_lvt [swap_for_hold $hold_margin $setup_margin]
