@@ -33,13 +33,14 @@ set_timing_derate -late 1.05
 # The SRAM models have a typical view only, so they carry twice the cell derate.
 set_timing_derate -cell_delay -early 0.90 [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
 set_timing_derate -cell_delay -late 1.10 [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
-# Each partition's timing view has one clock-to-output table, its late path over the late derate; its early paths
-# are shorter than that table times the early derate, since the kit's input pins carry a capacitance range whose low
-# end early paths read. The views therefore get a stronger early derate, which their writer checks to stay at or under every
-# early path (flow/view_model.tcl). Flat, the partitions are hierarchical and this selects nothing.
+# Each partition's timing view has one clock-to-output table for early and late paths, taken from the early path
+# so that hold across the boundary is timed as flat. Its late paths are longer than that table times the late
+# derate, since the kit's input pins carry a capacitance range whose high end late paths read. The views therefore
+# get a stronger late derate, which their writer checks to stay at or over every late path (flow/view_model.tcl).
+# Flat, the partitions are hierarchical and this selects nothing.
 set partition_views [get_cells -quiet -filter "ref_name == cfe_port && is_hierarchical == 0" *]
 if {[llength $partition_views]} {
-  set_timing_derate -cell_delay -early 0.86 $partition_views
+  set_timing_derate -cell_delay -late 1.16 $partition_views
 }
 
 # rx domain ports

@@ -33,13 +33,13 @@ backend_env = $(call flow_env,$(1)) LIB_FILES="$(call backend_slow_libs,$(1))" \
 backend_final_env = $(call flow_env,$(1)) FILL_CELLS="$(BACKEND_FILL_CELLS)" GDS_FILES="$($(1)_GDS)" \
   FLOW_HOME=$(FLOW_HOME)
 backend_views_env = $(call flow_env,$(1)) LIB_FILES="$(call backend_$(2)_libs,$(1))" CORNER=$(2) \
-  VIEW_EARLY_DERATE=$($(1)_VIEW_EARLY_DERATE) VIEW_KEPT_INPUTS="$($(1)_VIEW_KEPT_INPUTS)"
+  VIEW_LATE_DERATE=$($(1)_VIEW_LATE_DERATE) VIEW_KEPT_INPUTS="$($(1)_VIEW_KEPT_INPUTS)"
 # Refinement of a level's timing views (flow/view_model.tcl)
-# The early derate of the reading level: the top's constraints derate the partitions' views early by 0.86, and
+# The late derate of the reading level: the top's constraints derate the partitions' views late by 1.16, and
 # the chip's derate on the top is not known here. The kept inputs are each level's asynchronous resets, bounded by
 # a set_max_delay that ignores clock latency: their figures stay as written.
-cfe_port_VIEW_EARLY_DERATE := 0.86
-cfe_top_VIEW_EARLY_DERATE :=
+cfe_port_VIEW_LATE_DERATE := 1.16
+cfe_top_VIEW_LATE_DERATE :=
 # The ECO swaps flavours below the margins at the top, and only on misses in the partition (flow/eco.tcl).
 cfe_port_ECO_TO_MARGINS := 0
 cfe_top_ECO_TO_MARGINS := 1

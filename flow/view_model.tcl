@@ -1,16 +1,18 @@
 # Timing view, refined with the level's own timing
 # write_timing_model gives each input one setup and one hold figure, timed at an ideal input slew and without the
-# level's derates, and each output one clock-to-output table without derates. Timed in the top, such a partition
-# view was optimistic by up to 43.6 ps for setup into the partition and 21.5 ps for hold out of it (route-8). The
-# procedures here time the level in the view's own session and replace those figures:
+# level's derates, and each output one clock-to-output table, the late path without derates. Timed in the top,
+# such a partition view was optimistic by up to 43.6 ps for setup into the partition and 21.5 ps for hold out of
+# it (route-8). The procedures here time the level in the view's own session and replace those figures:
 # - each setup and hold figure becomes a table over the input's slew, with the level's derates;
-# - each clock-to-output table is scaled by the derated late path over the underated one, and divided by the late
-#   derate of the level that reads the view, so that its late derate gives the late path back. The early path is
-#   shorter than that table times the same early derate, since the kit's input pins carry a capacitance range whose
-#   low end early paths read. The reader must derate the view's cells early by more: where the reader's early
-#   derate on them is given (the top's on the partitions), the refinement stops the stage if any early path is
-#   shorter than the reader then takes it; where it is not (the chip's on the top), the refinement reports the
-#   smallest ratio of an early path to its table, underated, by which the reader's early derate is to be scaled.
+# - each output has one table for early and late paths alike, and its early and late paths differ by more than
+#   the derates, since the kit's input pins carry a capacitance range whose low end early paths read. The table
+#   is taken from the early path: write_timing_model's late table is scaled by the derated early delay over the
+#   underated late one, and divided by the reader's early derate, so that the reader's early derate gives the
+#   early path back and hold across the boundary is timed as flat. The reader must then derate the view's cells
+#   late by more than its own late derate: where that derate is given (the top's on the partitions), the
+#   refinement stops the stage if any late path is longer than the reader then takes it; where it is not (the
+#   chip's on the top), the refinement reports the largest ratio of a late path to its table, underated, by which
+#   the reader's late derate is to be scaled.
 # The setup and hold figures are also timed as write_timing_model took them (no derate, no uncertainty, ideal
 # input slew), and the stage stops where one differs from the written figure by more than view_model::tolerance,
 # so that the refined figures rest on the tool's own reading of each arc.
@@ -18,8 +20,8 @@
 namespace eval view_model {
   # Slews of the constraint tables, in ps: from an ideal edge to beyond the top's slew limit at SS (320 ps)
   variable slews {5 20 50 100 200 350}
-  # The late derate of the level that reads the view: the top's, which the chip is taken to share
-  variable reader_late_derate 1.05
+  # The early derate of the level that reads the view: the top's, which the chip is taken to share
+  variable reader_early_derate 0.95
   # Inputs whose figures stay as written: those bounded by a set_max_delay that ignores clock latency (the
   # asynchronous resets), whose figures are not a clocked check's and so not the period less the slack. The views
   # stage sets them for each level.
@@ -181,11 +183,11 @@ proc view_model::time_outputs {groups clocks delay} {
 
 # Refine a view written by write_timing_model
 # The session holds the level with its constraints (no driving cell), parasitics and propagated clocks, and the
-# clock source latency at 0. reader_early is the early derate that the reading level puts on the view's cells, or
+# clock source latency at 0. reader_late is the late derate that the reading level puts on the view's cells, or
 # empty where it is not known. Writes the refined view to $output and returns a line for the log.
-proc view_model::refine {input output reader_early} {
+proc view_model::refine {input output reader_late} {
   variable slews
-  variable reader_late_derate
+  variable reader_early_derate
   variable tolerance
   variable kept_pins
   lassign [read_view $input] lines groups
@@ -239,28 +241,28 @@ proc view_model::refine {input output reader_early} {
   set underated_early [time_outputs $output_groups $clocks min]
 
   # Scale the clock-to-output tables
-  # Each table is scaled by the derated late delay over the underated one, both at the constraints' load, and
-  # divided by the reader's late derate. Where the reader's early derate is given, it must not take an early path
-  # later than it is.
+  # Each table is scaled by the derated early delay over the underated late one, both at the constraints' load, and
+  # divided by the reader's early derate. Where the reader's late derate is given, it must not take a late path
+  # earlier than it is.
   set factors {}
   set margin ""
   set ratio ""
-  dict for {key figure} $late {
-    dict set factors $key [expr {$figure / [dict get $underated $key] / $reader_late_derate}]
-    set share [expr {[dict get $underated_early $key] / [dict get $underated $key]}]
-    if {$ratio eq "" || $share < [lindex $ratio 0]} {
+  dict for {key figure} $early {
+    dict set factors $key [expr {$figure / [dict get $underated $key] / $reader_early_derate}]
+    set share [expr {[dict get $underated $key] / [dict get $underated_early $key]}]
+    if {$ratio eq "" || $share > [lindex $ratio 0]} {
       set ratio [list $share $key]
     }
-    if {$reader_early ne ""} {
-      set spare [expr {[dict get $early $key] - $reader_early * $figure / $reader_late_derate}]
+    if {$reader_late ne ""} {
+      set spare [expr {$reader_late * $figure / $reader_early_derate - [dict get $late $key]}]
       if {$margin eq "" || $spare < [lindex $margin 0]} {
         set margin [list $spare $key]
       }
     }
   }
-  if {$reader_early ne "" && [lindex $margin 0] < 0} {
-    error [format "view_model: %s: the early path is %.1f ps shorter than the reading level takes it with the early derate %s" \
-      [lindex $margin 1] [expr {-[lindex $margin 0]}] $reader_early]
+  if {$reader_late ne "" && [lindex $margin 0] < 0} {
+    error [format "view_model: %s: the late path is %.1f ps longer than the reading level takes it with the late derate %s" \
+      [lindex $margin 1] [expr {-[lindex $margin 0]}] $reader_late]
   }
 
   # Write the refined view
@@ -332,11 +334,11 @@ proc view_model::refine {input output reader_early} {
   close $handle
   set low [tcl::mathfunc::min {*}[dict values $factors]]
   set high [tcl::mathfunc::max {*}[dict values $factors]]
-  set line [format "view_model: %d constraint groups refined, write_timing_model's figures timed within %.2f ps; %d clock-to-output groups scaled by %.3f to %.3f; early paths at least %.3f of their tables, underated (%s)" \
+  set line [format "view_model: %d constraint groups refined, write_timing_model's figures timed within %.2f ps; %d clock-to-output groups scaled by %.3f to %.3f; late paths at most %.3f of their tables, underated (%s)" \
     [llength $constraint_groups] $agreement [llength $output_groups] $low $high {*}$ratio]
-  if {$reader_early ne ""} {
-    append line [format "; with the reader's early derate of %s, the early paths exceed its reading by %.1f ps or more (%s)" \
-      $reader_early {*}$margin]
+  if {$reader_late ne ""} {
+    append line [format "; with the reader's late derate of %s, the late paths stay under its reading by %.1f ps or more (%s)" \
+      $reader_late {*}$margin]
   }
   return $line
 }

@@ -76,11 +76,11 @@ if {$capture_rise_pattern ne ""} {
 
 # Refine the timing model
 # The refinement changes the session's constraints (derates, uncertainty, input delays and slews), so it comes last.
-# VIEW_EARLY_DERATE is the early derate that the reading level puts on this level's cells, or empty where that
+# VIEW_LATE_DERATE is the late derate that the reading level puts on this level's cells, or empty where that
 # level is the chip, and VIEW_KEPT_INPUTS the inputs whose figures stay as written.
 source [file dirname [info script]]/view_model.tcl
 set view_model::kept_pins $::env(VIEW_KEPT_INPUTS)
-puts [view_model::refine $view.raw $view $::env(VIEW_EARLY_DERATE)]
+puts [view_model::refine $view.raw $view $::env(VIEW_LATE_DERATE)]
 file delete $view.raw
 puts "wrote $view"
 stage_done "views at the $corner corner"

@@ -2,7 +2,7 @@
 # The refinement must stop on each case with its own message:
 # - written: one setup figure of the view that write_timing_model wrote, moved by 5 ps, which the refinement no
 #   longer reproduces;
-# - early: an early derate of 0.95 for the top, under which the top would read early paths later than they are.
+# - late: a late derate of 1.05 for the top, under which the top would read late paths earlier than they are.
 # The partition is loaded from its hand-off netlist and parasitics at SS, as the views stage loads it, and the
 # tables take one slew instead of six to keep the cases short.
 
@@ -67,8 +67,8 @@ close $handle
 # A case counts only when the refinement stops with that case's message.
 set failed 0
 foreach {case input derate pattern} [list \
-    written $written 0.86 {timed .* against the written} \
-    early $raw 0.95 {the early path is .* shorter than the reading level takes it}] {
+    written $written 1.16 {timed .* against the written} \
+    late $raw 1.05 {the late path is .* longer than the reading level takes it}] {
   # The refinement leaves the derates at 1.0, so each case starts from the partition's constraints' figures again.
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
