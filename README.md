@@ -65,12 +65,14 @@ route-8's layouts came out the same), the records and the documents changed.
 run 14 (recorded) and run 15 (`signoff run --release`, 28 checks passed).
 
 `cfe_top` is **signed off** on route-8's layout: SIGNOFF PASS in top run 12 (recorded, 29 checks passed) and
-under the release bars in top run 13 (`signoff run --release`, 30 checks passed). Top run 11, inside the
+under the release bars in top run 13 (`signoff run --release`, 30 checks passed). Top run 11, inside route-8's
 `make signoff`, gave SIGNOFF FAIL on two items of bookkeeping alone: the pending row of route-7's slew miss, under which nothing failed any more, and the record, which still held
-route-7's setup figure. Every check of the design itself passed there, and every project check, the routed
-floorplan checks and `make checks-bad` passed in the same run. So one `make signoff` from an empty build/ has
-given every figure of the sign-off, but not yet the verdict SIGNOFF PASS at the top within that one run: that
-needs the same `make signoff` on the release commit, which has not been run.
+route-7's setup figure.
+
+One `make signoff` from a clean clone of the release commit, with an empty build/ and an empty home folder, then
+gave SIGNOFF PASS at both levels (28 and 30 checks, lock and record among them), and every project check, the
+routed floorplan checks and `make checks-bad` passed in the same run, with route-8's figures
+(runs/release-1.0.rst).
 
 The one item open is a hand-off check of the project's own: the partition's Liberty view is optimistic across
 the partition boundary against flat timing (`make handoff-liberty-check`). The RTL is frozen, with the outlines

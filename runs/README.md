@@ -30,6 +30,7 @@
 | route-8 | 3664704 | cfe_port | GDS, sign-off PASS (run 13 in make signoff; run 14 recorded; run 15 release) | +69.9 | 0 | +0.55 | 0 | 0 | 3,204.4 | 20,840 |
 | route-8 | 3664704 | cfe_top | GDS, sign-off FAIL (run 11 in make signoff: a stale pending row and the old record), PASS (run 12 recorded, fe0c0c3), release run 13 | +5.3 | 0 | +2.7 | 0 | 0 router, deck clean | 9,375.8 | 59,823 |
 | route-8 clean clone | 3664704 | both | the same as route-8, figures equal | +69.9, +5.3 | 0 | +0.55, +2.7 | 0 | 0 | 3,204.4, 9,375.8 | 20,840, 59,823 |
+| release 1.0 clean clone | ce21217 (release-1.0), make signoff from an empty build/ | both | GDS, sign-off PASS at both levels in the one run (partition 28 checks, top 30), every project check passing | +69.9, +5.3 | 0 | +0.55, +2.7 | 0 | 0 | 3,204.4, 9,375.8 | 20,840, 59,823 |
 
 The cell area is the standard-cell area of the placed or routed layout, macros left out. The cells
 placed are given where the run's record holds them.
