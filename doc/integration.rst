@@ -47,8 +47,9 @@ with, for a flat analysis of your own.
      - pins, supply pins, and obstructions up to the level's top routing layer
    * - Timing models
      - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - ``flow/views.tcl`` (``make LEVEL-views``)
-     - one per corner, each written in a session with only that corner loaded
+     - ``flow/views.tcl`` and ``flow/view_model.tcl`` (``make LEVEL-views``)
+     - one per corner, each written in a session with only that corner loaded and refined there with the
+       level's own timing (see "Timing views against the layout")
    * - Netlist
      - ``LEVEL.v``
      - ``flow/finish.tcl``, copied by ``flow/views.tcl``
@@ -160,6 +161,31 @@ Timing views against the layout
 (``scripts/liberty_arcs.tcl``). On route-8 both levels pass. Each ``cfe_port`` view has 417 pins and 579 arcs,
 and each ``cfe_top`` view 262 pins and 541 arcs, so the top's TT view carries the arcs that pass through a
 partition (the rx inputs, ``rx_clkN``, ``rx_rst_nN`` and the partitions' scan ports) as its SS and FF views do.
+
+``write_timing_model`` alone gives each input one setup and one hold figure, taken at an ideal input slew and
+without the level's 5% derates, which your timer does not put on a timing check. It also gives each output one
+clock-to-output table, the late path without derates, which your timer reads for early paths too. The views
+stage therefore refines each view in the same session (``flow/view_model.tcl``):
+
+* Each setup and hold figure is a table over the input pin's slew, from 5 to 350 ps, timed with the level's
+  derates. Your timer reads it at the slew that your net gives the pin. The asynchronous resets (``core_rst_n``,
+  ``hresetn`` and ``rx_rst_nN`` of ``cfe_top``, ``rx_rst_n`` of ``cfe_port``) keep the written figure, since a
+  ``set_max_delay`` that ignores clock latency bounds them, not a clocked check.
+* Each clock-to-output table is taken from the early path: it is scaled by the derated early delay over the
+  underated late one, both at a load of 4 fF, and divided by an early derate of 0.95. Your early derate of 0.95
+  thus gives the early path back, and hold across the boundary is timed as flat.
+* The late paths are longer than that table times a late derate of 1.05, since the kit's input pins carry a
+  capacitance range whose high end late paths read. The reading level must derate the view's cells late by
+  more. ``cfe_top``'s constraints derate the partitions late by 1.16, and the views stage stops where a late
+  path is longer than the top then reads it. For ``cfe_top``'s own views the stage reports the largest ratio of
+  a late path to its table, underated: scale your late derate on ``cfe_top`` by that ratio (the table below).
+* Before it writes anything, the stage times each setup and hold figure as ``write_timing_model`` took it and
+  stops where one differs from the written figure by more than 1 ps.
+
+On route-9's layouts (a9e49d4, ``make cfe_top-views``), every setup and hold figure of the 412 refined groups of
+``cfe_top`` agreed with ``write_timing_model``'s to 0.00 ps, and the largest late ratio of its outputs was 1.134
+at SS, 1.133 at TT and 1.132 at FF, all at ``scan_out[6]``. Derate ``cfe_top``'s cells late by 1.134 times your
+own late derate. The figures elsewhere in these notes are route-8's (release 1.0) unless they name route-9.
 
 ``make handoff-liberty-check`` holds the partition's Liberty view to the layout that it models
 (``scripts/liberty_check.tcl``). It times the worst path of each interface of the top in the functional mode at

@@ -55,6 +55,32 @@ their abstract models and is an estimate.
 runs/signoff.csv holds the figures that `signoff run --record` wrote in partition run 14 and top run 12, on the
 layouts of route-8.
 
+### Route-9, on main after release 1.0
+
+Route-9 (runs/route-9.rst) refined both levels' timing views with each level's own timing, added a late derate of
+1.16 on the partitions' views to the top's constraints, and ran the top's ECO to its margins. One `make signoff`
+on a9e49d4 wrote the partition's views again on route-8's partition layout and built the top again from its
+floorplan:
+
+| figure | cfe_port | cfe_top | run |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS, 28 checks | SIGNOFF FAIL on the record alone (route-8's figures in runs/signoff.csv), the 29 other checks passing | partition run 16, top run 14, in the make signoff of a9e49d4 |
+| setup, worst of SS, TT and FF, both modes | +69.9 ps | +27.8 ps | same |
+| hold, worst of SS, TT and FF, both modes | +0.55 ps at FF | +8.8 ps at FF | same |
+| static IR drop | 0.13% | 0.61% (estimate) | same |
+| power | 3.82 mW | 57.8 mW (estimate) | same |
+| cells placed, cell area, utilization | 20,840, 3,204.4 um2, 57.8% | 59,636, 9,356.0 um2, 75.0% | same |
+| clock-pin slew at TT | 50.4 ps | 42.3 ps | same |
+| DRC and LVS | clean | clean | same |
+
+In the same `make signoff`, the routed floorplan checks, capture skew, clock insertion (top flops 287.7 to 345.0 ps
+at SS against 350, 67.1 ps of skew across the hierarchy), flat timing (functional setup +27.8 ps at SS and hold
++0.6 ps at FF, shift hold +8.1 ps at FF), Vt mix (5.9% SLVT at the top), reset simulation and scan shift all
+passed.
+
+Top run 15 (`signoff run --record`, same layout) then gave SIGNOFF PASS with 29 checks, and runs/signoff.csv
+now holds route-9's top figures, so release 1.0's commit keeps route-8's.
+
 ## Status
 
 Release 1.0 is the commit tagged `release-1.0`. Its figures come from the layouts that commit 3664704
@@ -74,26 +100,36 @@ gave SIGNOFF PASS at both levels (28 and 30 checks, lock and record among them),
 routed floorplan checks and `make checks-bad` passed in the same run, with route-8's figures
 (runs/release-1.0.rst).
 
-The one item open is a hand-off check of the project's own: the partition's Liberty view is optimistic across
-the partition boundary against flat timing (`make handoff-liberty-check`). The RTL is frozen, with the outlines
+In release 1.0 the one item open is a hand-off check of the project's own: the partition's Liberty view is
+optimistic across the partition boundary against flat timing (`make handoff-liberty-check`). Route-9's refined
+views passed that check on route-8's layouts in a scratch trial (runs/route-9.rst). The RTL is frozen, with the outlines
 of 59.4 x 99.9 um for `cfe_port` and 272.16 x 197.1 um for `cfe_top` (runs/history.rst).
 
 ## What is open
 
 | item | figure | row in signoff/pending | detail |
 |---|---|---|---|
-| partition's Liberty view across the boundary | optimistic by up to 43.6 ps (setup into the partitions) and 21.5 ps (hold out of them) at SS against flat timing on route-8 (`make handoff-liberty-check`) | `handoff-liberty-check` | runs/route-8.rst, doc/integration.rst |
+| partition's Liberty view across the boundary | release 1.0: optimistic by up to 43.6 ps (setup into the partitions) and 21.5 ps (hold out of them) at SS against flat timing on route-8 (`make handoff-liberty-check`); route-9's refined views: PASS on route-8's layouts (scratch trial, largest difference 21.0 ps pessimistic, 4.4 ps optimistic), on route-9's own layouts not finished when this was written | `handoff-liberty-check` | runs/route-8.rst, runs/route-9.rst, doc/integration.rst |
+| route-9's top record | top run 14 failed only its record, which held route-8's figures; top run 15 (`--record`) passed; a `make signoff` that passes at the top within the one run has not been run on route-9 | none: the sign-off's own record check | runs/route-9.rst |
 
 ## Known weaknesses
 
 Each is detailed in runs/route-8.rst and runs/history.rst, and the surviving mutants in runs/top-mutants.rst and
 runs/port-mutants.rst.
 
-- The top's margins are thin: +5.3 ps setup and +2.7 ps hold at sign-off, +0.6 ps flat functional hold at FF.
-  The ECO swaps flavours only where a figure is negative, so it left the layout as routed.
-- Detailed route costs the top about 27 ps of setup against global route, against the aim of 10 ps.
+- Release 1.0's top margins are thin: +5.3 ps setup and +2.7 ps hold at sign-off, +0.6 ps flat functional hold
+  at FF. Route-9's ECO to the margins gave +27.8 ps and +8.8 ps, with 512 more SLVT cells.
+- Detailed route costs the top 27 ps (route-8) to 50 ps (route-9) of setup against global route, against the
+  aim of 10 ps; route-9's ECO took it back by swapping flavours.
 - The partition's hold margin is thin: +0.55 ps at FF.
-- The partition's Liberty view is optimistic across the boundary, so those paths must be timed flat.
+- Release 1.0's partition Liberty view is optimistic across the boundary, so with it those paths must be timed
+  flat. Route-9's refined view is pessimistic for setup out of the partitions, by up to 21 ps at SS on route-8's
+  layouts, and optimistic for hold out of them by up to 4.4 ps, within the check's 10 ps.
+- A Liberty view has one clock-to-output table for early and late paths, so the refined views need the reading
+  level to derate them late by more than its own late derate (1.16 for the partitions in the top, 1.134 times
+  the chip's for the top); that figure rests on each output's ratio at one load of 4 fF.
+- Route-9's top tree stage put its latest register at 338.7 ps at SS, against 322.8 ps on route-8 and the limit
+  of 350 ps flat.
 - Seven mutants of the top survive (4, 6, 19, 101, 105, 106 and 109). Within the specification's clock rates and reset
   lengths no test through the ports can kill any of them.
 - One mutant of the partition survives (108): it changes only cell bytes past `cell_bytes`, which the top

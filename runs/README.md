@@ -30,6 +30,10 @@
 | route-8 | 3664704 | cfe_port | GDS, sign-off PASS (run 13 in make signoff; run 14 recorded; run 15 release) | +69.9 | 0 | +0.55 | 0 | 0 | 3,204.4 | 20,840 |
 | route-8 | 3664704 | cfe_top | GDS, sign-off FAIL (run 11 in make signoff: a stale pending row and the old record), PASS (run 12 recorded, fe0c0c3), release run 13 | +5.3 | 0 | +2.7 | 0 | 0 router, deck clean | 9,375.8 | 59,823 |
 | route-8 clean clone | 3664704 | both | the same as route-8, figures equal | +69.9, +5.3 | 0 | +0.55, +2.7 | 0 | 0 | 3,204.4, 9,375.8 | 20,840, 59,823 |
+| route-9 stopped run | 902d966 (views with an early derate of 0.86), 5a66af7 | cfe_top | global route (stopped at detailed route: hold -8.1 ps at FF after global route, 1,400 hold endpoints, repair stopped at 88 buffers) | +25.2 (global route) | 0 | -8.1 | 0 | not run | | |
+| route-9 trial ECO | route-8's routed top with 5a66af7's ECO (scratch) | cfe_top | ECO | +29.9 | 0 | +1.8 | | | | |
+| route-9 | a9e49d4 | cfe_port | views only, sign-off PASS (run 16 in make signoff) | +69.9 | 0 | +0.55 | 0 | 0 | 3,204.4 | 20,840 |
+| route-9 | a9e49d4 | cfe_top | GDS, sign-off FAIL (run 14 in make signoff: the record alone), PASS (run 15 recorded) | +27.8 | 0 | +8.8 | 0 | 0 router, deck clean | 9,356.0 | 59,636 |
 | release 1.0 clean clone | ce21217 (release-1.0), make signoff from an empty build/ | both | GDS, sign-off PASS at both levels in the one run (partition 28 checks, top 30), every project check passing | +69.9, +5.3 | 0 | +0.55, +2.7 | 0 | 0 | 3,204.4, 9,375.8 | 20,840, 59,823 |
 
 The cell area is the standard-cell area of the placed or routed layout, macros left out. The cells
