@@ -172,9 +172,23 @@ flat timing, shift                     hold +8.1 ps at FF                       
 Vt mix                                 SLVT 5.9% of the top's cells, 4.3% of the whole  PASS
 =====================================  ===============================================  =========
 
-Reset simulation and scan shift passed in the same run. ``make checks-bad`` and the hand-off's
-``make handoff-liberty-check`` on route-9 were still running when this record was written; their results are
-not in it.
+Reset simulation and scan shift passed in the same run. ``make checks-bad`` was still running when this record
+was written, and ``make handoff-bad`` was not run on route-9 (its view-refinement cases ran by hand on route-8's
+hand-off partition, and stopped the refinement as they must).
+
+``make handoff-liberty-check`` on route-9's layouts (view less flat, ps; a positive figure is optimistic):
+
+=====================  ==========  ==========  ==========  ==========
+class                  SS setup    SS hold     FF setup    FF hold
+=====================  ==========  ==========  ==========  ==========
+rx inputs              -2.1        +3.2        -1.2        +1.8
+into the partitions    -1.3        +2.5        -0.8        +1.6
+out of the partitions  -21.3       +4.3        +0.2        +2.7
+other classes          0.0         0.0         0.0         0.0
+=====================  ==========  ==========  ==========  ==========
+
+Largest difference 21.3 ps, against the limit of 10 ps on the optimistic side: PASS. The pending row
+``handoff-liberty-check`` is taken out, and signoff/pending is empty.
 
 The top's views for the chip (``make cfe_top-views``): all 412 refined setup and hold groups agreed with
 ``write_timing_model``'s figures to 0.00 ps at SS, TT and FF, and the largest late ratio of an output to its

@@ -102,14 +102,15 @@ routed floorplan checks and `make checks-bad` passed in the same run, with route
 
 In release 1.0 the one item open is a hand-off check of the project's own: the partition's Liberty view is
 optimistic across the partition boundary against flat timing (`make handoff-liberty-check`). Route-9's refined
-views passed that check on route-8's layouts in a scratch trial (runs/route-9.rst). The RTL is frozen, with the outlines
+views passed that check on route-8's layouts in a scratch trial and on route-9's own layouts, so main's pending
+list is empty (runs/route-9.rst). The RTL is frozen, with the outlines
 of 59.4 x 99.9 um for `cfe_port` and 272.16 x 197.1 um for `cfe_top` (runs/history.rst).
 
 ## What is open
 
 | item | figure | row in signoff/pending | detail |
 |---|---|---|---|
-| partition's Liberty view across the boundary | release 1.0: optimistic by up to 43.6 ps (setup into the partitions) and 21.5 ps (hold out of them) at SS against flat timing on route-8 (`make handoff-liberty-check`); route-9's refined views: PASS on route-8's layouts (scratch trial, largest difference 21.0 ps pessimistic, 4.4 ps optimistic), on route-9's own layouts not finished when this was written | `handoff-liberty-check` | runs/route-8.rst, runs/route-9.rst, doc/integration.rst |
+| partition's Liberty view across the boundary, release 1.0 only | optimistic by up to 43.6 ps (setup into the partitions) and 21.5 ps (hold out of them) at SS on route-8; on main, route-9's refined views pass `make handoff-liberty-check` on route-9's layouts (largest difference 21.3 ps, pessimistic; at most 4.3 ps optimistic, against 10 ps) | none on main (signoff/pending is empty) | runs/route-8.rst, runs/route-9.rst |
 | route-9's top record | top run 14 failed only its record, which held route-8's figures; top run 15 (`--record`) passed; a `make signoff` that passes at the top within the one run has not been run on route-9 | none: the sign-off's own record check | runs/route-9.rst |
 
 ## Known weaknesses
