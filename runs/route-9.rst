@@ -172,8 +172,9 @@ flat timing, shift                     hold +8.1 ps at FF                       
 Vt mix                                 SLVT 5.9% of the top's cells, 4.3% of the whole  PASS
 =====================================  ===============================================  =========
 
-Reset simulation and scan shift passed in the same run. ``make checks-bad`` was still running when this record
-was written, and ``make handoff-bad`` was not run on route-9 (its view-refinement cases ran by hand on route-8's
+Reset simulation and scan shift passed in the same run, and ``make checks-bad`` failed every bad case as it
+must. The ``make signoff`` ended with status 1, for top run 14's record alone. ``make handoff-bad`` was not run
+on route-9 (its view-refinement cases ran by hand on route-8's
 hand-off partition, and stopped the refinement as they must).
 
 ``make handoff-liberty-check`` on route-9's layouts (view less flat, ps; a positive figure is optimistic):

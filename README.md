@@ -76,7 +76,7 @@ floorplan:
 In the same `make signoff`, the routed floorplan checks, capture skew, clock insertion (top flops 287.7 to 345.0 ps
 at SS against 350, 67.1 ps of skew across the hierarchy), flat timing (functional setup +27.8 ps at SS and hold
 +0.6 ps at FF, shift hold +8.1 ps at FF), Vt mix (5.9% SLVT at the top), reset simulation and scan shift all
-passed.
+passed, and `make checks-bad` failed every bad case.
 
 Top run 15 (`signoff run --record`, same layout) then gave SIGNOFF PASS with 29 checks, and runs/signoff.csv
 now holds route-9's top figures, so release 1.0's commit keeps route-8's.
