@@ -8,17 +8,17 @@ route on M1 to M7, and M8 and M9 carry only its power mesh, so your signals cann
 below M8 and must keep clear of its mesh on M8 and M9. The ports and registers are specified in
 *Alyara-CFE interface*, and the floorplan and budgets in *Alyara-CFE specification*.
 
-The figures below come from route-8, one ``make signoff`` from an empty build directory on commit
-3664704, which built both levels and ran the sign-off of each on its layout, partition sign-off
-run 13 and top sign-off run 11. The project's own checks are those of ``make checks`` in the same
-``make signoff``, and the hand-off figures come from ``make handoff handoff-liberty-check`` on the
-route-8 layouts (scripts of 3664704). Each table names the run of each figure.
+The figures below come from route-9, one ``make signoff`` on commit a9e49d4. It kept route-8's
+partition layout, wrote the partition's timing views again and signed it off in partition sign-off
+run 16. It built the top again from its floorplan and signed it off in top sign-off run 14. The
+project's own checks are those of ``make checks`` in the same ``make signoff``. Each table names the
+run of each figure. The clean run of release 1.1 is to give the same figures.
 
-Partition sign-off run 13 gave SIGNOFF PASS. Top sign-off run 11 ended FAIL on two items that hold
-the run against the project's own records, while every check of the layout passed. The pending list
-still named the slew miss of route-7, which route-8 no longer has, and route-7's recorded setup
-slack (+31.8 ps) lies further than its tolerance of 18.8 ps from route-8's +5.3 ps. How route-8
-was reached is recorded in ``runs/route-8.rst``.
+Partition sign-off run 16 gave SIGNOFF PASS with route-8's figures. Top sign-off run 14 ended FAIL
+on its record check alone, which held it against the figures recorded for route-8. Its setup slack
+of +27.8 ps lies more than 18.8 ps from route-8's +5.3 ps, and it excepts 7,600 endpoints against
+7,592. Every check of the layout passed. Top sign-off run 15 (``--record``) on the same layout then
+gave SIGNOFF PASS with the same figures. How route-9 was reached is in ``runs/route-9.rst``.
 
 
 Hand-off views
@@ -345,7 +345,7 @@ partition's own pins.
    * - Edge
      - Layer
      - Pins, in order
-     - Place (top sign-off run 11)
+     - Place (top sign-off run 14)
    * - North
      - M5
      - ``out_ready``, ``out_valid``, ``out_last``, ``out_data[0]`` to ``out_data[63]``,
@@ -403,54 +403,54 @@ and the skew limits are 80 ps within the top and 100 ps across the hierarchy.
      - Run
    * - ``core_clk`` (941 ps), the top's flops
      - 11,519
-     - 280.8 to 331.5
-     - 186.6 to 241.1
-     - clock-insertion check, ``make checks`` in the route-8 ``make signoff``
-   * - ``core_clk``, the SRAM clock pins
+     - 287.7 to 345.0
+     - 190.5 to 254.5
+     - clock-insertion check, ``make checks`` in the route-9 ``make signoff``
+   * - ``core_clk``, the SRAM clock pins (estimate)
      - 10
-     - 287.6 to 322.0
-     - 190.0 to 216.9
+     - 303.9 to 328.2
+     - 199.6 to 215.2
      - same
    * - ``core_clk``, the flops of ``u_port0``
      - 3,322
-     - 307.7 to 344.5
-     - 216.0 to 250.0
+     - 302.2 to 338.9
+     - 210.5 to 244.6
      - same
    * - ``core_clk``, the flops of ``u_port1``
      - 3,322
-     - 309.1 to 345.8
-     - 209.4 to 243.4
+     - 309.5 to 346.2
+     - 209.8 to 243.9
      - same
    * - ``core_clk``, the flops of ``u_port2``
      - 3,322
-     - 309.1 to 345.8
-     - 206.8 to 240.9
+     - 308.9 to 345.6
+     - 206.5 to 240.6
      - same
    * - ``core_clk``, the flops of ``u_port3``
      - 3,322
-     - 315.9 to 352.6
-     - 217.9 to 252.0
+     - 318.1 to 354.8
+     - 219.7 to 253.8
      - same
    * - ``core_clk`` skew, top and SRAMs
      - 11,529
-     - 50.7
-     - 54.5
+     - 57.3
+     - 64.1
      - same
    * - ``core_clk`` skew across the hierarchy
      - 24,817
-     - 71.8
-     - 65.4
+     - 67.1
+     - 64.1
      - same
    * - ``core_clk``, mean at the top's registers
      -
-     - 280.9
-     - 194.6
-     - top sign-off run 11
+     - 285.6
+     - 197.9
+     - top sign-off run 14
    * - ``rx_clk0`` to ``rx_clk3`` (3.2 ns), the latest capture flop
      - 36 each
      - 82.6 to 82.7
      - 52.8
-     - capture-skew check, ``make checks`` in the route-8 ``make signoff``
+     - capture-skew check, ``make checks`` in the route-9 ``make signoff``
    * - ``rx_clk0`` to ``rx_clk3``, the latest of all rx flops
      - 693 each
      - 160.2 to 160.3
@@ -458,9 +458,9 @@ and the skew limits are 80 ps within the top and 100 ps across the hierarchy.
      - same
    * - ``hclk`` (2.5 ns), mean at its registers
      - 102
-     - 79.9
-     - 53.6
-     - top sign-off run 11
+     - 80.1
+     - 53.9
+     - top sign-off run 14
 
 ``core_clk`` enters at the north edge near the centre and ``hclk`` at the west edge. Each
 ``rx_clkN`` enters under its partition, in the middle of its port's group. No project check
@@ -545,8 +545,8 @@ sign-off netlist and extracted parasitics, the top through its four partitions, 
 ``capture_report_cfe_top.txt`` and ``capture_report_cfe_port.txt`` in ``build/h_scripts/reports/``. It fails
 when an input or edge is missing at either corner or a line of its tables cannot be read.
 
-The figures below come from ``make checks`` in the route-8 ``make signoff`` (commit 3664704), which read the
-layouts and extraction of top sign-off run 11 and partition sign-off run 13. Each spread is given late and
+The figures below come from ``make checks`` in the route-9 ``make signoff`` (commit a9e49d4), which read the
+layouts and extraction of top sign-off run 14 and partition sign-off run 16. Each spread is given late and
 early, in ps.
 
 .. list-table::
@@ -723,9 +723,9 @@ chains hold 27,669 flops, and the longest takes 11,517 shift cycles (115.2 us at
      - no
 
 The chain figures come from the scan shift simulation through every chain, which passed in
-``make checks`` in the route-8 ``make signoff`` on the netlists of partition run 13 and top run 11.
-In shift mode hold is met at FF with +2.7 ps on ``core_clk``, +3.4 ps on ``rx_clk3`` and +7.0 ps on
-the other rx clocks, and +7.7 ps on ``hclk`` (flat timing in the same ``make checks``).
+``make checks`` in the route-9 ``make signoff`` on the netlists of partition run 16 and top run 14.
+In shift mode hold is met at FF with +8.1 ps on ``core_clk``, +7.0 ps on each rx clock and +12.2 ps
+on ``hclk`` (flat timing in the same ``make checks``).
 
 
 Power
@@ -777,14 +777,14 @@ grid must deliver the supply to those straps with its own drop on top of the blo
    * - ``cfe_port``
      - 0.5% (3.5 mV)
      - ``VSS`` 0.13% (0.94 mV) and ``VDD`` 0.12% (0.87 mV), both at ``clkbuf_3_4__f_net44``
-     - partition sign-off run 13
+     - partition sign-off run 16
    * - ``cfe_top``
      - 1.5% (10.5 mV)
-     - ``VSS`` 0.58% (4.08 mV) at ``clkbuf_leaf_289_net1`` and ``VDD`` 0.60% (4.22 mV) at
-       ``clkbuf_leaf_17_clock_gates_48710_clk``. Estimate.
-     - top sign-off run 11
+     - ``VSS`` 0.51% (3.59 mV) at ``clkbuf_leaf_290_net1`` and ``VDD`` 0.61% (4.27 mV) at
+       ``clock_gates_48710``. Estimate.
+     - top sign-off run 14
 
-The top's worst 0.60% and the partition's worst 0.13% add to at most 0.73% per rail, within the 2%.
+The top's worst 0.61% and the partition's worst 0.13% add to at most 0.74% per rail, within the 2%.
 
 The power below is that of the bench's workload run (all four ports at line rate) at TT in
 functional mode, from activity without cell delays, so glitch power is left out.
@@ -798,15 +798,15 @@ functional mode, from activity without cell delays, so glitch power is left out.
      - Run
    * - ``cfe_port``, each
      - 3.82 mW, 1.54 mW of it in the clock network
-     - partition sign-off run 13
+     - partition sign-off run 16
    * - ``cfe_top`` in all (estimate)
-     - 57.5 mW
-     - top sign-off run 11
+     - 57.8 mW
+     - top sign-off run 14
    * - the top's own cells
-     - 19.2 mW (clock 9.9, sequential 7.0, combinational 2.3)
+     - 19.5 mW (clock 10.2, sequential 7.0, combinational 2.3)
      - same
    * - the four partitions
-     - 15.3 mW, at the 3.82 mW of partition sign-off run 13 each
+     - 15.3 mW, at the 3.82 mW of partition sign-off run 16 each
      - same
    * - the ten SRAMs (estimate)
      - 23.0 mW
@@ -823,10 +823,9 @@ Estimates
 
 The kit's SRAM models are abstract and typical only, so every figure that rests on them is an
 estimate. These are the timing of paths into and out of the SRAMs (timed with 10% derate at every
-corner), among them the top's worst hold, their clock-pin insertion, the block's power and the top's
-static drop. DRC and LVS take
-the SRAMs as black boxes with their LEF pins. Treat these figures as estimates until you replace
-the macros.
+corner), their clock-pin insertion, the block's power and the top's static drop. On route-9 the
+top's worst setup and hold paths run between flops and touch no SRAM. DRC and LVS take the SRAMs
+as black boxes with their LEF pins. Treat these figures as estimates until you replace the macros.
 
 
 What was checked and what was not
@@ -840,34 +839,34 @@ What was checked and what was not
      - Result
      - Run
    * - Sign-off verdict
-     - partition SIGNOFF PASS. Top SIGNOFF FAIL on the two record items named at the start of these
-       notes only.
-     - partition sign-off run 13 and top sign-off run 11
+     - partition SIGNOFF PASS. Top SIGNOFF FAIL in run 14 on the two record items named at the start
+       of these notes only, and SIGNOFF PASS in run 15 (``--record``) on the same layout.
+     - partition sign-off run 16 and top sign-off runs 14 and 15
    * - Setup and hold at SS, TT and FF, both modes, extracted, 5% OCV
-     - partition +69.9 ps and +0.6 ps, top +5.3 ps and +2.7 ps (the hold at an SRAM input, estimate)
-     - same
+     - partition +69.9 ps and +0.6 ps, top +27.8 ps and +8.8 ps (both on paths between flops)
+     - partition sign-off run 16 and top sign-off run 14
    * - Flat timing of both levels together
-     - setup +5.3 ps at SS and hold +0.6 ps at FF, and in shift mode hold +2.7 ps at FF
-     - ``make checks`` in the route-8 ``make signoff``
+     - setup +27.8 ps at SS and hold +0.6 ps at FF, and in shift mode hold +8.1 ps at FF
+     - ``make checks`` in the route-9 ``make signoff``
    * - Clock insertion and skew
-     - every limit met. At SS the top's latest flop is at 331.5 ps against 350 ps, with 50.7 ps of
-       skew within the top and 71.8 ps across the hierarchy.
+     - every limit met. At SS the top's latest flop is at 345.0 ps against 350 ps, with 57.3 ps of
+       skew within the top and 67.1 ps across the hierarchy.
      - same
    * - Capture skew
      - 2.7 to 4.1 ps against 40 ps at SS and FF
      - same
    * - Vt mix
-     - SLVT 5.1% of the top's cells, 3.1% of each partition's and 4.0% of the whole, against 25%
+     - SLVT 5.9% of the top's cells, 3.1% of each partition's and 4.3% of the whole, against 25%
      - same
    * - Clock-pin slew at TT
-     - 50.4 ps and 40.3 ps against 60 ps
-     - partition sign-off run 13 and top sign-off run 11
+     - 50.4 ps and 42.3 ps against 60 ps
+     - partition sign-off run 16 and top sign-off run 14
    * - Slew and capacitance
-     - met at both levels. The worst pins reach 0.319 ns in the partition (FF) and 0.307 ns at the top
+     - met at both levels. The worst pins reach 0.319 ns in the partition (FF) and 0.305 ns at the top
        (SS), against 0.32 ns.
      - same
    * - Static IR drop
-     - met, with 0.13% in the partition and 0.60% at the top (estimate)
+     - met, with 0.13% in the partition and 0.61% at the top (estimate)
      - same
    * - DRC
      - 0 router violations. The deck ran on 36 of the partition's 60 windows and 112 of the top's
@@ -878,7 +877,9 @@ What was checked and what was not
        device was extracted, and the top traced the partitions only to their pins.
      - same
    * - Equivalence with the synthesized netlist and the RTL
-     - proved, with ``scan_en`` and ``test_mode`` at 0
+     - proved, with ``scan_en`` and ``test_mode`` at 0, except one register of the partition against
+       the RTL (``u_crc.state[24]``), which 64 random runs of 20,000 cycles compared without a
+       difference
      - same
    * - Clock-domain crossings
      - structure clean. The top's crossing of each rx reset into its partition is listed, not
@@ -889,17 +890,18 @@ What was checked and what was not
      - same
    * - Scan shift through every chain, four-state reset simulation
      - pass. The scan shift runs two-state, so an unknown at ``scan_out`` is not seen.
-     - ``make checks`` in the route-8 ``make signoff``
+     - ``make checks`` in the route-9 ``make signoff``
    * - Hand-off constraints against the original constraints
-     - every file of both levels within 0.5 ps at SS, TT and FF in both modes (0.001 ps at most)
-     - ``make handoff handoff-liberty-check`` on the route-8 layouts
+     - every file of both levels within 0.5 ps at SS, TT and FF in both modes. The largest
+       difference was 0.001 ps on route-8, and route-9's is not recorded.
+     - ``make handoff-check`` on the route-9 layouts
    * - Timing views with the same pins and arcs
      - met at both levels, the top's TT view included
-     - same
+     - ``make handoff`` on the route-9 layouts
    * - Partition's Liberty view against flat timing
-     - optimistic by up to 43.6 ps (setup at SS) into the partition and 21.5 ps (hold at SS) out
-       of it. Time those paths flat.
-     - same
+     - within the limit of 10 ps. The view is optimistic by at most 4.3 ps (hold out of the
+       partition at SS) and pessimistic by up to 21.3 ps (setup out of the partition at SS).
+     - ``make handoff-liberty-check`` on the route-9 layouts
 
 Not checked: antenna rules (the kit has none), dynamic drop, electromigration, crosstalk, timing of
 a scan capture mode (none is defined), DRC outside the windows that the deck ran on, the range of
