@@ -35,8 +35,9 @@ backend_final_env = $(call flow_env,$(1)) FILL_CELLS="$(BACKEND_FILL_CELLS)" GDS
 backend_views_env = $(call flow_env,$(1)) LIB_FILES="$(call backend_$(2)_libs,$(1))" CORNER=$(2) \
   VIEW_LATE_DERATE=$($(1)_VIEW_LATE_DERATE) VIEW_KEPT_INPUTS="$($(1)_VIEW_KEPT_INPUTS)"
 # Refinement of a level's timing views (flow/view_model.tcl)
-# The late derate of the reading level: the top's constraints derate the partitions' views late by 1.16, and
-# the chip's derate on the top is not known here. The kept inputs are each level's asynchronous resets, bounded by
+# Each view comes as an early and a late view, correct under the reader's own derates alone. The top's flow and
+# sign-off read the partition's early view as one view a corner, and its constraints derate it late by 1.16,
+# which the partition's refinement checks; the top's views carry no such derate. The kept inputs are each level's asynchronous resets, bounded by
 # a set_max_delay that ignores clock latency: their figures stay as written.
 cfe_port_VIEW_LATE_DERATE := 1.16
 cfe_top_VIEW_LATE_DERATE :=
@@ -51,7 +52,7 @@ backend_IN = flow/setup.tcl flow/corners.tcl flow/$(2).tcl flow/$(1).tcl $($(1)_
   $($(1)_VIEW_LIBS_slow) $($(1)_VIEW_LIBS_fast) $($(1)_$(2)_IN)
 # The top's own parts of the tree stage, which the partition does not read
 cfe_top_cts_IN := flow/cts_hub.tcl flow/cts_partitions.tcl
-backend_VIEWS = $(foreach file,$(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc,\
+backend_VIEWS = $(foreach file,$(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib $(1)_ss_late.lib $(1)_tt_late.lib $(1)_ff_late.lib $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc,\
   $(BUILD)/$(1)/views/$(file))
 
 # Stage rules of a level

@@ -1,18 +1,19 @@
-# Timing view, refined with the level's own timing
+# Timing views, refined with the level's own timing
 # write_timing_model gives each input one setup and one hold figure, timed at an ideal input slew and without the
 # level's derates, and each output one clock-to-output table, the late path without derates. Timed in the top,
 # such a partition view was optimistic by up to 43.6 ps for setup into the partition and 21.5 ps for hold out of
-# it (route-8). The procedures here time the level in the view's own session and replace those figures:
-# - each setup and hold figure becomes a table over the input's slew, with the level's derates;
-# - each output has one table for early and late paths alike, and its early and late paths differ by more than
-#   the derates, since the kit's input pins carry a capacitance range whose low end early paths read. The table
-#   is taken from the early path: write_timing_model's late table is scaled by the derated early delay over the
-#   underated late one, and divided by the reader's early derate, so that the reader's early derate gives the
-#   early path back and hold across the boundary is timed as flat. The reader must then derate the view's cells
-#   late by more than its own late derate: where that derate is given (the top's on the partitions), the
-#   refinement stops the stage if any late path is longer than the reader then takes it; where it is not (the
-#   chip's on the top), the refinement reports the largest ratio of a late path to its table, underated, by which
-#   the reader's late derate is to be scaled.
+# it (route-8). The procedures here time the level in the view's own session and write two views a corner, to be
+# read as the minimum and the maximum library under the reader's own derates of 0.95 early and 1.05 late:
+# - each setup and hold figure becomes a table over the input's slew, with the level's derates, in both views;
+# - each output's clock-to-output table is scaled to the early path in the early view and to the late path in the
+#   late view: write_timing_model's late table is scaled by the derated delay over the underated late one, both
+#   at the constraints' load, and divided by the reader's derate of that side, so that the reader's derates give
+#   each path back. One table cannot serve both, since the kit's input pins carry a capacitance range whose low
+#   end early paths read and whose high end late paths read.
+# The early view is also the one view a corner of a reader that takes one Liberty file a corner (the top's own
+# flow and sign-off): such a reader must derate the view's cells late by more than its own late derate. Where that
+# derate is given (the top's on the partitions), the refinement stops the stage if any late path is longer than
+# the reader then takes it; either way it reports the largest ratio of a late path to its early table, underated.
 # The setup and hold figures are also timed as write_timing_model took them (no derate, no uncertainty, ideal
 # input slew), and the stage stops where one differs from the written figure by more than view_model::tolerance,
 # so that the refined figures rest on the tool's own reading of each arc.
@@ -20,8 +21,9 @@
 namespace eval view_model {
   # Slews of the constraint tables, in ps: from an ideal edge to beyond the top's slew limit at SS (320 ps)
   variable slews {5 20 50 100 200 350}
-  # The early derate of the level that reads the view: the top's, which the chip is taken to share
+  # The derates of the level that reads the views: the top's, which the chip is taken to share
   variable reader_early_derate 0.95
+  variable reader_late_derate 1.05
   # Inputs whose figures stay as written: those bounded by a set_max_delay that ignores clock latency (the
   # asynchronous resets), whose figures are not a clocked check's and so not the period less the slack. The views
   # stage sets them for each level.
@@ -181,13 +183,15 @@ proc view_model::time_outputs {groups clocks delay} {
   return $figures
 }
 
-# Refine a view written by write_timing_model
+# Refine a view written by write_timing_model into an early and a late view
 # The session holds the level with its constraints (no driving cell), parasitics and propagated clocks, and the
-# clock source latency at 0. reader_late is the late derate that the reading level puts on the view's cells, or
-# empty where it is not known. Writes the refined view to $output and returns a line for the log.
-proc view_model::refine {input output reader_late} {
+# clock source latency at 0. reader_late is the late derate that a reader of the early view alone puts on the
+# view's cells, or empty where it is not known. Writes the early view to $output and the late view to
+# $late_output, and returns a line for the log.
+proc view_model::refine {input output late_output reader_late} {
   variable slews
   variable reader_early_derate
+  variable reader_late_derate
   variable tolerance
   variable kept_pins
   lassign [read_view $input] lines groups
@@ -219,8 +223,8 @@ proc view_model::refine {input output reader_late} {
   set early [time_outputs $output_groups $clocks min]
 
   # Time the figures as write_timing_model took them
-  set_timing_derate -early 1.0
-  set_timing_derate -late 1.0
+  # write_timing_model sets every derate aside, those of single cells (the top's SRAMs and partitions) too.
+  unset_timing_derate
   set agreement 0.0
   set figures [time_constraints $constraint_groups $clocks 0]
   foreach group $constraint_groups {
@@ -241,14 +245,16 @@ proc view_model::refine {input output reader_late} {
   set underated_early [time_outputs $output_groups $clocks min]
 
   # Scale the clock-to-output tables
-  # Each table is scaled by the derated early delay over the underated late one, both at the constraints' load, and
-  # divided by the reader's early derate. Where the reader's late derate is given, it must not take a late path
-  # earlier than it is.
+  # Each table is scaled by the derated delay over the underated late one, both at the constraints' load, and
+  # divided by the reader's derate of its side. Where the late derate of a reader of the early view alone is
+  # given, it must not take a late path earlier than it is.
   set factors {}
+  set late_factors {}
   set margin ""
   set ratio ""
   dict for {key figure} $early {
     dict set factors $key [expr {$figure / [dict get $underated $key] / $reader_early_derate}]
+    dict set late_factors $key [expr {[dict get $late $key] / [dict get $underated $key] / $reader_late_derate}]
     set share [expr {[dict get $underated $key] / [dict get $underated_early $key]}]
     if {$ratio eq "" || $share > [lindex $ratio 0]} {
       set ratio [list $share $key]
@@ -265,7 +271,31 @@ proc view_model::refine {input output reader_late} {
       [lindex $margin 1] [expr {-[lindex $margin 0]}] $reader_late]
   }
 
-  # Write the refined view
+  # Write the two views
+  set name [lindex [regexp -inline {^library \(([^)]+)\)} [lindex $lines 0]] 1]
+  if {$name eq ""} {
+    error "view_model: $input does not begin with its library name"
+  }
+  write_view $lines $constraint_groups $output_groups $constraint_tables $factors $name $output
+  write_view $lines $constraint_groups $output_groups $constraint_tables $late_factors ${name}_late $late_output
+  set low [tcl::mathfunc::min {*}[dict values $factors]]
+  set high [tcl::mathfunc::max {*}[dict values $factors]]
+  set late_low [tcl::mathfunc::min {*}[dict values $late_factors]]
+  set late_high [tcl::mathfunc::max {*}[dict values $late_factors]]
+  set line [format "view_model: %d constraint groups refined, write_timing_model's figures timed within %.2f ps; %d clock-to-output groups scaled by %.3f to %.3f in the early view and %.3f to %.3f in the late view; late paths at most %.3f of their early tables, underated (%s)" \
+    [llength $constraint_groups] $agreement [llength $output_groups] $low $high $late_low $late_high {*}$ratio]
+  if {$reader_late ne ""} {
+    append line [format "; with the reader's late derate of %s, the late paths stay under its reading by %.1f ps or more (%s)" \
+      $reader_late {*}$margin]
+  }
+  return $line
+}
+
+# Write one refined view
+# The constraint groups get their tables over the slew, and the clock-to-output groups' delay tables are scaled by
+# their factors, by pin and data edge; the rest of the written view is kept, under the library name given.
+proc view_model::write_view {lines constraint_groups output_groups constraint_tables factors name output} {
+  variable slews
   set template [format {  lu_table_template(constraint_slew) {
     variable_1 : constrained_pin_transition;
     index_1("%s");
@@ -280,6 +310,9 @@ proc view_model::refine {input output reader_late} {
     set line [lindex $lines $i]
     if {$i <= $skip} {
       continue
+    }
+    if {$i == 0} {
+      set line "library ($name) \{"
     }
     if {[regexp {^\s*lu_table_template\(template_1\)} $line]} {
       lappend kept {*}[split $template \n]
@@ -332,13 +365,4 @@ proc view_model::refine {input output reader_late} {
   set handle [open $output w]
   puts -nonewline $handle [join $kept \n]
   close $handle
-  set low [tcl::mathfunc::min {*}[dict values $factors]]
-  set high [tcl::mathfunc::max {*}[dict values $factors]]
-  set line [format "view_model: %d constraint groups refined, write_timing_model's figures timed within %.2f ps; %d clock-to-output groups scaled by %.3f to %.3f; late paths at most %.3f of their tables, underated (%s)" \
-    [llength $constraint_groups] $agreement [llength $output_groups] $low $high {*}$ratio]
-  if {$reader_late ne ""} {
-    append line [format "; with the reader's late derate of %s, the late paths stay under its reading by %.1f ps or more (%s)" \
-      $reader_late {*}$margin]
-  }
-  return $line
 }

@@ -76,11 +76,14 @@ if {$capture_rise_pattern ne ""} {
 
 # Refine the timing model
 # The refinement changes the session's constraints (derates, uncertainty, input delays and slews), so it comes last.
-# VIEW_LATE_DERATE is the late derate that the reading level puts on this level's cells, or empty where that
-# level is the chip, and VIEW_KEPT_INPUTS the inputs whose figures stay as written.
+# It writes the early view, which the top's flow and sign-off read as the one view a corner, and the late view;
+# the hand-off gives the two as the minimum and maximum library of the corner. VIEW_LATE_DERATE is the late
+# derate that the top puts on the partition's early view, or empty for the top's views, and VIEW_KEPT_INPUTS the
+# inputs whose figures stay as written.
 source [file dirname [info script]]/view_model.tcl
 set view_model::kept_pins $::env(VIEW_KEPT_INPUTS)
-puts [view_model::refine $view.raw $view $::env(VIEW_LATE_DERATE)]
+set late_view $views/${design}_${suffix}_late.lib
+puts [view_model::refine $view.raw $view $late_view $::env(VIEW_LATE_DERATE)]
 file delete $view.raw
-puts "wrote $view"
+puts "wrote $view and $late_view"
 stage_done "views at the $corner corner"

@@ -22,7 +22,8 @@ set level $::env(LEVEL)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set tolerance 0.5
-set files $::env(LIBS)
+source [file join [file dirname [info script]] load_checks.tcl]
+set files [lmap lib $::env(LIBS) {lib_file $lib}]
 foreach name {NETLIST SPEF SDC REFERENCE} {
   if {[info exists ::env($name)]} {
     lappend files $::env($name)
@@ -36,11 +37,7 @@ foreach file $files {
 puts "$script: $level, mode $mode, corner $corner, $::env(SDC)"
 
 # Read the views and link the netlist
-foreach lib $::env(LIBS) {
-  if {[catch {read_liberty $lib} message]} {
-    cannot_run "cannot read $lib: $message"
-  }
-}
+read_libs $::env(LIBS) cannot_run
 if {[catch {read_verilog $::env(NETLIST)} message]} {
   cannot_run "cannot read $::env(NETLIST): $message"
 }
@@ -49,7 +46,6 @@ if {[catch {link_design $level} message]} {
 }
 
 # Check that every cell has a timing view
-source [file join [file dirname [info script]] load_checks.tcl]
 set cells [linked_cells cannot_run]
 puts "$script: linked $level, $cells cells, [llength $::env(LIBS)] Liberty files"
 

@@ -1,10 +1,18 @@
-# Partition timing view against its layout
+# Timing views against the layout
+# STEP flat times the top with both levels' netlists and parasitics; STEP liberty times it with each partition
+# as its early and late views, read as the minimum and maximum library; STEP view times the top's own early and
+# late views in a wrapper that holds only them. Each reads the top's stand-alone functional constraints of the
+# corner, so the port budgets are the hand-off's, and each view is timed under the reader's own derates alone (0.95
+# early, 1.05 late). STEP compare sets each view's worst slack of every path class against the flat one.
 
 # Read the settings
 set check_script liberty_check
 set names {STEP CORNER}
 if {[info exists ::env(STEP)]} {
   lappend names {*}[expr {$::env(STEP) eq "compare" ? {FLAT LIBERTY REPORT} : {OUTPUT}}]
+  if {$::env(STEP) eq "view"} {
+    lappend names LIBS TOP_NETLIST SDC
+  }
 }
 foreach name $names {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -17,11 +25,13 @@ set corner $::env(CORNER)
 
 # Compare the views' figures and give the verdict
 # The view may be pessimistic, but it must not be optimistic by more than the hold uncertainty, 10 ps, in any class,
-# corner and check.
+# corner and check. CLASSES, where set, names the classes compared (the top's views have only its ports'
+# classes); each of them must then be in both files.
 if {$::env(STEP) eq "compare"} {
   set limit 10.0
   set figures {}
   set classes {}
+  set wanted [expr {[info exists ::env(CLASSES)] ? $::env(CLASSES) : ""}]
   foreach view {flat liberty} {
     foreach file $::env([string toupper $view]) {
       if {![file readable $file]} {
@@ -32,6 +42,9 @@ if {$::env(STEP) eq "compare"} {
       set input [open $file]
       foreach line [split [string trim [read $input]] \n] {
         lassign $line class corner check slack from to
+        if {$wanted ne "" && $class ni $wanted} {
+          continue
+        }
         dict set figures [list $class $corner $check] $view [list $slack $from $to]
         if {$class ni $classes} {
           lappend classes $class
@@ -41,9 +54,10 @@ if {$::env(STEP) eq "compare"} {
     }
   }
   set report [open $::env(REPORT) w]
-  puts $report "# Partition Liberty view against the flat layout, written by scripts/liberty_check.tcl"
+  puts $report "# Liberty views against the flat layout, written by scripts/liberty_check.tcl"
   puts $report "# flat: $::env(FLAT)"
   puts $report "# liberty: $::env(LIBERTY)"
+  puts $report "# The views are timed under the reader's own derates alone, 0.95 early and 1.05 late."
   puts $report "# Slack in ps of the worst path of each class; difference = Liberty - flat, so a positive one is optimistic."
   set header [format "%-18s %-6s %-5s %10s %10s %10s" class corner check flat liberty difference]
   puts $report $header
@@ -58,6 +72,11 @@ if {$::env(STEP) eq "compare"} {
         lappend keys [list $class $corner $check]
       }
     }
+  }
+  if {$wanted ne "" && [lsort $wanted] ne [lsort $classes]} {
+    puts "liberty_check: the figures do not cover the classes $wanted"
+    puts "liberty_check: FAIL (cannot run)"
+    exit 1
   }
   if {[lsort $keys] ne [lsort [dict keys $figures]]} {
     puts "liberty_check: the figures do not cover every class at the corners $::env(CORNER)"
@@ -103,33 +122,39 @@ if {$::env(STEP) eq "compare"} {
   exit [expr {$optimistic > 0}]
 }
 
-# Load the top flat, or with each partition as its Liberty view
-# Both loads read the top's stand-alone constraints of the corner, so the two differ only in the partition's model.
+# Load the top flat, with each partition as its pair of views, or the top's own pair of views
+proc cannot_run {args} {
+  puts "liberty_check: [lindex $args end]"
+  puts "liberty_check: FAIL (cannot run)"
+  exit 1
+}
 if {$::env(STEP) eq "flat"} {
   set flat_load_only 1
   source [file join [file dirname [info script]] flat_timing.tcl]
 } elseif {$::env(STEP) eq "liberty"} {
   set handoff_load_only 1
   source [file join [file dirname [info script]] handoff_check.tcl]
-  foreach cell [get_cells -filter "ref_name == cfe_port" *] {
+  set partitions [get_cells -filter "ref_name == cfe_port" *]
+  foreach cell $partitions {
     if {[get_property $cell is_hierarchical] || [get_property $cell liberty_cell] eq "NULL"} {
       cannot_run "[get_full_name $cell] is not linked to the partition's Liberty view"
     }
   }
+  # The top's constraints derate the partitions late by 1.16, for its own sign-off, which reads the early view
+  # alone. Read as a pair, the views take the reader's own late derate instead.
+  set_timing_derate -cell_delay -late 1.05 $partitions
+  puts "liberty_check: [llength $partitions] partitions read as early and late views, derated late by 1.05"
+} elseif {$::env(STEP) eq "view"} {
+  source [file join [file dirname [info script]] load_checks.tcl]
+  source [file join [file dirname [info script]] view_wrapper.tcl]
+  view_wrapper::load cfe_top $::env(TOP_NETLIST) $::env(LIBS) $::env(SDC) $::env(OUTPUT).v cannot_run
 } else {
-  puts "liberty_check: unknown step $::env(STEP)"
-  puts "liberty_check: FAIL (cannot run)"
-  exit 1
-}
-proc cannot_run {args} {
-  puts "liberty_check: [lindex $args end]"
-  puts "liberty_check: FAIL (cannot run)"
-  exit 1
+  cannot_run "unknown step $::env(STEP)"
 }
 
 # Path classes of each interface
 # A path into a partition ends at its pin in the Liberty view and at a flop inside it when flat, so it is found by
-# -to in the one and by -through in the other.
+# -to in the one and by -through in the other. The top's own views have only the classes of its ports.
 set into [expr {$::env(STEP) eq "flat" ? "-through" : "-to"}]
 set partition_inputs {core_rst_n time_ns* cfg_req cfg_write cfg_addr* cfg_wdata* cell_ready}
 set partition_outputs {cfg_ack cfg_rdata* desc_* cell_valid cell_data* cell_last cell_bytes* cell_status*}
@@ -139,8 +164,12 @@ set classes [list \
   out_ready [list [list -from [get_ports out_ready]]] \
   ahb [list [list -from [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]] \
             [list -to [get_ports {hreadyout hresp hrdata* irq}]]] \
-  partition_inputs [list [list $into [get_pins [lmap name $partition_inputs {string cat u_port*/ $name}]]]] \
-  partition_outputs [list [list -through [get_pins [lmap name $partition_outputs {string cat u_port*/ $name}]]]]]
+  scan_outputs [list [list -to [get_ports scan_out*]]]]
+if {$::env(STEP) ne "view"} {
+  lappend classes \
+    partition_inputs [list [list $into [get_pins [lmap name $partition_inputs {string cat u_port*/ $name}]]]] \
+    partition_outputs [list [list -through [get_pins [lmap name $partition_outputs {string cat u_port*/ $name}]]]]
+}
 
 # Time the worst path of each class
 # A class that has no path cannot be compared, so it stops the check.

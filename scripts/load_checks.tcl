@@ -1,5 +1,21 @@
 # Checks of a loaded design
 
+# Read Liberty files
+# An entry written as min=FILE or max=FILE is read as the minimum or maximum library of its cells: the early and
+# late views of a level, which the hand-off gives for each corner. A file that cannot be read calls $fail.
+proc lib_file {entry} {
+  regsub {^(min|max)=} $entry {} file
+  return $file
+}
+proc read_libs {libs fail} {
+  foreach lib $libs {
+    set flags [expr {[regexp {^(min|max)=} $lib -> side] ? "-$side" : ""}]
+    if {[catch {read_liberty {*}$flags [lib_file $lib]} message]} {
+      {*}$fail "cannot read $lib: $message"
+    }
+  }
+}
+
 # Count the leaf cells, each with a timing view
 # Taps, fill and decap cells have only a LEF view, so they alone may stay black boxes. A cell of any other kind
 # without a view calls $fail.

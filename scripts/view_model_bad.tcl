@@ -69,10 +69,10 @@ set failed 0
 foreach {case input derate pattern} [list \
     written $written 1.16 {timed .* against the written} \
     late $raw 1.05 {the late path is .* longer than the reading level takes it}] {
-  # The refinement leaves the derates at 1.0, so each case starts from the partition's constraints' figures again.
+  # The refinement clears the derates, so each case starts from the partition's constraints' figures again.
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
-  if {![catch {view_model::refine $input $::env(OUT)/view_model_$case.lib $derate} message]} {
+  if {![catch {view_model::refine $input $::env(OUT)/view_model_$case.lib $::env(OUT)/view_model_${case}_late.lib $derate} message]} {
     puts "view_model_bad: $case: the refinement passed its bad case"
     incr failed
   } elseif {![regexp $pattern $message]} {

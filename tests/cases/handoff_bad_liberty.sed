@@ -1,4 +1,4 @@
-# Every setup constraint of the partition's inputs cut to -400 ps, so that the view passes paths that the layout fails
+# Every setup constraint of the view's inputs cut to -400 ps, so that the view passes paths that the layout fails
 # (tables over the input slew, and the scalar figures that the view keeps)
 /timing_type : setup_/,/^      }$/s/values("[^"]*,[^"]*")/values("-400, -400, -400, -400, -400, -400")/
 /timing_type : setup_/,/^      }$/s/values("[-0-9.e]*")/values("-400")/
