@@ -167,3 +167,45 @@ Each of these cases held against the earlier specification and is fixed in the c
      - The first rising-edge flop of each rx chain is a scan-only flop with no functional state,
        added by the scan stitching script.
      - scan shift simulation, floorplan check of the chains
+
+Findings on the hand-off of release 1.0
+---------------------------------------
+
+These were found by reading release 1.0's hand-off and records as a chip integrator would. Release 1.1 fixes
+each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 35 22
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A view gives one clock-to-output table for early and late paths, so a reader that derates every
+       cell alike by its own 5% reads the late paths out of ``cfe_top`` too early, unless it derates the
+       block by a factor of its own (1.134 times its own late derate on route-9).
+     - serious
+     - Each level has an early and a late view for each corner, to be read as the minimum and maximum
+       library, each correct under the reader's own derates of 0.95 and 1.05. The top's own sign-off,
+       which takes one Liberty file a corner, keeps the partition's early view with a late derate of 1.16
+       in the top's constraints.
+     - ``make handoff-liberty-check`` (the partition's views in the top, and the top's views at its ports,
+       at SS and FF), and its three view cases in ``make handoff-bad``
+   * - The README names release 1.0 by a tag, which is not part of what lands.
+     - minor
+     - The README and the run table name each release by its commit.
+     - the table of releases in the README and in the run table
+   * - The README gives two states, release 1.0's figures and route-9's.
+     - minor
+     - The README gives one table of targets against the figures of the release's own clean run. Release
+       1.0's table moved to its run record.
+     - the release 1.1 run record
+   * - The integration notes give route-8's figures outside the section on timing views.
+     - moderate
+     - Every figure is route-9's, the layouts of release 1.1, and names its run.
+     - the integration notes
+   * - ``make handoff-bad`` was not run on route-9's layouts.
+     - minor
+     - It runs on the release's build, with the new view cases.
+     - the release 1.1 run record

@@ -26,8 +26,12 @@ Hand-off views
 
 ``make handoff`` collects the views of both levels in ``build/handoff/LEVEL/`` (LEVEL is ``cfe_top`` or
 ``cfe_port``) and checks them. It depends on the flow's own targets, so it runs a flow stage only where a view
-is out of date. You need only the ``cfe_top`` views. The ``cfe_port`` views are those that the top was built
-with, for a flat analysis of your own.
+is out of date. You need only the ``cfe_top`` views. The ``cfe_port`` views are those of the layout that the
+top was built with, for a flat analysis of your own.
+
+Read each corner's two timing views as the minimum and maximum library of that corner (``read_liberty -min``
+with the early view and ``read_liberty -max`` with the late view in OpenSTA), under your own derates of 0.95
+early and 1.05 late and no factor of ours.
 
 .. list-table::
    :header-rows: 1
@@ -46,10 +50,10 @@ with, for a flat analysis of your own.
      - ``flow/views.tcl`` (``make LEVEL-views``)
      - pins, supply pins, and obstructions up to the level's top routing layer
    * - Timing models
-     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - ``LEVEL_CORNER_early.lib`` and ``LEVEL_CORNER_late.lib``, CORNER ``ss``, ``tt`` or ``ff``
      - ``flow/views.tcl`` and ``flow/view_model.tcl`` (``make LEVEL-views``)
-     - one per corner, each written in a session with only that corner loaded and refined there with the
-       level's own timing (see "Timing views against the layout")
+     - an early and a late view per corner, each pair written in a session with only that corner loaded and
+       refined there with the level's own timing (see "Timing views against the layout")
    * - Netlist
      - ``LEVEL.v``
      - ``flow/finish.tcl``, copied by ``flow/views.tcl``
@@ -64,14 +68,13 @@ with, for a flat analysis of your own.
      - stand-alone, one per corner and mode, checked by ``scripts/handoff_check.tcl``
 
 ``make LEVEL-handoff`` copies the layout and views from ``build/LEVEL/`` and writes the constraints
-(``scripts/handoff.mk``). The SPEF is the one that the flow extracts for its timing views. On route-8 it
-matches the sign-off's extraction of the same layouts (runs 13 and 11) line for line, apart from its date
-line, at both levels.
+(``scripts/handoff.mk``). The SPEF is the one that the flow extracts for its timing views, from the layout that
+the level's sign-off read. The GDS and netlist of each level are the files that its sign-off read. ``make
+signoff`` writes only the partition's views, so the hand-off writes the top's views itself (``make
+cfe_top-views``) on the same layout.
 
-The route-8 views are those of the layouts of partition sign-off run 13 and top sign-off run 11 (commit
-3664704), collected and checked by ``make handoff handoff-liberty-check`` with the scripts of the same commit.
-The GDS and netlist of each level are the files that its sign-off read. ``make signoff`` writes only the
-partition's views, so the hand-off wrote the top's views itself (``make cfe_top-views``) on the same layout.
+The figures in this section come from ``make cfe_top-views handoff handoff-check handoff-liberty-check`` on
+route-9's layouts (partition sign-off run 16 and top sign-off run 14), with the scripts of release 1.1.
 
 
 Stand-alone constraints
@@ -86,18 +89,18 @@ its own file. The header of each file names its reference register and latencies
 the ``rx_clkN`` pin and stay as they are, and ``constraints/`` gives the written reason for each exception.
 
 For example, ``out_ready`` has an input delay of 380 ps at most and 0 ps at least after the mean ``core_clk``
-arrival. On route-8 the reference register at SS is ``u_reorder.g_stream[46].state[1]_reg``, with a latency
-of 255.8 ps early and 306.0 ps late, and at FF ``u_regs.reorder_timeout_q[7]_reg``, with 180.4 ps and
-208.8 ps, so the hand-off files give:
+arrival. On route-9 the reference register at SS is ``u_reorder.g_stream[4].state[18]_reg``, with a latency
+of 263.5 ps early and 307.7 ps late, and at FF ``u_ingress1.skid1[34]_reg``, with 181.4 ps and 214.4 ps, so
+the hand-off files give:
 
 .. code-block:: tcl
 
    # cfe_top_ss.func.sdc
-   set_input_delay 255.78 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {out_ready}]
-   set_input_delay 685.999 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {out_ready}]
+   set_input_delay 263.491 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {out_ready}]
+   set_input_delay 687.742 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {out_ready}]
    # cfe_top_ff.func.sdc
-   set_input_delay 180.368 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {out_ready}]
-   set_input_delay 588.803 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {out_ready}]
+   set_input_delay 181.355 -clock [get_clocks {core_clk}] -min -add_delay [get_ports {out_ready}]
+   set_input_delay 594.396 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {out_ready}]
 
 ``scripts/handoff_sdc.tcl`` reads the routed database, the corner's libraries and the SPEF in OpenROAD, reads
 the project's constraints against the built clock tree as the flow does, and records the worst setup and hold
@@ -106,7 +109,12 @@ reference register resolved to its latency. ``scripts/handoff_check.tcl`` then s
 libraries, ``LEVEL.v``, ``LEVEL.spef`` and the hand-off file alone. It fails on any warning while it reads the
 file, on a file that sources anything or names a reference pin, and where any clock's or port's worst slack
 differs from the recorded one by more than 0.5 ps. ``make handoff-check`` runs these checks alone. Every file of
-route-8 passed, with its reports in ``build/handoff/check/``.
+route-9 passed, with its reports in ``build/handoff/check/``.
+
+The top's files are the top's own sign-off constraints. They read each partition through its early view alone,
+as the top's sign-off does, and derate it late by 1.16 (see "Timing views against the layout"). If you time
+the top with the partitions' early and late views read as a pair, remove the four ``set_timing_derate -late
+1.16`` lines on ``u_port0`` to ``u_port3``.
 
 .. list-table::
    :header-rows: 1
@@ -138,196 +146,205 @@ route-8 passed, with its reports in ``build/handoff/check/``.
      - SS, TT, FF
      - 532 each
      - 0.001 ps
-     - +5.3 ps (SS)
-     - +2.7 ps (FF, estimate)
+     - +27.8 ps (SS)
+     - +8.8 ps (FF)
    * - ``cfe_top``
      - shift
      - SS, TT, FF
      - 532 each
      - 0.001 ps
-     - +4341.4 ps (SS)
-     - +2.7 ps (FF, estimate)
+     - +4297.9 ps (SS)
+     - +8.8 ps (FF)
 
-The ``cfe_top`` slacks are the top's own, with each partition timed through its Liberty view, so they leave out
-the paths inside the partitions. The top's worst hold in both modes ends at an SRAM address pin
-(``u_pool.u_bank0.u_sram_hi.u_ram/addr_in[6]``), so it is an estimate. "What was checked and what was not"
-gives the flat figures.
+The ``cfe_top`` slacks are the top's own, with each partition timed through its early view, so they leave out
+the paths inside the partitions. "What was checked and what was not" gives the flat figures.
 
 
 Timing views against the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` also holds the three timing views of each level to the same pins and arcs
-(``scripts/liberty_arcs.tcl``). On route-8 both levels pass. Each ``cfe_port`` view has 417 pins and 579 arcs,
-and each ``cfe_top`` view 262 pins and 541 arcs, so the top's TT view carries the arcs that pass through a
-partition (the rx inputs, ``rx_clkN``, ``rx_rst_nN`` and the partitions' scan ports) as its SS and FF views do.
+``make handoff`` also holds the six timing views of each level to the same pins and arcs
+(``scripts/liberty_arcs.tcl``). On route-9 both levels pass. Each ``cfe_port`` view has 417 pins and 579 arcs,
+and each ``cfe_top`` view 262 pins and 541 arcs, so the top's TT views carry the arcs that pass through a partition (the
+rx inputs, ``rx_clkN``, ``rx_rst_nN`` and the partitions' scan ports) as its SS and FF views do.
 
 ``write_timing_model`` alone gives each input one setup and one hold figure, taken at an ideal input slew and
 without the level's 5% derates, which your timer does not put on a timing check. It also gives each output one
-clock-to-output table, the late path without derates, which your timer reads for early paths too. The views
-stage therefore refines each view in the same session (``flow/view_model.tcl``):
+clock-to-output table, the late path without derates, which your timer would read for early paths too. The
+views stage therefore refines each view in the same session (``flow/view_model.tcl``) and writes two views for
+each corner:
 
 * Each setup and hold figure is a table over the input pin's slew, from 5 to 350 ps, timed with the level's
-  derates. Your timer reads it at the slew that your net gives the pin. The asynchronous resets (``core_rst_n``,
-  ``hresetn`` and ``rx_rst_nN`` of ``cfe_top``, ``rx_rst_n`` of ``cfe_port``) keep the written figure, since a
-  ``set_max_delay`` that ignores clock latency bounds them, not a clocked check.
-* Each clock-to-output table is taken from the early path: it is scaled by the derated early delay over the
-  underated late one, both at a load of 4 fF, and divided by an early derate of 0.95. Your early derate of 0.95
-  thus gives the early path back, and hold across the boundary is timed as flat.
-* The late paths are longer than that table times a late derate of 1.05, since the kit's input pins carry a
-  capacitance range whose high end late paths read. The reading level must derate the view's cells late by
-  more. ``cfe_top``'s constraints derate the partitions late by 1.16, and the views stage stops where a late
-  path is longer than the top then reads it. For ``cfe_top``'s own views the stage reports the largest ratio of
-  a late path to its table, underated: scale your late derate on ``cfe_top`` by that ratio (the table below).
-* Before it writes anything, the stage times each setup and hold figure as ``write_timing_model`` took it and
-  stops where one differs from the written figure by more than 1 ps.
+  derates, in both views. Your timer reads it at the slew that your net gives the pin. The asynchronous resets
+  (``core_rst_n``, ``hresetn`` and ``rx_rst_nN`` of ``cfe_top``, ``rx_rst_n`` of ``cfe_port``) keep the
+  written figure, since a ``set_max_delay`` that ignores clock latency bounds them, not a clocked check.
+* Each clock-to-output table of the early view is scaled by the derated early delay over the underated late
+  one, both at a load of 4 fF, and divided by an early derate of 0.95. The late view's table is scaled by the
+  derated late delay over the same underated one and divided by a late derate of 1.05. Your derates of 0.95
+  and 1.05 thus give each path back. One table cannot serve both, since the kit's input pins carry a
+  capacitance range whose low end early paths read and whose high end late paths read.
+* Before it writes anything, the stage times each setup and hold figure as ``write_timing_model`` took it,
+  with every derate cleared, and stops where one differs from the written figure by more than 1 ps.
 
-On route-9's layouts (a9e49d4, ``make cfe_top-views``), every setup and hold figure of the 412 refined groups of
-``cfe_top`` agreed with ``write_timing_model``'s to 0.00 ps, and the largest late ratio of its outputs was 1.134
-at SS, 1.133 at TT and 1.132 at FF, all at ``scan_out[6]``. Derate ``cfe_top``'s cells late by 1.134 times your
-own late derate. The figures elsewhere in these notes are route-8's (release 1.0) unless they name route-9.
+On route-9, every setup and hold figure of the 292 refined groups of ``cfe_port`` and the 412 of ``cfe_top``
+agreed with ``write_timing_model``'s to 0.00 ps at every corner. The late tables of ``cfe_port`` equal
+``write_timing_model``'s, since the partition's derate is the same on every cell, and its early tables are
+scaled by 0.915 to 0.962. The late tables of ``cfe_top`` are scaled by 1.000 to 1.087, where a path passes
+through a partition or an SRAM, whose late derates in the top are 1.16 and 1.10.
 
-``make handoff-liberty-check`` holds the partition's Liberty view to the layout that it models
-(``scripts/liberty_check.tcl``). It times the worst path of each interface of the top in the functional mode at
-SS and FF twice, once flat with the partition's netlist and SPEF in each of the four instances, and once with
-each partition as its Liberty view. Both runs read the same hand-off constraints, netlists and SPEF, so they
-differ only in the partition's model. The view may be pessimistic, but the check fails where it is optimistic
-by more than the hold uncertainty of 10 ps. A positive difference below means that the view is optimistic.
+The top's own sign-off takes one Liberty file a corner for each macro, so it reads the partition's early view
+alone. Its constraints then derate the partitions late by 1.16, since a late path out of a partition is up to
+1.093 times its early table at SS, underated, where a late derate of 1.05 alone would read it too early. The
+views stage stops where a late path is longer than the top then reads it. On route-9 the closest stays 3.9 ps
+inside at SS (``cell_valid``), and 5.0 and 5.2 ps at TT and FF.
+
+``make handoff-liberty-check`` holds the views to the layout that they model (``scripts/liberty_check.tcl``).
+It times the worst path of each interface of the top in the functional mode at SS and FF three times, on the
+same hand-off constraints, netlists and SPEF: flat, with the partition's netlist and SPEF in each of the four
+instances; with each partition as its early and late view; and with the top as its own early and late view in
+a wrapper that holds only it, under the top's port budgets. The views are timed under the reader's derates of
+0.95 and 1.05 alone. The top's constraints' late derate of 1.16 on the partitions is replaced by 1.05 there,
+and the top's derates of its own SRAMs and partitions have no object in the wrapper. The view may be
+pessimistic, but the check fails where it is optimistic by more than the hold uncertainty of 10 ps. A positive
+difference (in parentheses, view less flat) means that the view is optimistic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 8 10 10 10 10 10 10
+   :widths: 22 8 10 14 14 10 14 14
 
    * - Paths
      - Corner
      - Setup flat (ps)
-     - Setup view (ps)
-     - Difference
+     - Setup, partition views
+     - Setup, top views
      - Hold flat (ps)
-     - Hold view (ps)
-     - Difference
+     - Hold, partition views
+     - Hold, top views
    * - rx inputs to the capture flops
      - SS
      - 59.9
-     - 64.1
-     - +4.2
+     - 57.8 (-2.1)
+     - 55.0 (-4.9)
      - 267.2
-     - 271.5
-     - +4.3
+     - 270.4 (+3.2)
+     - 275.0 (+7.8)
    * -
      - FF
      - 127.4
-     - 129.7
-     - +2.3
+     - 126.2 (-1.2)
+     - 125.0 (-2.4)
      - 248.5
-     - 251.4
-     - +2.9
+     - 250.3 (+1.8)
+     - 252.5 (+4.0)
    * - merged output, ``out_*``
      - SS
-     - 319.2
-     - 319.2
-     - 0.0
-     - 86.3
-     - 86.3
-     - 0.0
+     - 324.2
+     - 324.2 (+0.0)
+     - 321.1 (-3.1)
+     - 89.6
+     - 89.6 (+0.0)
+     - 93.2 (+3.6)
    * -
      - FF
-     - 407.0
-     - 407.0
-     - 0.0
-     - 32.1
-     - 32.1
-     - 0.0
+     - 411.2
+     - 411.2 (+0.0)
+     - 409.7 (-1.5)
+     - 41.7
+     - 41.7 (+0.0)
+     - 43.5 (+1.8)
    * - ``out_ready``
      - SS
-     - 140.7
-     - 140.7
-     - 0.0
-     - 49.7
-     - 49.7
-     - 0.0
+     - 142.0
+     - 142.0 (+0.0)
+     - 139.6 (-2.4)
+     - 45.3
+     - 45.3 (+0.0)
+     - 49.5 (+4.2)
    * -
      - FF
-     - 310.6
-     - 310.6
-     - 0.0
-     - 20.7
-     - 20.7
-     - 0.0
+     - 309.1
+     - 309.1 (+0.0)
+     - 308.1 (-1.0)
+     - 16.3
+     - 16.3 (+0.0)
+     - 18.1 (+1.8)
    * - AHB-Lite inputs and outputs
      - SS
-     - 733.8
-     - 733.8
-     - 0.0
-     - 30.0
-     - 30.0
-     - 0.0
+     - 731.2
+     - 731.2 (+0.0)
+     - 727.8 (-3.4)
+     - 39.6
+     - 39.6 (+0.0)
+     - 44.9 (+5.3)
    * -
      - FF
-     - 895.9
-     - 895.9
-     - 0.0
-     - 7.3
-     - 7.3
-     - 0.0
+     - 893.2
+     - 893.2 (+0.0)
+     - 892.0 (-1.2)
+     - 12.6
+     - 12.6 (+0.0)
+     - 14.8 (+2.2)
+   * - ``scan_out``
+     - SS
+     - 82.5
+     - 79.0 (-3.5)
+     - 63.5 (-19.0)
+     - 124.5
+     - 124.5 (+0.0)
+     - 128.3 (+3.8)
+   * -
+     - FF
+     - 213.0
+     - 212.2 (-0.8)
+     - 200.8 (-12.2)
+     - 60.0
+     - 60.0 (+0.0)
+     - 61.9 (+1.9)
    * - top into the partitions
      - SS
-     - 242.0
-     - 285.6
-     - +43.6 (fails)
-     - 102.3
-     - 111.0
-     - +8.6
+     - 238.6
+     - 237.3 (-1.3)
+     - inside the view
+     - 103.2
+     - 105.7 (+2.5)
+     - inside the view
    * -
      - FF
-     - 521.3
-     - 552.0
-     - +30.7 (fails)
-     - 29.4
-     - 36.8
-     - +7.5
+     - 514.6
+     - 513.8 (-0.8)
+     - inside the view
+     - 33.5
+     - 35.1 (+1.6)
+     - inside the view
    * - partitions into the top
      - SS
-     - 33.5
-     - 29.1
-     - -4.4
-     - 52.4
-     - 73.9
-     - +21.5 (fails)
+     - 84.2
+     - 80.0 (-4.2)
+     - inside the view
+     - 61.3
+     - 65.6 (+4.3)
+     - inside the view
    * -
      - FF
-     - 377.8
-     - 377.6
-     - -0.2
-     - 7.7
-     - 19.0
-     - +11.2 (fails)
+     - 385.9
+     - 391.3 (+5.4)
+     - inside the view
+     - 12.8
+     - 15.5 (+2.7)
+     - inside the view
 
-The check fails on route-8 on four figures. The partition's Liberty view is optimistic against flat timing for
-paths into the partition, by up to 43.6 ps at SS. The worst such path runs from ``u_regs.core_addr_q[3]_reg``
-near the west edge to ``u_port3/cfg_addr[3]`` and on to ``u_port3/u_regs.address[3]_reg``, and the pin sees
-150 ps of slew at SS at the end of its long route. The view gives each input pin one scalar setup constraint,
-taken at the view's ideal input slew, whatever the slew (-48.7 ps for a falling ``cfg_addr[3]``). Flat, the hold
-buffer right behind the pin takes 48.6 ps at that slew, against 20.0 ps at an ideal slew, and the slew adds
-30.9 ps to the path inside the partition. Most of the rest is the partition's own 5% OCV, which the scalar
-leaves out. Without derating, its 109.5 ps from pin to flop and its 176.5 ps of clock to that flop, with the
-flop's 18.4 ps setup time, give -48.6 ps, the view's figure to within 0.1 ps. The buffer delays and these two
-paths were measured in an OpenSTA session of their own on the partition's hand-off netlist, SPEF and SS
-constraints, with the pin's slew set to 0 and to 150 ps and the derates at 1.
-
-The view is also optimistic for hold on paths out of the partition, by 21.5 ps at SS. It has one timing table
-per arc, which the timer reads for early and late paths alike, so an early path out of a partition is timed
-with the same clock-to-output as a late one, less only the top's 5% early derate. From ``u_port3``'s
-``core_clk`` pin to ``desc_ptime[14]`` the view gives 290.5 ps at SS (its table's 306.0 ps less that derate),
-while the partition's early path takes 270.5 ps flat. That path reaches ``u_ingress3.desc_ptime_q[14]_reg``
-at 414.9 ps through the view and at 393.8 ps flat, against the same capture clock. Paths that do not cross a
-partition agree exactly. Time paths across the partition boundary flat, as the project's flat timing check
-does, and not through ``cfe_port_*.lib``.
+Both comparisons pass. The partitions' views agree with flat timing within 5.4 ps. The top's views are
+pessimistic for setup, most of all at ``scan_out``, whose late paths out of the partitions carry the top's
+derate of 1.16, by 18.9 ps at SS. They are optimistic for hold at the top's inputs by up to 7.8 ps at SS
+(the rx inputs). Its cause has not been traced: the constraint tables are indexed by the data pin's slew
+alone, and a probe that made the clock ports' slew ideal in flat timing changed no figure.
 
 ``make handoff-bad`` shows each hand-off check failing on a wrong input. The constraints check fails on a file
 with the latency left out of one input delay, on a file that names a missing port, and on the project's own
-constraints. The Liberty check fails on a partition view with its setup constraints cut, and the arcs check on
-a partition view with the arcs of one pin removed.
+constraints. The Liberty check fails on the partition's late view with its setup constraints cut, on its early
+view with its hold constraints cut, and on the top's late view with its setup constraints cut. The arcs check
+fails on a partition view with the arcs of one pin removed, and the views stage stops on a written figure
+moved by 5 ps and on a late derate of 1.05 for the partitions.
 
 
 Pins
@@ -892,15 +909,15 @@ What was checked and what was not
      - pass. The scan shift runs two-state, so an unknown at ``scan_out`` is not seen.
      - ``make checks`` in the route-9 ``make signoff``
    * - Hand-off constraints against the original constraints
-     - every file of both levels within 0.5 ps at SS, TT and FF in both modes. The largest
-       difference was 0.001 ps on route-8, and route-9's is not recorded.
+     - every file of both levels within 0.5 ps at SS, TT and FF in both modes, the largest
+       difference 0.001 ps
      - ``make handoff-check`` on the route-9 layouts
    * - Timing views with the same pins and arcs
-     - met at both levels, the top's TT view included
+     - met at both levels, early and late views of every corner
      - ``make handoff`` on the route-9 layouts
-   * - Partition's Liberty view against flat timing
-     - within the limit of 10 ps. The view is optimistic by at most 4.3 ps (hold out of the
-       partition at SS) and pessimistic by up to 21.3 ps (setup out of the partition at SS).
+   * - Early and late views against flat timing, under derates of 0.95 and 1.05 alone
+     - within the limit of 10 ps. The partitions' views are optimistic by at most 5.4 ps (setup
+       out of the partitions at FF), the top's by at most 7.8 ps (hold at the rx inputs at SS).
      - ``make handoff-liberty-check`` on the route-9 layouts
 
 Not checked: antenna rules (the kit has none), dynamic drop, electromigration, crosstalk, timing of

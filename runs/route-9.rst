@@ -145,8 +145,8 @@ run                    verdict
 =====================  ==========================================================================================
 partition run 16       SIGNOFF PASS, 28 checks, in the ``make signoff``: the figures of route-8 (setup +69.9 ps,
                        hold +0.55 ps, 3.82 mW)
-top run 14             SIGNOFF FAIL in the ``make signoff`` on the record alone (15 of 17 items: runs/signoff.csv
-                       still held route-8's setup and hold); the 29 other checks passed
+top run 14             SIGNOFF FAIL in the ``make signoff`` on the record alone (15 of 17 items: route-8's setup
+                       slack, and its 7,592 excepted endpoints against 7,600); the 29 other checks passed
 top run 15             ``signoff run --record`` on the same layout: SIGNOFF PASS, 29 checks (record not applicable
                        while it is written); runs/signoff.csv now holds route-9's figures of the top
 =====================  ==========================================================================================
