@@ -336,8 +336,14 @@ difference (in parentheses, view less flat) means that the view is optimistic.
 Both comparisons pass. The partitions' views agree with flat timing within 5.4 ps. The top's views are
 pessimistic for setup, most of all at ``scan_out``, whose late paths out of the partitions carry the top's
 derate of 1.16, by 18.9 ps at SS. They are optimistic for hold at the top's inputs by up to 7.8 ps at SS
-(the rx inputs). Its cause has not been traced: the constraint tables are indexed by the data pin's slew
-alone, and a probe that made the clock ports' slew ideal in flat timing changed no figure.
+(the rx inputs). The constraint tables are timed with an ideal edge at the clock ports and are indexed by the
+data pin's slew alone, while the hand-off constraints drive each clock port through a ``BUFx4`` cell, which
+gives ``hclk`` 21.7 ps of slew at SS. Flat, that slew slows the first clock buffer (``input15``) from 16.3 to
+20.7 ps and makes hold at ``hwdata[13]`` 4.6 ps harder than its table reads. With the clock ports' driving
+cells taken out of the constraints, flat timing gives 51.1 ps of hold slack at ``hwdata[13]``, and the view's
+path without its 7.1 ps of clock drive gives 51.9 ps (probes in scratch ``sta`` sessions on the same hand-off
+files). Leave 8 ps of hold margin at the block's inputs, or time them
+flat.
 
 ``make handoff-bad`` shows each hand-off check failing on a wrong input. The constraints check fails on a file
 with the latency left out of one input delay, on a file that names a missing port, and on the project's own

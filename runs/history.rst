@@ -29,14 +29,21 @@ Closed since route-6
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make handoff-liberty-check`` on route-8's layouts finds the partition's Liberty view optimistic against flat
+``make handoff-liberty-check`` on route-8's layouts found the partition's Liberty view optimistic against flat
 timing by 43.6 ps (setup at SS into the partitions), 30.7 ps (setup at FF), 21.5 ps (hold at SS out of the
-partitions) and 11.2 ps (hold at FF), against its tolerance of 10 ps. The view gives each input pin one setup
-figure, taken at an ideal input slew and without the partition's own derates, while up to about 270 ps of slew
-reaches some of those pins at SS; each output arc has one table for early and late paths alike. Paths across the
-partition boundary must be timed flat, as ``make check-flat-timing`` does, which passes on route-8. The row
-``handoff-liberty-check`` in signoff/pending holds the figures. Writing the views with the input slew that the
-top delivers, and the derates applied, is the next step; it has not been tried.
+partitions) and 11.2 ps (hold at FF), against its tolerance of 10 ps. The view gave each input pin one setup
+figure, taken at an ideal input slew and without the partition's own derates, and each output arc one table for
+early and late paths alike. This is closed for release 1.1. Route-9 refined the views with each level's own
+timing (tables over the input slew), and release 1.1 writes an early and a late view per corner, read as the
+minimum and maximum library under the reader's own derates. On route-9's layouts the partitions' views agree
+with flat timing within 5.4 ps, and the top's own views, timed at its ports, within 7.8 ps on the optimistic
+side (``make handoff-liberty-check``, runs/release-1.1.rst).
+
+The top's views stay optimistic for hold at its inputs by up to 7.8 ps at SS. Their constraint tables are timed
+with an ideal edge at the clock ports, while a driven clock port's slew (21.7 ps on ``hclk`` at SS under the
+hand-off constraints) slows the first clock buffer by 4.4 ps in flat timing. Tables indexed by the clock pin's
+slew as well would remove it. They were not written for release 1.1, since the partition's early view, which the
+top was built with, would change with them.
 
 Limits of the ECO and of global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,10 +111,9 @@ Known weaknesses
 * The repairs before routing judge slew on estimated wires. Long nets (route-6) and a net of 100 loads (route-7)
   routed far above their estimates; the 90 um wire limit and the fanout limit of 64 bound both kinds, and
   route-7 and route-8 show no other such net, but the estimate of a net's routed chain is still not modelled.
-* The top's margins after detailed routing are thin (route-8: +5.3 ps setup, +2.7 ps hold at sign-off), since
-  detailed route loses about 27 ps of setup against global route and the ECO acts only on a negative figure.
-* The partition's Liberty view is optimistic for paths into and out of the partition (see "Hand-off views"
-  above), so the top's own sign-off slack on those paths must be confirmed by flat timing.
+* Detailed route loses 27 ps (route-8) to 50 ps (route-9) of setup against global route. Route-9's ECO to the
+  margins takes it back with SLVT swaps, to +27.8 ps setup and +8.8 ps hold at sign-off.
+* The top's views read hold at its inputs up to 7.8 ps optimistic (see "Hand-off views" above).
 * Every figure that rests on the SRAMs' abstract models (top power, top IR drop, SRAM paths) is an estimate.
 
 Resolved since route-6:

@@ -75,7 +75,7 @@ runs/port-mutants.rst.
 - Detailed route costs the top up to 50 ps of setup against global route; the ECO takes it back with SLVT swaps.
 - The ECO swaps flavours only, so it can neither add cells nor strengthen an SLVT driver.
 - The partition's early view, which the top's sign-off reads alone, needs a late derate of 1.16 in the top's constraints; that factor rests on each output's ratio at one load of 4 fF.
-- The top's views read hold at its inputs up to 7.8 ps optimistic against flat timing (limit 10 ps), for a cause not yet traced.
+- The top's views read hold at its inputs up to 7.8 ps optimistic against flat timing (limit 10 ps), since their constraint tables are timed with an ideal edge at the clock ports.
 - Seven mutants of the top survive (4, 6, 19, 101, 105, 106 and 109), none killable through the ports within the specification's clock rates and reset lengths.
 - One mutant of the partition survives (108); it changes only cell bytes past `cell_bytes`, which the top masks.
 - The ingress FIFO's reset handshake has no formal proof.
