@@ -41,9 +41,13 @@ side (``make handoff-liberty-check``, runs/release-1.1.rst).
 
 The top's views stay optimistic for hold at its inputs by up to 7.8 ps at SS. Their constraint tables are timed
 with an ideal edge at the clock ports, while a driven clock port's slew (21.7 ps on ``hclk`` at SS under the
-hand-off constraints) slows the first clock buffer by 4.4 ps in flat timing. Tables indexed by the clock pin's
-slew as well would remove it. They were not written for release 1.1, since the partition's early view, which the
-top was built with, would change with them.
+hand-off constraints) slows the first clock buffer by 4.4 ps in flat timing. A scratch trial wrote the top's SS
+views on route-9's layouts with every constraint table indexed by the clock pin's slew as well (5, 20 and 50 ps),
+through a modified copy of flow/view_model.tcl, and ran the wrapper check on them. The optimism at the inputs fell
+to 3.3 ps (rx inputs, hold) and 0.3 ps (AHB, hold), and setup at the inputs came within 1.3 ps; the outputs did
+not change. The views stage took 1,330 s at SS on 4 threads, against about 450 s on 8 with one-dimensional
+tables. It is not in release 1.1, since the partition's early view, which the top was built with, would change
+with it, and the top would have to be built again.
 
 Limits of the ECO and of global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,5 +1,14 @@
 # Runs
 
+## Releases
+
+| release | commit | layouts | clean run | record |
+|---|---|---|---|---|
+| 1.0 | ce21217 | route-8, built by 3664704 | `make signoff` from a clean clone: `cfe_port` SIGNOFF PASS (28 checks), `cfe_top` SIGNOFF PASS (30 checks), every project check passing | release-1.0.rst |
+| 1.1 | RELEASE11 | route-9, built by a9e49d4 | RELEASE11_VERDICT | release-1.1.rst |
+
+## Flow runs
+
 | run | commit | level | stage reached | WNS core_clk (ps) | TNS (ps) | hold (ps) | overflow | DRC | cell area (um2) | cells placed |
 |---|---|---|---|---|---|---|---|---|---|---|
 | placement-1 | 6f6d72b | cfe_port | placement | +134.1 | 0 | not run | not run | not run | 2,939 | 19,114 |
@@ -34,7 +43,7 @@
 | route-9 trial ECO | route-8's routed top with 5a66af7's ECO (scratch) | cfe_top | ECO | +29.9 | 0 | +1.8 | | | | |
 | route-9 | a9e49d4 | cfe_port | views only, sign-off PASS (run 16 in make signoff) | +69.9 | 0 | +0.55 | 0 | 0 | 3,204.4 | 20,840 |
 | route-9 | a9e49d4 | cfe_top | GDS, sign-off FAIL (run 14 in make signoff: the record alone), PASS (run 15 recorded) | +27.8 | 0 | +8.8 | 0 | 0 router, deck clean | 9,356.0 | 59,636 |
-| release 1.0 clean clone | ce21217 (release-1.0), make signoff from an empty build/ | both | GDS, sign-off PASS at both levels in the one run (partition 28 checks, top 30), every project check passing | +69.9, +5.3 | 0 | +0.55, +2.7 | 0 | 0 | 3,204.4, 9,375.8 | 20,840, 59,823 |
+| release 1.0 clean clone | ce21217, make signoff from an empty build/ | both | GDS, sign-off PASS at both levels in the one run (partition 28 checks, top 30), every project check passing | +69.9, +5.3 | 0 | +0.55, +2.7 | 0 | 0 | 3,204.4, 9,375.8 | 20,840, 59,823 |
 
 The cell area is the standard-cell area of the placed or routed layout, macros left out. The cells
 placed are given where the run's record holds them.
