@@ -5,7 +5,7 @@
 | release | commit | layouts | clean run | record |
 |---|---|---|---|---|
 | 1.0 | ce21217 | route-8, built by 3664704 | `make signoff` from a clean clone: `cfe_port` SIGNOFF PASS (28 checks), `cfe_top` SIGNOFF PASS (30 checks), every project check passing | release-1.0.rst |
-| 1.1 | RELEASE11 | route-9, built by a9e49d4 | RELEASE11_VERDICT | release-1.1.rst |
+| 1.1 | candidate, named by its clean run | route-9, built by a9e49d4 | not yet run | |
 
 ## Flow runs
 
