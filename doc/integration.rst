@@ -12,7 +12,9 @@ The figures below come from route-9, one ``make signoff`` on commit a9e49d4. It 
 partition layout, wrote the partition's timing views again and signed it off in partition sign-off
 run 16. It built the top again from its floorplan and signed it off in top sign-off run 14. The
 project's own checks are those of ``make checks`` in the same ``make signoff``. Each table names the
-run of each figure. The clean run of release 1.1 is to give the same figures.
+run of each figure. These are the layouts of release 1.1 (commit 762492c), whose clean run, one
+``make signoff`` from an empty build directory on that commit, gave the same figures at both levels with
+SIGNOFF PASS (``runs/release-1.1.rst``).
 
 Partition sign-off run 16 gave SIGNOFF PASS with route-8's figures. Top sign-off run 14 ended FAIL
 on its record check alone, which held it against the figures recorded for route-8. Its setup slack
@@ -73,8 +75,9 @@ the level's sign-off read. The GDS and netlist of each level are the files that 
 signoff`` writes only the partition's views, so the hand-off writes the top's views itself (``make
 cfe_top-views``) on the same layout.
 
-The figures in this section come from ``make cfe_top-views handoff handoff-check handoff-liberty-check`` on
-route-9's layouts (partition sign-off run 16 and top sign-off run 14), with the scripts of release 1.1.
+The figures in this section come from ``make handoff handoff-check handoff-liberty-check handoff-bad`` on
+release 1.1's clean build (commit 762492c, ``runs/release-1.1.rst``), and equal those of the same targets on
+route-9's layouts in the project's own build.
 
 
 Stand-alone constraints

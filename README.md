@@ -17,13 +17,13 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 | release | commit | layouts | clean run: `make signoff` from a clean checkout | record |
 |---|---|---|---|---|
 | 1.0 | ce21217 | route-8, built by 3664704 | `cfe_port` SIGNOFF PASS (28 checks), `cfe_top` SIGNOFF PASS (30 checks), every project check passing | runs/release-1.0.rst |
-| 1.1 | candidate, named by its clean run | route-9, built by a9e49d4 | not yet run | |
+| 1.1 | 762492c | route-9, built by a9e49d4 | `cfe_port` SIGNOFF PASS (28 checks), `cfe_top` SIGNOFF PASS (30 checks), every project check passing; hand-off targets passing on its layouts | runs/release-1.1.rst |
 
 ## Targets and measured results
 
-The figures are route-9's: one `make signoff` on a9e49d4 (partition sign-off run 16, top sign-off run 14 and
-its recorded run 15, `make checks` in the same run, runs/route-9.rst), and `make handoff-liberty-check` on
-route-9's layouts with the scripts of release 1.1. Release 1.1's clean run is to repeat them.
+The figures are those of release 1.1's clean run: one `make signoff` from a clean checkout of 762492c with an
+empty build/ and an empty home folder, the sign-off of each level and `make checks` in that run, and the hand-off
+targets on its layouts (runs/release-1.1.rst). They equal route-9's (a9e49d4, runs/route-9.rst).
 *Signoff* marks a figure of the `signoff` command on the routed layout with extracted parasitics, and *flat* a
 figure of the project's scripts, which time both levels together. Every figure that includes the SRAMs rests on
 their abstract models and is an estimate.
@@ -56,14 +56,13 @@ their abstract models and is an estimate.
 | reset simulation, four-state | no control output unknown | | pass |
 | early and late timing views against flat timing, under derates of 0.95 and 1.05 alone | optimistic by at most 10 ps | at most 5.4 ps (setup out of the partitions at FF) | at most 7.8 ps (hold at the rx inputs at SS) |
 
-runs/signoff.csv holds the figures that `signoff run --record` wrote on route-9's layouts. Release 1.0's table is
-in runs/release-1.0.rst.
+runs/signoff.csv holds the figures that `signoff run --record` wrote on route-9's layouts, which the release's
+record check passed at both levels. Release 1.0's table is in runs/release-1.0.rst.
 
 ## What is open
 
 signoff/pending is empty: every check of the sign-off and of the project passes on release 1.1's layouts.
-
-Release 1.1's clean run, one `make signoff` from a clean checkout with the hand-off targets on its build, has not yet been run.
+Nothing of release 1.1 is open. The weaknesses below are margins and models that a later build can improve.
 
 ## Known weaknesses
 

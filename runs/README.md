@@ -5,7 +5,7 @@
 | release | commit | layouts | clean run | record |
 |---|---|---|---|---|
 | 1.0 | ce21217 | route-8, built by 3664704 | `make signoff` from a clean clone: `cfe_port` SIGNOFF PASS (28 checks), `cfe_top` SIGNOFF PASS (30 checks), every project check passing | release-1.0.rst |
-| 1.1 | candidate, named by its clean run | route-9, built by a9e49d4 | not yet run | |
+| 1.1 | 762492c | route-9, built by a9e49d4 | `make signoff` from a clean clone: `cfe_port` SIGNOFF PASS (28 checks), `cfe_top` SIGNOFF PASS (30 checks), every project check passing; hand-off targets passing on its layouts | release-1.1.rst |
 
 ## Flow runs
 
@@ -44,6 +44,8 @@
 | route-9 | a9e49d4 | cfe_port | views only, sign-off PASS (run 16 in make signoff) | +69.9 | 0 | +0.55 | 0 | 0 | 3,204.4 | 20,840 |
 | route-9 | a9e49d4 | cfe_top | GDS, sign-off FAIL (run 14 in make signoff: the record alone), PASS (run 15 recorded) | +27.8 | 0 | +8.8 | 0 | 0 router, deck clean | 9,356.0 | 59,636 |
 | release 1.0 clean clone | ce21217, make signoff from an empty build/ | both | GDS, sign-off PASS at both levels in the one run (partition 28 checks, top 30), every project check passing | +69.9, +5.3 | 0 | +0.55, +2.7 | 0 | 0 | 3,204.4, 9,375.8 | 20,840, 59,823 |
+| route-9 views | b946ed0 (route-9 layouts, project build) | both | views and hand-off: early and late views per corner, make handoff-liberty-check PASS (partitions within 5.4 ps, top within 7.8 ps), make handoff-bad PASS | | | | | | | |
+| release 1.1 clean clone | 762492c, make signoff from an empty build/ | both | GDS, sign-off PASS at both levels in the one run (partition 28 checks, top 30), every project check passing; hand-off targets passing | +69.9, +27.8 | 0 | +0.55, +8.8 | 0 | 0 | 3,204.4, 9,356.0 | 20,840, 59,636 |
 
 The cell area is the standard-cell area of the placed or routed layout, macros left out. The cells
 placed are given where the run's record holds them.
