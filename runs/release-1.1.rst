@@ -7,8 +7,9 @@ derates.
 
 One ``make signoff`` ran on 762492c from a clean clone beside the project's folder, so that the sign-off's lock
 check applied, with an empty build/ (a link to an empty folder), an empty home folder, and only PATH, TMPDIR,
-FLOW_HOME, PDK_ROOT and PYTHON_EXE in the environment. The flow ran at 8 threads from 10:01 to 14:30 (4 h 29 min, beside the hand-off targets on a copy of its build from 13:39). The
-logs are kept outside the project.
+FLOW_HOME, PDK_ROOT and PYTHON_EXE in the environment. The flow ran at 8 threads from 10:01 to 14:30 (4 h 29 min,
+beside the hand-off targets on a copy of its build from 13:39, and for its first hour beside a CI run and a scratch
+views trial). The logs are kept outside the project.
 
 ====================================  ===============================================================================
 step                                  result
