@@ -44,8 +44,11 @@
 | route-9 | a9e49d4 | cfe_port | views only, sign-off PASS (run 16 in make signoff) | +69.9 | 0 | +0.55 | 0 | 0 | 3,204.4 | 20,840 |
 | route-9 | a9e49d4 | cfe_top | GDS, sign-off FAIL (run 14 in make signoff: the record alone), PASS (run 15 recorded) | +27.8 | 0 | +8.8 | 0 | 0 router, deck clean | 9,356.0 | 59,636 |
 | release 1.0 clean clone | ce21217, make signoff from an empty build/ | both | GDS, sign-off PASS at both levels in the one run (partition 28 checks, top 30), every project check passing | +69.9, +5.3 | 0 | +0.55, +2.7 | 0 | 0 | 3,204.4, 9,375.8 | 20,840, 59,823 |
+| route-9 views, stopped run | draft of b946ed0 (project build) | cfe_top | views and hand-off (stopped: the top's scan_out late tables read 28 ps optimistic, 110.6 ps through the view against 82.5 ps flat, since the underated timing kept the top's per-cell derates; fixed in b946ed0) | | | | | | | |
+| top views, 2D-table trial | modified copy of flow/view_model.tcl (scratch, not landed) | cfe_top | SS views with constraint tables over the clock slew too: hold optimism at the inputs 3.3 ps against 7.8 (history.rst) | | | | | | | |
 | route-9 views | b946ed0 (route-9 layouts, project build) | both | views and hand-off: early and late views per corner, make handoff-liberty-check PASS (partitions within 5.4 ps, top within 7.8 ps), make handoff-bad PASS | | | | | | | |
 | release 1.1 clean clone | 762492c, make signoff from an empty build/ | both | GDS, sign-off PASS at both levels in the one run (partition 28 checks, top 30), every project check passing; hand-off targets passing | +69.9, +27.8 | 0 | +0.55, +8.8 | 0 | 0 | 3,204.4, 9,356.0 | 20,840, 59,636 |
+| release 1.1 hand-off on its own build | 762492c, after its make signoff | both | stopped at the top's views to land within the session; the same targets passed on a byte copy of that build (release-1.1.rst) | | | | | | | |
 
 The cell area is the standard-cell area of the placed or routed layout, macros left out. The cells
 placed are given where the run's record holds them.
