@@ -288,3 +288,30 @@ hold-classes:
 	python3 scripts/hold_classes.py $(CHECK_OUT)/reports/hold_classes.txt \
 	  $(foreach stage,$(hold_stages),$(stage)=$(CHECK_OUT)/hold/$(stage).txt)
 .PHONY: hold-classes
+
+# Power of the top at TT in the workload by group, unit and register group
+# A measurement for the run record, with no verdict of its own. It fails only when the top's own cells do not
+# sum to the sign-off's total less its macros.
+power_breakdown_netlist = $(firstword $(wildcard $(BUILD)/signoff/cfe_top/layout/final.v) $(BUILD)/cfe_top/final.v)
+power-breakdown:
+	@mkdir -p $(CHECK_OUT)/reports
+	python3 scripts/power_breakdown.py --signoff $(BUILD)/signoff/cfe_top --netlist $(power_breakdown_netlist) \
+	  $(CHECK_OUT)/reports/power_breakdown.txt
+
+# Show that the breakdown fails on a power table that it can't read
+# The table is read first, so each case fails on its own fault whatever the build holds.
+define power_breakdown_case
+	@echo "power-breakdown-bad: $(1), expecting $(2)"
+	@if python3 scripts/power_breakdown.py --instances tests/cases/power_breakdown_$(1).tsv \
+	  $(CHECK_OUT)/bad/power_breakdown_$(1).txt > $(CHECK_OUT)/bad/power_breakdown_$(1).log 2>&1; then \
+	  echo "power-breakdown-bad: FAIL ($(1) was read)"; exit 1; fi
+	@grep '^power_breakdown: FAIL' $(CHECK_OUT)/bad/power_breakdown_$(1).log
+	@grep -qF '$(2)' $(CHECK_OUT)/bad/power_breakdown_$(1).log || \
+	  { echo "power-breakdown-bad: FAIL ($(1) failed for another reason)"; exit 1; }
+endef
+power-breakdown-bad:
+	@mkdir -p $(CHECK_OUT)/bad
+	$(call power_breakdown_case,no_leakage,no column leakage_w)
+	$(call power_breakdown_case,unparsed,line 4: not understood)
+	@echo "power-breakdown-bad: PASS"
+.PHONY: power-breakdown power-breakdown-bad

@@ -115,6 +115,7 @@ is read from `$FLOW_HOME/platforms/asap7` where it lies.
 | `make wire-rc` | wire R and C per layer and per micron of bounding box on the routed top (a measurement, no verdict) |
 | `make estimate-compare` | the top's placement and global-route wire estimates against its detailed route's extraction (a measurement) |
 | `make hold-classes` | the top's hold buffers by stage and path class (a measurement) |
+| `make power-breakdown` | the top's power at TT in the workload by group, unit and register group, from the sign-off's power table (a measurement, which fails only when the table does not add up to the sign-off's total; `make power-breakdown-bad` shows it failing on a bad table) |
 | `scripts/unit_cells.sh [LEVEL...]` | logic cells, flops and clock gates per unit of each level, from the flow's synthesis with the hierarchy kept |
 | `signoff run signoff/LEVEL.toml` | the project's sign-off of one level (`--only GROUPS` for some checks, `--record` to write runs/signoff.csv) |
 
