@@ -8,6 +8,12 @@ set balance_quantile 0.9
 # The hub is delayed towards the partitions' registers until the top's mean reaches 300 ps at SS, which leaves
 # 50 ps for the spread below the 350 ps insertion limit.
 set top_register_cap 300.0
+# Each SRAM's clock pin aims this far ahead of the top's register mean at SS, so that its write registers beside
+# it meet its 50 ps hold time at FF with fewer buffers. The skew limit of 80 ps within the top, which counts the
+# SRAM pins, bounds it (the specification's section on clock trees derives it). At 40 ps the SRAM pins landed
+# 261.2 to 280.4 ps at SS against a latest top register of 343.9 ps, 82.7 ps apart (tree-stage trial on route-9's
+# placement).
+set sram_clock_advance 30.0
 
 # Carry a clock net to a point through repeaters at most 80 um apart
 # The repeaters run down from the net's driver and then across, as the trunk is routed. At 60 um apart the latest

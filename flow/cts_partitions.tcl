@@ -102,30 +102,32 @@ dict for {inst pin} $partition_pins {
 puts [format "%s: partition pins aim at %.1f ps, their registers at about %.1f ps, the top's at %.1f ps" $design \
   $pin_target [expr {$pin_target + $internal}] $top_target]
 
-# Feed each SRAM's clock pin with the top's registers
+# Feed each SRAM's clock pin ahead of the top's registers
 # An SRAM's clock pin is a heavy load, which made it arrive 100 ps after the registers on a leaf of theirs. Each
 # gets a buffer beside the pin instead, fed from the nearest net of the free tree that arrives at least 40 ps
-# before the registers' mean, and buffers in front of the pin until it arrives with them. A pin that arrives after
-# the mean on its feed moves to the nearest feed that is early enough to make up the difference, since the pads
-# can only delay it: one SRAM arrived 37.7 ps after the mean in the first tree with SLVT cells.
+# before the pin's target, and buffers in front of the pin until it arrives at the target, the registers' mean
+# less the SRAM clock advance. A pin that arrives after its target on its feed moves to the nearest feed that is
+# early enough to make up the difference, since the pads can only delay it: one SRAM arrived 37.7 ps after the
+# mean in the first tree with SLVT cells.
+set sram_target [expr {$top_target - $sram_clock_advance}]
 set feeds {}
 foreach net [lindex [tree_below $hub_net 0] 0] {
   set arrival [clock_arrival [timer_pin [$net getFirstOutput]] slow]
-  if {$arrival <= $top_target - 40} {
+  if {$arrival <= $sram_target - 40} {
     dict set feeds $net $arrival
   }
 }
 foreach pin $sram_pins {
   lassign [$pin getAvgXY] -> x y
-  # The nearest feed within 100 ps of the mean is taken where there is one: the nearest of all fed one SRAM at
+  # The nearest feed within 100 ps of the target is taken where there is one: the nearest of all fed one SRAM at
   # about 110 ps, and six pads left it 58.7 ps early.
-  set close [dict keys [dict filter $feeds script {net arrival} {expr {$arrival >= $top_target - 100}}]]
+  set close [dict keys [dict filter $feeds script {net arrival} {expr {$arrival >= $sram_target - 100}}]]
   set feed [nearest [expr {$close ne "" ? $close : [dict keys $feeds]}] $x $y]
   set branch [clock_buffer BUFx12f_ASAP7_75t_$clock_flavour clock_branch_[$pin getId] $x $y $feed]
   reconnect $pin $branch
   for {set try 1} {$try <= 3} {incr try} {
     estimate_parasitics -placement
-    set late [expr {[clock_arrival [timer_pin $pin] slow] - $top_target}]
+    set late [expr {[clock_arrival [timer_pin $pin] slow] - $sram_target}]
     set earlier [dict keys [dict filter $feeds script {net arrival} {
       expr {$arrival <= [dict get $feeds $feed] - $late - 12}
     }]]
@@ -137,7 +139,19 @@ foreach pin $sram_pins {
     puts [format "%s: %s clock pin %.1f ps late, moved to a feed at %.1f ps" $design [[$pin getInst] getName] \
       $late [dict get $feeds $feed]]
   }
-  # The pads go in front of the branch buffer: one that drove the SRAM's pin itself added 49.7 ps, not 24.
+  # The pads go in front of the branch buffer: one that drove the SRAM's pin itself added 49.7 ps, not 24. They
+  # are balanced finely and trimmed, since an SRAM pin that lands early eats into the skew within the top: with
+  # the coarse 12 ps tolerance the pins landed from 10.5 ps early to 8.7 ps late.
   balance "[[$pin getInst] getName] clock pin" [dict create [[$pin getInst] getName] \
-    [list [[[$branch getFirstOutput] getInst] findITerm A]]] $top_target
+    [list [[[$branch getFirstOutput] getInst] findITerm A]]] $sram_target 1 1
+}
+puts [format "%s: SRAM clock pins aim at %.1f ps, %.1f ps ahead of the top's registers" $design $sram_target \
+  $sram_clock_advance]
+
+# Report the SRAM pins at both corners
+# The skew within the top counts them, and it is widest at FF.
+estimate_parasitics -placement
+foreach pin $sram_pins {
+  puts [format "%s: %s clock pin at %.1f ps at slow, %.1f ps at fast" $design [[$pin getInst] getName] \
+    [clock_arrival [timer_pin $pin] slow] [clock_arrival [timer_pin $pin] fast]]
 }

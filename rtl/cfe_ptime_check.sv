@@ -4,6 +4,7 @@ module cfe_ptime_check
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
   input  logic [31:0]          now,
   input  logic [31:0]          max_transit,
 
@@ -87,11 +88,26 @@ module cfe_ptime_check
     end
   end
 
-  // Pass the record and hold the port keys
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      previous_key[in_port] <= key;
+  // Hold the port keys, each clocked only for a record of its port
+  for (genvar p = 0; p < PORTS; p++) begin : g_key
+    logic key_clk;
+
+    cfe_clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((in_valid && in_port == 2'(p)) || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk  (key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      if (in_valid && in_port == 2'(p)) begin
+        previous_key[p] <= key;
+      end
     end
+  end
+
+  // Pass the record
+  always_ff @(posedge clk) begin
     out_port   <= in_port;
     out_key    <= key;
     out_page   <= in_page;

@@ -18,6 +18,7 @@ module cfe_regs
 
   input  logic         core_clk,
   input  logic         core_rst_n_sync,
+  input  logic         test_enable,
 
   output logic [3:0]   cfg_req,
   output logic         cfg_write,
@@ -297,8 +298,26 @@ module cfe_regs
 
   // Capture request and answer
   // The captured request and the answer have no reset, because each is written before it is read. The
-  // answer also holds through a core reset until hclk has seen the acknowledge drop.
-  always_ff @(posedge core_clk) begin
+  // answer also holds through a core reset until hclk has seen the acknowledge drop, so its load conditions
+  // stay in its own logic while the reset holds its gate open.
+  logic request_clk;
+  logic answer_clk;
+
+  cfe_clock_gate u_request_gate (
+    .clk        (core_clk),
+    .enable     ((core_state_q == CORE_IDLE && request_c) || !core_rst_n_sync),
+    .test_enable(test_enable),
+    .gated_clk  (request_clk)
+  );
+
+  cfe_clock_gate u_answer_gate (
+    .clk        (core_clk),
+    .enable     (top_access || (core_state_q == CORE_FORWARD && port_ack) || !core_rst_n_sync),
+    .test_enable(test_enable),
+    .gated_clk  (answer_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (core_state_q == CORE_IDLE && request_c) begin
       core_addr_q <= bridge_addr;
       core_write_q <= bridge_write;
@@ -306,7 +325,7 @@ module cfe_regs
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge answer_clk) begin
     if (top_access) begin
       read_data_c <= top_read;
     end else if (core_state_q == CORE_FORWARD && port_ack) begin
@@ -349,10 +368,38 @@ module cfe_regs
   assign irq_set[5] = |ev_duplicate;
   assign irq_clear = (top_write && word == WORD_IRQ_STATUS) ? core_wdata_q[5:0] : 6'd0;
 
-  // Write top registers
+  // Step status, interrupt and time commands
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_sync) begin
       irq_status_q <= 6'd0;
+      time_load_q <= 1'b0;
+      time_step_q <= 1'b0;
+      irq_core_q <= 1'b0;
+    end else begin
+      irq_status_q <= (irq_status_q & ~irq_clear) | irq_set;
+      irq_core_q <= |(irq_status_q & irq_enable_q);
+      time_load_q <= 1'b0;
+      time_step_q <= 1'b0;
+      if (top_write && word == WORD_TIME_CMD) begin
+        time_load_q <= core_wdata_q[0];
+        time_step_q <= core_wdata_q[1];
+      end
+    end
+  end
+
+  // Write configuration and snapshot registers
+  // Every write and the TIME_NS_LO read that loads the snapshot come with top_access, which opens their gate.
+  logic config_clk;
+
+  cfe_clock_gate u_config_gate (
+    .clk        (core_clk),
+    .enable     (top_access || !core_rst_n_sync),
+    .test_enable(test_enable),
+    .gated_clk  (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (!core_rst_n_sync) begin
       irq_enable_q <= 6'd0;
       snapshot_ns_hi_q <= 32'd0;
       snapshot_frac_q <= 28'd0;
@@ -363,15 +410,7 @@ module cfe_regs
       rate_q <= 32'h0F0F_0F0F;
       max_transit_q <= 32'd2_000_000;
       reorder_timeout_q <= 8'd83;
-      time_load_q <= 1'b0;
-      time_step_q <= 1'b0;
-      irq_core_q <= 1'b0;
     end else begin
-      irq_status_q <= (irq_status_q & ~irq_clear) | irq_set;
-      irq_core_q <= |(irq_status_q & irq_enable_q);
-      time_load_q <= 1'b0;
-      time_step_q <= 1'b0;
-
       if (top_read_strobe && word == WORD_TIME_NS_LO) begin
         snapshot_ns_hi_q <= time_ns[63:32];
         snapshot_frac_q <= time_frac;
@@ -389,10 +428,6 @@ module cfe_regs
           WORD_RATE: rate_q <= core_wdata_q;
           WORD_MAX_TRANSIT: max_transit_q <= core_wdata_q;
           WORD_REORDER_TIMEOUT: reorder_timeout_q <= core_wdata_q[7:0];
-          WORD_TIME_CMD: begin
-            time_load_q <= core_wdata_q[0];
-            time_step_q <= core_wdata_q[1];
-          end
           default: begin
           end
         endcase
@@ -427,10 +462,19 @@ module cfe_regs
     end
   end
 
-  // Count port events
-  always_ff @(posedge core_clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      for (int k = 0; k < COUNTERS; k++) begin
+  // Count port events, each counter clocked only in a cycle that adds to it
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+      logic counter_clk;
+
+      cfe_clock_gate u_gate (
+        .clk        (core_clk),
+        .enable     (counter_add[p][k] != 8'd0 || !core_rst_n_sync),
+        .test_enable(test_enable),
+        .gated_clk  (counter_clk)
+      );
+
+      always_ff @(posedge counter_clk) begin
         if (!core_rst_n_sync) begin
           counter_q[p][k] <= 32'd0;
         end else begin
