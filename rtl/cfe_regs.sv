@@ -474,13 +474,17 @@ module cfe_regs
         .gated_clk  (counter_clk)
       );
 
+      logic [31:0] count;
+
       always_ff @(posedge counter_clk) begin
         if (!core_rst_n_sync) begin
-          counter_q[p][k] <= 32'd0;
+          count <= 32'd0;
         end else begin
-          counter_q[p][k] <= counter_q[p][k] + {24'd0, counter_add[p][k]};
+          count <= count + {24'd0, counter_add[p][k]};
         end
       end
+
+      assign counter_q[p][k] = count;
     end
   end
 
