@@ -384,6 +384,12 @@ proc mean_arrival {iterms} {
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
+# Slow pads for groups that are far early
+# A level may list delay cells with an upper bound of what each adds at SS, longest first. One takes the place of
+# several buffer pads where a group is at least that early, for a fraction of their switching power.
+if {![info exists delay_pads]} {
+  set delay_pads {}
+}
 set trim_masters {}
 foreach size {2 3 4 5} {
   foreach flavour {SL L R} {
@@ -391,7 +397,7 @@ foreach size {2 3 4 5} {
   }
 }
 proc balance {label groups {target ""} {fine 0} {trim 0}} {
-  global design pad_count balance_quantile trim_masters
+  global design pad_count balance_quantile trim_masters delay_pads
   set tolerance [expr {$fine ? 6 : 12}]
   set pads {}
   for {set round 1} {$round <= 6} {incr round} {
@@ -414,6 +420,12 @@ proc balance {label groups {target ""} {fine 0} {trim 0}} {
       set pad BUFx4_ASAP7_75t_L
       if {$fine && [dict get $means $name] > $target - 30} {
         set pad BUFx2_ASAP7_75t_SL
+      }
+      foreach {master delay} $delay_pads {
+        if {$target - [dict get $means $name] >= $delay} {
+          set pad $master
+          break
+        }
       }
       set pad_net [clock_buffer $pad clock_pad_[incr pad_count] $x $y [[lindex $iterms 0] getNet]]
       foreach iterm $iterms {
