@@ -44,14 +44,20 @@ cfe_top_VIEW_LATE_DERATE :=
 # The ECO swaps flavours below the margins at the top, and only on misses in the partition (flow/eco.tcl).
 cfe_port_ECO_TO_MARGINS := 0
 cfe_top_ECO_TO_MARGINS := 1
+# The top's power recovery swaps SLVT cells off its critical paths back to LVT (flow/recover.tcl). The
+# partition's routed layout goes to fill as the ECO leaves it.
+cfe_port_FINAL_FROM := 9_eco
+cfe_top_FINAL_FROM := 9_recover
 cfe_port_VIEW_KEPT_INPUTS := rx_rst_n
 cfe_top_VIEW_KEPT_INPUTS := core_rst_n hresetn rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3
 
 # Stage inputs beyond the previous checkpoint
 backend_IN = flow/setup.tcl flow/corners.tcl flow/$(2).tcl flow/$(1).tcl $($(1)_SDC) $($(1)_SHIFT_SDC) \
   $($(1)_VIEW_LIBS_slow) $($(1)_VIEW_LIBS_fast) $($(1)_$(2)_IN)
-# The top's own parts of the tree stage, which the partition does not read
+# The top's own parts of the tree stage and settings of the route stages, which the partition does not read
 cfe_top_cts_IN := flow/cts_hub.tcl flow/cts_partitions.tcl
+cfe_top_grt_IN := flow/cfe_top_route.tcl
+cfe_top_drt_IN := flow/cfe_top_route.tcl
 backend_VIEWS = $(foreach file,$(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib $(1)_ss_late.lib $(1)_tt_late.lib $(1)_ff_late.lib $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc,\
   $(BUILD)/$(1)/views/$(file))
 
@@ -93,11 +99,18 @@ $(BUILD)/$(1)/9_eco.odb: $(BUILD)/$(1)/9_eco.sha256
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl)
 $(1)-eco: $(BUILD)/$(1)/9_eco.odb
 
-$(BUILD)/$(1)/final.sha256: $(BUILD)/$(1)/9_eco.odb flow/setup.tcl flow/finish.tcl flow/$(1).tcl \
+$(BUILD)/$(1)/9_recover.sha256: $(BUILD)/$(1)/9_eco.odb $(call backend_IN,$(1),recover) FORCE
+	$$(call flow_stamp,$(call backend_env,$(1)))
+$(BUILD)/$(1)/9_recover.odb: $(BUILD)/$(1)/9_recover.sha256
+	$$(call flow_run,$(1),9_recover,env $(call backend_env,$(1)) INPUT=$(BUILD)/$(1)/9_eco.odb RESULT=$$@ \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/recover.tcl)
+$(1)-recover: $(BUILD)/$(1)/9_recover.odb
+
+$(BUILD)/$(1)/final.sha256: $(BUILD)/$(1)/$($(1)_FINAL_FROM).odb flow/setup.tcl flow/finish.tcl flow/$(1).tcl \
     $(filter $(BUILD)/%,$($(1)_GDS)) FORCE
 	$$(call flow_stamp,$(call backend_final_env,$(1)))
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/final.sha256
-	$$(call flow_run,$(1),10_final,env $(call backend_final_env,$(1)) INPUT=$(BUILD)/$(1)/9_eco.odb \
+	$$(call flow_run,$(1),10_final,env $(call backend_final_env,$(1)) INPUT=$(BUILD)/$(1)/$($(1)_FINAL_FROM).odb \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/finish.tcl)
 $(1)-final: $(BUILD)/$(1)/final.gds
 
@@ -113,7 +126,7 @@ $(call backend_VIEWS,$(1)) &: $(BUILD)/$(1)/views.sha256
 	  openroad -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl)
 $(1)-views: $(call backend_VIEWS,$(1))
 
-.PHONY: $(1)-cts $(1)-shift $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-views
+.PHONY: $(1)-cts $(1)-shift $(1)-grt $(1)-route $(1)-eco $(1)-recover $(1)-final $(1)-views
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call backend_level,$(level))))
 

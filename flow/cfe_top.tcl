@@ -139,6 +139,9 @@ set output_hold_extra 15
 set output_hold_ports {out_valid out_data[*] out_last scan_out[1] scan_out[3] scan_out[5] scan_out[7] scan_out[8]}
 # The ECO repairs hold to the same margin: 15 ps beyond it flagged 11,216 endpoints, nearly every register.
 set eco_hold_extra 0
+# Power recovery after the ECO keeps setup at SS this far above zero on the detailed route's extraction, which
+# the sign-off's extraction matched within 0.1 ps on route-9's top.
+set recover_margin 15
 
 # Scan chains, by clock port and chain index
 # Chains 0 to 7 run inside the partitions and leave through their scan_out pins.
