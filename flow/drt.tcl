@@ -3,6 +3,10 @@
 # Read the slow and fast views
 source [file dirname [info script]]/corners.tcl
 puts "$design: detailed route"
+set route_settings [file join [file dirname [info script]] ${design}_route.tcl]
+if {[file exists $route_settings]} {
+  source $route_settings
+}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -3,6 +3,10 @@
 # Read the slow and fast views
 source [file dirname [info script]]/corners.tcl
 puts "$design: global route"
+set route_settings [file join [file dirname [info script]] ${design}_route.tcl]
+if {[file exists $route_settings]} {
+  source $route_settings
+}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -137,6 +141,20 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$full_routes == 0} {
     break
   }
+}
+
+# Recover power where setup allows, then repair hold and route the resized cells again
+if {[info exists recover_power_percent]} {
+  set full_routes 0
+  repair_timing -recover_power $recover_power_percent -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  global_route -start_incremental
+  detailed_placement
+  incr overflow [route_incremental $build/reports/grt_congestion_recover.rpt]
+  estimate_parasitics -global_routing
+  puts "$design: power recovered, $full_routes full routes"
+  report_worst_slack -max
+  report_worst_slack -min
 }
 foreach inst $held_clock_cells {
   $inst setPlacementStatus PLACED
