@@ -209,3 +209,64 @@ each of them.
      - minor
      - It runs on the release's build, with the new view cases.
      - the release 1.1 run record
+
+Findings on the power and area plan of release 1.2
+--------------------------------------------------
+
+The plan for release 1.2 (clock gates on register groups that load in few cycles, SRAM clocks ahead of their
+write registers, no shift-mode hold at the rx data pins, and a power recovery step) was read against this
+specification, the interface and the RTL before the RTL changed, with scratch timing sessions on release 1.1's
+signed-off layouts. Each case below was tried against the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 35 22
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - An SRAM advance of 40 ps at SS puts the earliest SRAM pin 81 ps before the latest top register at SS and
+       at FF, over the 80 ps skew limit within the top, once the SRAM pins land as loosely as in release 1.1
+       (303.9 to 328.2 ps at SS).
+     - serious
+     - The advance is 30 ps, derived in the section on clock trees from the skew within the top. The SRAM
+       pins are balanced finely and trimmed, and the tree stage reports each at SS and FF.
+     - ``make checks`` (clock insertion at SS and FF), the tree stage's log
+   * - A gate whose enable includes the core reset stays open through a reset. A register without a reset whose
+       load condition moves into the enable alone would then load in every reset cycle. ``read_data_c`` would
+       return wrong data to an AHB read that the core side had answered just before a core reset, which the
+       interface allows to end with OKAY.
+     - serious
+     - Every gated register keeps its own load condition in its logic, so it loads exactly as in release 1.1,
+       and the gate only removes the edges in which it would hold.
+     - bench runs ``reset_core`` and ``regs_reset`` at RTL and gate level; the case itself has no bench phase
+       and no formal proof
+   * - ``cfe_regs``, ``cfe_pool``, ``cfe_bank`` and ``cfe_ptime_check`` had no test enable. A new gate with
+       its test enable tied low would drop shift edges whenever its enable is low.
+     - serious
+     - Each has a ``test_enable`` port, driven by ``scan_en`` as in the other units.
+     - the scan shift simulation through every chain
+   * - The latest top registers at SS are the configuration and time registers (345.0 ps for
+       ``u_ptp_time.ns_q[50]``). Gating the configuration registers changes how their tree is balanced.
+     - moderate
+     - Gated groups are balanced to the same target as the others, and the insertion of every register is
+       judged after routing.
+     - ``make checks`` (clock insertion)
+   * - A flavour swap on clock cells or on the rx pins' paths would move insertion, skew, the SRAM advance
+       or the capture skew.
+     - moderate
+     - The recovery step swaps only SLVT cells on data paths to LVT. Clock nets, port buffers and cells that
+       repair must leave alone keep their cells, and setup at SS stays above its margin.
+     - ``make checks`` (capture report, clock insertion, flat timing)
+   * - The SRAM advance removes less than half of the SRAM inputs' hold buffers: their shortfall was 68 to
+       79 ps at FF and an advance of 30 ps at SS is about 20 ps at FF.
+     - minor
+     - The estimate in the plan is corrected. The hold buffer count is measured by stage and class.
+     - ``make hold-classes``
+   * - Removing the shift-mode hold at ``rx_data`` and ``rx_ctrl`` could hide a capture flop whose scan enable
+       is not high in shift.
+     - minor
+     - Such a flop would corrupt its chain, which the scan shift simulation drives with random data on these
+       pins. The functional checks at these pins are unchanged.
+     - the scan shift simulation, the capture skew checks

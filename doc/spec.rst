@@ -578,7 +578,11 @@ the registers' mean clock arrival. While ``scan_en`` is high each capture flop l
 input, so the half-cycle paths from ``rx_data`` and ``rx_ctrl`` to the falling-edge capture flops
 carry nothing and are excluded from setup with ``set_false_path -setup``. The scan shift
 simulation backs this exclusion: it drives random data on every functional input through the
-shift, and any capture flop that loaded its D input would corrupt the chain's output. With
+shift, and any capture flop that loaded its D input would corrupt the chain's output. For the same
+reason the top does not time hold from these pins in the shift mode. Timed against the shift
+budget's minimum input delay of 0 at the pin, they took five hold buffers a pin in release 1.1
+(360 in all), which also lengthened the functional capture paths. The rx chains' ``scan_in``
+pins feed SI and keep their hold check. With
 ``test_mode`` high the reset pins drive the register resets directly, so they are bounded by one
 shift period and have no removal check.
 
@@ -764,10 +768,56 @@ Clock trees
 
 ``core_clk`` enters at the north centre and runs on an M6 and M7 trunk to an H-tree. Its leaves
 are the banks, the ingress and merge registers, and the four partition clock pins. The SRAM clock
-pins hang on the register tree, not on a tree of their own. The branch to each partition pin is
-set so that the partition's flops arrive within 100 ps of the top's. The 595 ps limit is the
+pins hang on the register tree, not on a tree of their own, and are clocked ahead of the registers
+(see below). The branch to each partition pin is set so that the partition's flops arrive within
+100 ps of the top's. The 595 ps limit is the
 figure the chip's clock balancing assumes for its neighbours, and the skew target keeps the real
 figure well below it. ``hclk`` serves only ``cfe_regs``.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM clock pin is aimed 30 ps at SS ahead of the mean arrival of the top's registers. The
+abstract SRAM view gives a setup and a hold time of 50 ps and a clock-to-output of 218 ps at every
+corner, and the SRAM derate of 1.10 applies on top. The write registers (``ce_q``, ``we_q``,
+``addr_q`` and ``wdata_q``) sit beside their SRAM, so their paths are short. An advance helps
+hold at the SRAM inputs by its whole amount and costs setup there by the same amount. The read
+path gains it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Effect of an advance X at SS (about 0.68 X at FF)
+   * - hold at an SRAM input, FF
+     - clock-to-output and wire of about 20 ps against 50 ps of hold, 10 ps of uncertainty and the
+       flow's 10 ps margin. Each write register arrived 18 to 29 ps before its SRAM in release 1.1,
+       which also counts against hold. The shortfall of about 50 to 80 ps shrinks by 0.68 X.
+   * - setup at an SRAM input, SS
+     - at least 536 ps of slack in release 1.1, so X costs nothing that matters
+   * - read path to the bank's ``rdata`` register, SS
+     - at least 327 ps of slack, and X is added to it. Hold at ``rdata`` is covered by the SRAM's
+       clock-to-output of 196 ps or more at FF.
+   * - skew within the top, SS and FF, limit 80 ps
+     - the earliest SRAM pin against the latest top register. In release 1.1 the latest top
+       register was 36.6 ps after the mean at SS (345.0 against 308.4 ps, flat), and the SRAM
+       pins land within 6 ps of their target once finely balanced, so X is at most
+       80 - 36.6 - 6 = 37.4 ps. FF allows about 38 ps at SS too, since the top's skew there was
+       64.1 ps against 57.3 ps at SS.
+   * - skew across the hierarchy, limit 100 ps
+     - the latest partition register (354.8 ps) against the earliest SRAM pin, so X is at most
+       about 50 ps
+   * - insertion, limit 350 ps
+     - an earlier SRAM pin only lowers it
+
+The skew within the top binds. X = 30 ps leaves about 7 ps for the tree's own spread to move
+between builds. A trial of the tree stage on release 1.1's placement at X = 40 ps put the SRAM
+pins 261.2 to 280.4 ps at SS against a latest register of 343.9 ps (82.7 ps apart, over the
+limit), and cut the tree stage's hold buffers from 2,474 to 1,210.
+
+Clock slew and the rx spine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The hold side of the capture budget limits the ``rx_clk`` spine. A late clock must stay within
 240 ps - t_hold of the data delay, so the spine is kept short rather than the data delayed.

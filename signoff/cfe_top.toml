@@ -99,3 +99,14 @@ scheme = "other"
 from = ["rx_rst_n*"]
 to = ["u_port*.rx_rst_n"]
 reason = "each rx reset pin goes straight to its partition, whose own run lists the rx reset synchronizer inside"
+
+# Power and area of release 1.2
+# Release 1.1 spent 57.8 mW at TT in the workload (an estimate, 19.5 mW of it in the top's own cells) and 9,356.0 um2
+# of cell area. Release 1.2 takes back at least a tenth of the top's own power and brings the cells under 9,000 um2.
+[[goal]]
+figure = "power_mw"
+max = 55.8
+
+[[goal]]
+figure = "cell_area_um2"
+max = 9000
