@@ -170,7 +170,7 @@ foreach root $roots {
 # driver moves to the first part's centre, and a copy of it, on the same inputs, drives each other part. Returns
 # the number of copies.
 set clones 0
-proc split_driver {inst inputs output limit} {
+proc split_driver {inst inputs output limit {most 0}} {
   global block dbu clones
   set open [list [lmap iterm [[[$inst findITerm $output] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
   set parts {}
@@ -178,7 +178,7 @@ proc split_driver {inst inputs output limit} {
     set part [lindex $open 0]
     set open [lrange $open 1 end]
     set axis [expr {[spread $part 1] >= [spread $part 2] ? 1 : 2}]
-    if {[llength $part] < 2 || [spread $part $axis] <= $limit * $dbu} {
+    if {[llength $part] < 2 || ([spread $part $axis] <= $limit * $dbu && ($most == 0 || [llength $part] <= $most))} {
       lappend parts $part
       continue
     }
@@ -207,12 +207,17 @@ proc split_driver {inst inputs output limit} {
   return [expr {[llength $parts] - 1}]
 }
 
-# Split the gates of wide roots whose registers lie far apart
-# No part of a gate's registers spreads over more than 40 um, so no gate's own tree has to cross the die.
+# Split the gates of wide roots whose registers lie far apart or are many
+# No part of a gate's registers spreads over more than 40 um, so no gate's own tree has to cross the die. A level
+# may also cap the registers of a part, since a gate of many registers needs a deeper tree of its own and arrives
+# late against the others.
+if {![info exists gate_most_registers]} {
+  set gate_most_registers 0
+}
 set gate_copies 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [lsearch $wide_roots [[$inst findITerm CLK] getNet]] >= 0} {
-    incr gate_copies [split_driver $inst {CLK ENA SE} GCLK 40]
+    incr gate_copies [split_driver $inst {CLK ENA SE} GCLK 40 $gate_most_registers]
   }
 }
 puts "$design: $gate_copies clock gate copies for registers far apart"
@@ -386,7 +391,8 @@ proc mean_arrival {iterms} {
 }
 # Slow pads for groups that are far early
 # A level may list delay cells with an upper bound of what each adds at SS, longest first. One takes the place of
-# several buffer pads where a group is at least that early, for a fraction of their switching power.
+# several buffer pads where a group of one pin is at least that early, for a fraction of their switching power.
+# A group of many pins keeps buffer pads: an HB4xp67 in front of the top's free tree added 317 ps.
 if {![info exists delay_pads]} {
   set delay_pads {}
 }
@@ -421,7 +427,7 @@ proc balance {label groups {target ""} {fine 0} {trim 0}} {
       if {$fine && [dict get $means $name] > $target - 30} {
         set pad BUFx2_ASAP7_75t_SL
       }
-      foreach {master delay} $delay_pads {
+      foreach {master delay} [expr {[llength $iterms] == 1 ? $delay_pads : {}}] {
         if {$target - [dict get $means $name] >= $delay} {
           set pad $master
           break

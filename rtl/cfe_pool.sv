@@ -239,17 +239,7 @@ module cfe_pool
     end
   end
 
-  // Clock the bitmap only when a page is freed or taken
-  logic free_map_clk;
-
-  cfe_clock_gate u_free_map_gate (
-    .clk        (clk),
-    .enable     (merge_free_valid || walk_active || alloc_fire || !rst_n),
-    .test_enable(test_enable),
-    .gated_clk  (free_map_clk)
-  );
-
-  always_ff @(posedge free_map_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_map <= '1;
     end else begin

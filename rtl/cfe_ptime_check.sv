@@ -88,21 +88,19 @@ module cfe_ptime_check
     end
   end
 
-  // Hold the port keys, each clocked only for a record of its port
-  for (genvar p = 0; p < PORTS; p++) begin : g_key
-    logic key_clk;
+  // Hold the port keys, clocked only for a record
+  logic key_clk;
 
-    cfe_clock_gate u_gate (
-      .clk        (clk),
-      .enable     ((in_valid && in_port == 2'(p)) || !rst_n),
-      .test_enable(test_enable),
-      .gated_clk  (key_clk)
-    );
+  cfe_clock_gate u_key_gate (
+    .clk        (clk),
+    .enable     (in_valid || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (key_clk)
+  );
 
-    always_ff @(posedge key_clk) begin
-      if (in_valid && in_port == 2'(p)) begin
-        previous_key[p] <= key;
-      end
+  always_ff @(posedge key_clk) begin
+    if (in_valid) begin
+      previous_key[in_port] <= key;
     end
   end
 

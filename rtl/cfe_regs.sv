@@ -298,26 +298,8 @@ module cfe_regs
 
   // Capture request and answer
   // The captured request and the answer have no reset, because each is written before it is read. The
-  // answer also holds through a core reset until hclk has seen the acknowledge drop, so its load conditions
-  // stay in its own logic while the reset holds its gate open.
-  logic request_clk;
-  logic answer_clk;
-
-  cfe_clock_gate u_request_gate (
-    .clk        (core_clk),
-    .enable     ((core_state_q == CORE_IDLE && request_c) || !core_rst_n_sync),
-    .test_enable(test_enable),
-    .gated_clk  (request_clk)
-  );
-
-  cfe_clock_gate u_answer_gate (
-    .clk        (core_clk),
-    .enable     (top_access || (core_state_q == CORE_FORWARD && port_ack) || !core_rst_n_sync),
-    .test_enable(test_enable),
-    .gated_clk  (answer_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
+  // answer also holds through a core reset until hclk has seen the acknowledge drop.
+  always_ff @(posedge core_clk) begin
     if (core_state_q == CORE_IDLE && request_c) begin
       core_addr_q <= bridge_addr;
       core_write_q <= bridge_write;
@@ -325,7 +307,7 @@ module cfe_regs
     end
   end
 
-  always_ff @(posedge answer_clk) begin
+  always_ff @(posedge core_clk) begin
     if (top_access) begin
       read_data_c <= top_read;
     end else if (core_state_q == CORE_FORWARD && port_ack) begin
@@ -462,21 +444,29 @@ module cfe_regs
     end
   end
 
-  // Count port events, each counter clocked only in a cycle that adds to it
+  // Count port events, each port's counters clocked only in a cycle that adds to one of them
   for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic port_clk;
+    logic port_event;
+
+    always_comb begin
+      port_event = 1'b0;
+      for (int k = 0; k < COUNTERS; k++) begin
+        port_event = port_event || counter_add[p][k] != 8'd0;
+      end
+    end
+
+    cfe_clock_gate u_gate (
+      .clk        (core_clk),
+      .enable     (port_event || !core_rst_n_sync),
+      .test_enable(test_enable),
+      .gated_clk  (port_clk)
+    );
+
     for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
-      logic counter_clk;
-
-      cfe_clock_gate u_gate (
-        .clk        (core_clk),
-        .enable     (counter_add[p][k] != 8'd0 || !core_rst_n_sync),
-        .test_enable(test_enable),
-        .gated_clk  (counter_clk)
-      );
-
       logic [31:0] count;
 
-      always_ff @(posedge counter_clk) begin
+      always_ff @(posedge port_clk) begin
         if (!core_rst_n_sync) begin
           count <= 32'd0;
         end else begin
