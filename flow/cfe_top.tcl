@@ -63,12 +63,10 @@ set capture_flops 0
 
 # Clock tree balancing
 # The top's settings of the tree stage stand with its hub, in flow/cts_hub.tcl, apart from the cap on a gate's
-# registers, which applies before the trees are built. With 45 new gates of up to 384 registers the latest gate
-# group arrived at 360.5 ps at SS and the free registers at 218.0 ps, and balancing them took the top's registers
-# to 408 ps; with the gates split to 48 registers, the gate tree's 549 pins deepened it and the registers' mean
-# still came to 354.8 ps (tree-stage trials, placement estimates). The RTL now has 15 new gates, and a gate of
-# over 128 registers gets copies.
-set gate_most_registers 128
+# registers, which applies before the trees are built. With the gates of release 1.2 (up to 384 registers on one
+# gate) the latest gate group arrived at 360.5 ps at SS and the free registers at 218.0 ps, and balancing them
+# took the top's registers to 408 ps (tree-stage trial, placement estimates).
+set gate_most_registers 0
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_L

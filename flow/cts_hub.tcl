@@ -18,12 +18,7 @@ set sram_clock_advance 30.0
 # (2.3 fF, 30 ps of slew) and some margin, so that a pad never takes a group past its target. In release 1.1 the
 # top's 949 BUFx4 and BUFx2 pads took 2.4 mW of its 19.5 mW; a hold buffer's cell switches about a sixth of a
 # BUFx4's internal energy for twice its delay.
-set delay_pads {
-  HB4xp67_ASAP7_75t_L 90
-  HB3xp67_ASAP7_75t_L 72
-  HB2xp67_ASAP7_75t_L 57
-  HB1xp67_ASAP7_75t_L 42
-}
+set delay_pads {}
 
 # Carry a clock net to a point through repeaters at most 80 um apart
 # The repeaters run down from the net's driver and then across, as the trunk is routed. At 60 um apart the latest
