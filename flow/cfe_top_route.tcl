@@ -1,10 +1,8 @@
 # cfe_top settings of the route stages
 
-# Power recovery at global route
-# After the repairs, cells on paths with setup to spare beyond the level's margin are downsized or swapped to a
-# slower flavour. On release 1.1's global-routed top it took 1,818 cells and 138 um2 of cell area back (placement
-# estimates, scratch session).
-set recover_power_percent 100
+# The global route's power recovery (recover_power_percent) stays off. On route-10 it resized 2,000 cells after
+# the repairs and took setup from +28.7 to +14.4 ps at global route; detailed route then left 314 slew and
+# capacitance misses and -27.2 ps, and the ECO needed 2,140 cells in SLVT and still left 35 misses.
 
 # Fanout limit of the global route's repairs
 # The detailed router joins the pins of a net of many loads in chains, which doubled the resistance from the

@@ -82,6 +82,7 @@ proc cells_below {slack} {
 }
 
 lassign [state] setup hold electrical slvt
+lassign [list $setup $hold $electrical] setup_before hold_before electrical_before
 puts [format "%s: before recovery, setup %.1f ps, hold %.1f ps, %d slew and capacitance misses, %d SLVT cells" \
   $design $setup $hold $electrical $slvt]
 set report [open $build/reports/recover.txt w]
@@ -128,7 +129,7 @@ for {set round 1} {$round <= 10} {incr round} {
 }
 
 # Undo the swaps whose slower edges break a slew or capacitance limit
-if {$electrical > 0} {
+if {$electrical > $electrical_before} {
   foreach corner {slow fast} {
     utl::teeStringBegin
     report_check_types -max_slew -max_capacitance -corner $corner -violators -digits 1
@@ -146,7 +147,8 @@ if {$electrical > 0} {
   }
   lassign [state] setup hold electrical slvt
 }
-if {$setup < $recover_margin || $hold < 0 || $electrical > 0} {
+# The swaps may not take setup below the margin, or below where the ECO left it, nor add a miss
+if {$setup < min($recover_margin, $setup_before) || $hold < min(0, $hold_before) || $electrical > $electrical_before} {
   error [format "recovery left setup %.1f ps, hold %.1f ps and %d electrical misses" $setup $hold $electrical]
 }
 
