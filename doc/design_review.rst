@@ -270,3 +270,7 @@ signed-off layouts. Each case below was tried against the plan.
      - Such a flop would corrupt its chain, which the scan shift simulation drives with random data on these
        pins. The functional checks at these pins are unchanged.
      - the scan shift simulation, the capture skew checks
+
+The clock gates were written with these fixes and passed every bench run at RTL, but the tree stage could not yet
+balance them within the 350 ps insertion limit, so the route-10 and route-11 builds carry release 1.1's RTL. The
+findings on the gates stand for their next build (runs/release-1.2.rst).

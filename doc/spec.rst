@@ -739,6 +739,12 @@ limit, L = sqrt(100 / (1.1 x 0.0106)) = 93 um. Every repair therefore breaks net
 90 um (``repair_design -max_wire_length 90``), at both levels and in each stage that repairs
 (placement, clock tree, global route).
 
+A net of many loads routes slower than its global-route estimate, because the detailed router
+joins its pins in chains rather than in the estimate's Steiner tree. On route-9's top, nets of 20
+to 31 loads came out 8.5 ps slower, of 32 to 64 loads 12.8 ps and one of 81 loads 26.6 ps, and
+the worst setup paths lost a median 21 ps between global and detailed route. The top's repairs
+split nets of over 64 loads up to the tree stage, and its global route's repairs over 32.
+
 
 Clock trees
 -----------

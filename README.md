@@ -61,8 +61,24 @@ record check passed at both levels. Release 1.0's table is in runs/release-1.0.r
 
 ## What is open
 
-signoff/pending is empty: every check of the sign-off and of the project passes on release 1.1's layouts.
-Nothing of release 1.1 is open. The weaknesses below are margins and models that a later build can improve.
+Release 1.2, a power and area recovery at the top, is in progress; its record is runs/release-1.2.rst. Its
+targets, measured at the top against release 1.1: power at TT in the workload at most 55.8 mW (57.8 mW, an
+estimate), cell area at most 9,000 um2 (9,356.0 um2), hold buffers over all stages at most 1,635 (3,271), no more
+SLVT cells than release 1.1's 3,507, and every limit of release 1.1 met. The power and cell area are goals in
+signoff/cfe_top.toml, so `signoff run` fails the top on them until they are met; release 1.1's layouts miss
+both.
+
+| change | state |
+|---|---|
+| SRAM clock pins 30 ps ahead of the top's registers at SS | in route-10 and route-11: SRAM-input hold buffers 2,084 to 1,105 (route-10) |
+| no shift-mode hold at `rx_data` and `rx_ctrl` | in route-10 and route-11: shift-stage hold buffers 435 to 83 (route-10) |
+| nets of over 32 loads split at global route | in route-10 and route-11 |
+| recovery stage after the ECO (SLVT to LVT off the critical paths) | in route-11; 716 cells on release 1.1's routed top (scratch) |
+| clock gates on the counters, configuration, link table, port keys and bank registers | written and passing the bench at RTL, withdrawn: the tree stage balanced them only past the 350 ps insertion limit |
+| power recovery at global route | tried in route-10 and turned off: it left 35 slew and capacitance misses after routing |
+
+The sign-off has not run on either build, so every figure of release 1.2 so far is the flow's own, on estimated
+or extracted parasitics. signoff/pending is empty.
 
 ## Known weaknesses
 
@@ -87,6 +103,13 @@ runs/port-mutants.rst.
 - The extra hold margin of 15 ps on the top's core outputs is a flow allowance for flat timing, not derived per corner.
 - `duplicates` finds two loops that repeat in shape only (scripts/estimate_compare.tcl and scripts/wire_rc.tcl, scripts/capture_report.tcl and scripts/capture_skew.tcl), and the verdict lines of scripts/capture_skew.tcl and scripts/clock_insertion.tcl.
 - Every figure that rests on the SRAMs' abstract models is an estimate.
+- The global-route estimate gives the clock trunks' wide-spaced nets 1.4 times their extracted capacitance, so
+  global route sees clock skew that the routed tree does not have and adds hold buffers for it (249 on core_clk
+  register paths in route-10).
+- The flow keeps three settings that the top leaves off, each with the trial that turned it off: delay-cell
+  balancing pads, a cap on a clock gate's registers, and power recovery at global route.
+- `duplicates` also finds the set-up of flow/recover.tcl repeating that of flow/eco.tcl (the extraction read at
+  both corners, the worst-slack procedure).
 
 ## Building and testing
 
