@@ -136,6 +136,9 @@ route-9 (no new gates)                 284         2             293.2 ps       
 the same, two passes of net splits     366         2             327.7 ps        215.6 ps           353.7 ps
 15 gates, parts unlimited, two passes  362         2             322.5 ps        215.5 ps           352.5 ps
 15 gates, regional gate trees          362         10            296.1 ps        in the groups      394.3 ps
+the same, regional roots at the centre 362         10            284.4 ps        in the groups      311.6 ps
+the same, late gates moved to the hub  362         10            284.4 ps        in the groups      319.9 ps
+gates aimed at the free registers      362         10            214.3 ps        214.3 ps           696.2 ps
 =====================================  ==========  ============  ==============  =================  =================
 
 The top registers' figure is the mean arrival at SS that the tree stage aims the registers below the hub at.
@@ -145,7 +148,12 @@ route-9). Every gate then arrives later, the balancing target (the 0.9 quantile 
 free registers are padded up to it, past the 350 ps limit. Limiting the splits to two passes kept the hub at two
 loads but left the target at 322.5 to 327.7 ps. Regional gate trees of 160 pins brought the target back to 296.1 ps, but
 the gates farthest from the hub arrived up to 360 ps and their leaves up to 462 ps. Feeding the gate tree from the
-trunk ahead of the hub left the SRAM pins at 518 to 542 ps, since the script takes their feeds below the hub. The gates are therefore
+trunk ahead of the hub left the SRAM pins at 518 to 542 ps, since the script takes their feeds below the hub.
+Regional trees whose roots all stand at the centre of the gates came closest: the registers' mean was 311.6 ps,
+as in route-9, but the latest register stood at 360.3 ps at SS, with 1,519 hold buffers and setup at +18.2 ps
+after the tree stage. Moving the four latest gates to the hub net and padding them down left a free-tree leaf at
+356.9 ps. Aiming every gate at the free registers (214.3 ps) moved 355 gates to the hub net, whose load then put
+them at 291.6 to 880.3 ps. These trials ran on scratch copies of the flow scripts, none of which landed. The gates are therefore
 withdrawn from route-10 (c410a8d), whose RTL is release 1.1's.
 
 Delay-cell pads
