@@ -122,8 +122,9 @@ put 57 buffers in the shift stage against 435.
 Clock gates
 ~~~~~~~~~~~
 
-Gates on the register groups above were written with the existing wrapper (f9eb396, 9bad805). Every bench run
-passed at RTL (12 of 12) and CI passed with them (c80b1ad: the top's mutants and coverage included). The tree
+Gates on the register groups above were written with the existing wrapper (f9eb396, 9bad805). The bench's 12 runs
+passed at RTL with both sets of gates, and CI passed with the 45 gates (c80b1ad: the top's mutants and coverage
+included). The tree
 stage could not balance them within the insertion limit:
 
 =====================================  ==========  ============  ==============  =================  =================
@@ -136,8 +137,8 @@ route-9 (no new gates)                 284         2             293.2 ps       
 the same, two passes of net splits     366         2             327.7 ps        215.6 ps           353.7 ps
 15 gates, parts unlimited, two passes  362         2             322.5 ps        215.5 ps           352.5 ps
 15 gates, regional gate trees          362         10            296.1 ps        in the groups      394.3 ps
-the same, regional roots at the centre 362         10            284.4 ps        in the groups      311.6 ps
-the same, late gates moved to the hub  362         10            284.4 ps        in the groups      319.9 ps
+regional roots at the centre           362         10            284.4 ps        in the groups      311.6 ps
+late gates moved to the hub            362         10            284.4 ps        in the groups      319.9 ps
 gates aimed at the free registers      362         10            214.3 ps        214.3 ps           696.2 ps
 =====================================  ==========  ============  ==============  =================  =================
 
@@ -232,3 +233,57 @@ answer an estimate, not the routed tree.
 The global route's power recovery caused the detailed route's misses: the downsized drivers broke the slew
 limit once routed, and the ECO, which swaps flavours only, could not mend 35 of them. Route-10 was not signed
 off. The recovery at global route is off from ab20dd6 on.
+
+Route-11 (ab20dd6)
+------------------
+
+Route-10's database from its global route on, without the global route's power recovery, and with the recovery
+stage's check taken against where the ECO leaves the top. The tree stage and the shift-mode hold are route-10's.
+
+=======================  ==========================  ================================================
+stage                    core_clk setup / hold (ps)  notes
+=======================  ==========================  ================================================
+global route             +28.7 / +9.4                555 hold buffers, 0 overflow
+detailed route           +4.2 / +3.7                 0 routing violations; 92 slew and capacitance
+                                                     misses
+ECO                      +31.1 / +7.5                431 cells to SLVT (512 in route-9), 229 slower,
+                                                     no misses left
+recovery stage           +15.6 / +7.5                756 cells back to LVT, SLVT cells 3,680 to 2,924
+=======================  ==========================  ================================================
+
+Detailed route cost 24.5 ps of setup against global route, against 50.5 ps in route-9: the fanout limit of 32
+at global route halved the loss. The routed top has 9,315.1 um2 of cells (9,356.0 in release 1.1), 2,197 hold
+buffers (160.2 um2, against 3,271 and 238.5 um2), 952 balancing pads and 2,924 SLVT cells (3,507).
+
+``signoff run signoff/cfe_top.toml --only power,slack,electrical`` on route-11 (its own output folder) gave::
+
+    PASS  electrical   13 of 13 items passed, 99 s
+    PASS  slack        42 of 42 items passed, 100 s
+    PASS  power        8 of 8 items passed, 167 s
+    figures: power_mw=42.411 period_ns=0.941 setup_slack_ns=0.015595 hold_slack_ns=0.008569
+    SIGNOFF PARTIAL cfe_top (not signed off): 3 passed; ...
+
+That scratch build had no partition sign-off report beside it, so its power leaves out the partitions' 15.285 mW:
+with them the top reads 57.70 mW (estimate), against 57.80 mW in release 1.1. The top's own cells take 19.395 mW
+(clock network 10.187, registers 7.014, combinational 2.194, leakage 0.221), against 19.500 mW. Without the clock
+gates, route-11 saves 0.1 mW.
+
+Targets against route-11
+------------------------
+
+====================================  ==============  ===============  ===========================================
+figure                                release 1.1     route-11         state
+====================================  ==============  ===============  ===========================================
+power at TT in the workload           57.8 mW         57.7 mW          missed: the clock gates that carry the
+                                                                       saving are not in the build
+cell area                             9,356.0 um2     9,315.1 um2      missed
+hold buffers over all stages          3,271           2,197            missed (1,559, 83 and 555 by stage)
+SLVT cells in the top                 3,507           2,924            met
+setup and hold at the top (sign-off)  +27.8, +8.8 ps  +15.6, +8.6 ps   met (partial run: slack, electrical, power)
+====================================  ==============  ===============  ===========================================
+
+Route-11 is the first of the three attempts that the targets allow. The full sign-off, the project's checks and
+the hand-off targets have not run on it. What the next build needs: a clock structure that takes the gates (the
+regional gate trees came within 10 ps of the insertion limit), global-route clock estimates that do not add hold
+buffers for skew the routed tree lacks (249 in route-10), and an area saving, which neither the gates (their
+registers keep their load logic) nor the hold buffers (78 um2) give in the needed measure.

@@ -72,13 +72,15 @@ both.
 |---|---|
 | SRAM clock pins 30 ps ahead of the top's registers at SS | in route-10 and route-11: SRAM-input hold buffers 2,084 to 1,105 (route-10) |
 | no shift-mode hold at `rx_data` and `rx_ctrl` | in route-10 and route-11: shift-stage hold buffers 435 to 83 (route-10) |
-| nets of over 32 loads split at global route | in route-10 and route-11 |
-| recovery stage after the ECO (SLVT to LVT off the critical paths) | in route-11; 716 cells on release 1.1's routed top (scratch) |
+| nets of over 32 loads split at global route | in route-10 and route-11: detailed route cost 24.5 ps of setup in route-11 against 50.5 in route-9 |
+| recovery stage after the ECO (SLVT to LVT off the critical paths) | in route-11: 756 cells, SLVT cells 3,680 to 2,924 |
 | clock gates on the counters, configuration, link table, port keys and bank registers | written and passing the bench at RTL, withdrawn: the tree stage balanced them only past the 350 ps insertion limit |
 | power recovery at global route | tried in route-10 and turned off: it left 35 slew and capacitance misses after routing |
 
-The sign-off has not run on either build, so every figure of release 1.2 so far is the flow's own, on estimated
-or extracted parasitics. signoff/pending is empty.
+Route-11 (ab20dd6), the best build so far, against the targets: 57.70 mW (estimate; partial sign-off of power,
+slack and electrical), 9,315.1 um2, 2,197 hold buffers and 2,924 SLVT cells, with setup +15.6 ps and hold +8.6 ps
+at sign-off. Only the SLVT target is met. The full sign-off, the project's checks and the hand-off targets have
+not run on it. signoff/pending is empty.
 
 ## Known weaknesses
 

@@ -53,6 +53,7 @@
 | release 1.2 gate trials 1 to 3 | f9eb396 and drafts of 9bad805 (project build, stopped) | cfe_top | clock tree (stopped: registers' mean 353.7 to 408 ps at SS against the 350 ps limit) | | | | | not run | | |
 | release 1.2 gate trials 4 to 8 | 9bad805 with scratch copies of the tree scripts | cfe_top | clock tree (registers' mean 311.6 to 696.2 ps; best: latest register 360.3 ps) | +18.2 (best, tree) | | -1.6 | | not run | | |
 | route-10 | c410a8d | cfe_top | ECO (recovery stage stopped: the ECO left 35 slew and capacitance misses and +6.1 ps); not signed off | +6.1 (ECO) | 0 | +6.2 | 0 | 0 router | | |
+| route-11 | ab20dd6 (route-10's database from its global route) | cfe_top | GDS; partial sign-off (power, slack, electrical PASS: setup +15.6 ps, hold +8.6 ps, 57.70 mW with the partitions, estimate); full sign-off not run | +15.6 | 0 | +8.6 | 0 | 0 router | 9,315.1 | |
 
 The cell area is the standard-cell area of the placed or routed layout, macros left out. The cells
 placed are given where the run's record holds them.
