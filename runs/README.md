@@ -51,7 +51,7 @@
 | release 1.1 hand-off on its own build | 762492c, after its make signoff | both | stopped at the top's views to land within the session; the same targets passed on a byte copy of that build (release-1.1.rst) | | | | | | | |
 | release 1.2 trial, SRAM advance 40 ps | draft of f9eb396 on route-9's placement (scratch) | cfe_top | shift-mode hold (tree stage +29.6 ps, 1,210 and 57 hold buffers; SRAM pins 82.7 ps before the latest register, over the skew limit) | +29.6 (tree) | 0 | +8.1 | | not run | | |
 | release 1.2 gate trials 1 to 3 | f9eb396 and drafts of 9bad805 (project build, stopped) | cfe_top | clock tree (stopped: registers' mean 353.7 to 408 ps at SS against the 350 ps limit) | | | | | not run | | |
-| release 1.2 gate trials 4 to 8 | 9bad805 with scratch copies of the tree scripts | cfe_top | clock tree (registers' mean 311.6 to 696.2 ps; best: latest register 360.3 ps) | +18.2 (best, tree) | | -1.6 | | not run | | |
+| release 1.2 gate trials 4 to 10 | 9bad805 with scratch copies of the tree scripts | cfe_top | clock tree (registers' mean 311.6 to 696.2 ps; best: latest register 360.3 ps) | +18.2 (best, tree) | | -1.6 | | not run | | |
 | route-10 | c410a8d | cfe_top | ECO (recovery stage stopped: the ECO left 35 slew and capacitance misses and +6.1 ps); not signed off | +6.1 (ECO) | 0 | +6.2 | 0 | 0 router | | |
 | route-11 | ab20dd6 (route-10's database from its global route) | cfe_top | GDS; partial sign-off (power, slack, electrical PASS: setup +15.6 ps, hold +8.6 ps, 57.70 mW with the partitions, estimate); full sign-off not run | +15.6 | 0 | +8.6 | 0 | 0 router | 9,315.1 | |
 
