@@ -7,7 +7,7 @@ matches its stream, stamps its arrival time, strips the headers, reorders the fr
 reaches it over AHB-Lite. It is built in ASAP7 at a 1.0625 GHz core clock, in two levels: the port partition
 `cfe_port`, hardened once and placed four times, and the top `cfe_top` with ten SRAMs.
 
-![cfe_top routed, with its four cfe_port partitions along the south edge](runs/cfe_top_route.png)
+![cfe_top routed (route-11, ab20dd6), with its four cfe_port partitions along the south edge](runs/cfe_top_route.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and integration notes in [doc/integration.rst](doc/integration.rst).
@@ -65,7 +65,7 @@ Release 1.2, a power and area recovery at the top, is in progress; its record is
 targets, measured at the top against release 1.1: power at TT in the workload at most 55.8 mW (57.8 mW, an
 estimate), cell area at most 9,000 um2 (9,356.0 um2), hold buffers over all stages at most 1,635 (3,271), no more
 SLVT cells than release 1.1's 3,507, and every limit of release 1.1 met. The power and cell area are goals in
-signoff/cfe_top.toml, so `signoff run` fails the top on them until they are met; release 1.1's layouts miss
+signoff/cfe_top.toml, and each miss stands in signoff/pending until it is met; release 1.1's layouts miss
 both.
 
 | change | state |
@@ -80,7 +80,8 @@ both.
 Route-11 (ab20dd6), the best build so far, against the targets: 57.70 mW (estimate; partial sign-off of power,
 slack and electrical), 9,315.1 um2, 2,197 hold buffers and 2,924 SLVT cells, with setup +15.6 ps and hold +8.6 ps
 at sign-off. Only the SLVT target is met. The full sign-off, the project's checks and the hand-off targets have
-not run on it. signoff/pending is empty.
+not run on it. signoff/pending lists the three missed targets with route-11's figures: the power and cell-area
+goals, and the hold buffers as the project's own row. Each has had one of its three attempts.
 
 ## Known weaknesses
 
