@@ -9,7 +9,8 @@ Targets
 -------
 
 Measured at the top in one clean ``make signoff`` of the release commit, against release 1.1's clean run. The
-power and the cell area are goals in signoff/cfe_top.toml, so the sign-off judges them.
+power and the cell area are goals in signoff/cfe_top.toml, so the sign-off judges them. Each missed target
+stands in signoff/pending with route-11's figure.
 
 ============================================  ===================  ======================================
 figure                                        release 1.1          release 1.2
