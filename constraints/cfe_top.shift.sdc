@@ -59,10 +59,9 @@ foreach port {0 1 2 3} {
 # falling-edge flop carries nothing. The scan shift simulation drives random data on these pins through the shift
 # and checks every bit read out of the chain, which would fail if a D input were loaded.
 set_false_path -setup -from [get_ports {rx_data*[*] rx_ctrl*[*]}] -fall_to $rx_clocks
-# For the same reason their hold is not timed on either edge. Timed against the shift budget's minimum of 0 at the
-# pin, these paths took five hold buffers a pin at the top (360 in release 1.1), which also lengthened the
-# functional capture paths. The rx chains' scan_in pins keep their hold check, since they feed SI.
-set_false_path -hold -from [get_ports {rx_data*[*] rx_ctrl*[*]}]
+# Their hold stays timed on both edges against the shift budget's minimum of 0 at the pin, which the specification
+# sets for every port in shift, since the sign-off keeps the hold check of every clocked port: with it cut, the
+# check 'constrained' failed on these 72 ports (route-12 trial a).
 
 # Core domain ports
 # Shift budgets count from the registers' mean clock arrival, as the functional ones do.

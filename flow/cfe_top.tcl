@@ -134,6 +134,8 @@ set max_fanout 64
 # worse than the block alone.
 set setup_margin 30
 set hold_margin 10
+# Hold repair may take the kit's delay cells (flow/setup.tcl, repair_hold).
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # The core outputs keep 15 ps of hold beyond the margin in every repair. Their budgets count from the registers'
 # mean arrival, and the registers that the top sees are its own: flat, with the partitions' registers about 30 ps
 # later among them, the mean moved later, and out_data[8] missed hold by 0.5 ps at FF in the shift mode while

@@ -375,6 +375,7 @@ proc nearest {nets x y} {
 # pins from 9 ps early to 9.8 ps late (route-6), and the small SLVT pad alone, at about 19 ps before a partition
 # pin, left two of them 9.2 and 10.2 ps late.
 set pad_count 0
+set pads_behind 0
 proc mean_arrival {iterms} {
   set arrivals {}
   foreach iterm $iterms {
@@ -396,6 +397,22 @@ proc mean_arrival {iterms} {
 if {![info exists delay_pads]} {
   set delay_pads {}
 }
+# Pads behind a gate
+# A pad in front of a clock gate switches in every cycle, one behind it only while the gate is open: in release
+# 1.1's top the 453 pads in front of gates took 1.36 mW and the 103 behind them 0.015 mW (route-11's power table
+# at TT in the workload). A level may give the least setup slack at SS, in ps, that a gate's enable must keep for
+# the gate's next pad to go behind it, between its output and its tree. That pad then no longer delays the gate's
+# own clock pin, so the enable loses the pad's delay from its slack. Empty: every pad goes in front, as before.
+if {![info exists pads_after_gates]} {
+  set pads_after_gates ""
+}
+proc enable_slack {gate} {
+  set pin [sta::find_pin "[$gate getName]/ENA"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return ""
+  }
+  return [get_property $pin slack_max]
+}
 set trim_masters {}
 foreach size {2 3 4 5} {
   foreach flavour {SL L R} {
@@ -403,7 +420,7 @@ foreach size {2 3 4 5} {
   }
 }
 proc balance {label groups {target ""} {fine 0} {trim 0}} {
-  global design pad_count balance_quantile trim_masters delay_pads
+  global design pad_count balance_quantile trim_masters delay_pads pads_after_gates
   set tolerance [expr {$fine ? 6 : 12}]
   set pads {}
   for {set round 1} {$round <= 6} {incr round} {
@@ -433,9 +450,24 @@ proc balance {label groups {target ""} {fine 0} {trim 0}} {
           break
         }
       }
-      set pad_net [clock_buffer $pad clock_pad_[incr pad_count] $x $y [[lindex $iterms 0] getNet]]
-      foreach iterm $iterms {
-        reconnect $iterm $pad_net
+      set gate [[lindex $iterms 0] getInst]
+      if {$pads_after_gates ne "" && [llength $iterms] == 1 && [string match ICG* [[$gate getMaster] getName]] &&
+          [set slack [enable_slack $gate]] ne "" && $slack >= $pads_after_gates} {
+        # Behind the gate: the pad takes over the loads of the gate's output
+        set output [[$gate findITerm GCLK] getNet]
+        set loads [lsearch -all -inline -not -exact [lmap iterm [$output getITerms] {
+          expr {[$iterm isInputSignal] ? $iterm : ""}
+        }] ""]
+        set pad_net [clock_buffer $pad clock_pad_[incr pad_count] $x $y $output]
+        foreach iterm $loads {
+          reconnect $iterm $pad_net
+        }
+        incr ::pads_behind
+      } else {
+        set pad_net [clock_buffer $pad clock_pad_[incr pad_count] $x $y [[lindex $iterms 0] getNet]]
+        foreach iterm $iterms {
+          reconnect $iterm $pad_net
+        }
       }
       dict lappend pads $name [[$pad_net getFirstOutput] getInst]
     }
@@ -478,7 +510,7 @@ foreach root [lsort -unique [dict values $gates]] {
   }
   balance [$root getName] $groups
 }
-puts "$design: $pad_count balancing buffers"
+puts "$design: $pad_count balancing buffers, $pads_behind of them behind their gates"
 
 # Drive the capture row from a spine buffer at its middle
 # The buffer sits one row above the capture rows, under the rx_clk pin, and the flops of both edges hang on
@@ -599,7 +631,7 @@ report_clock_latency -scenes fast
 # The next stage repairs hold in the shift mode.
 repair_electrical -max_utilization $repair_utilization
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

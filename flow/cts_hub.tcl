@@ -19,6 +19,10 @@ set sram_clock_advance 30.0
 # top's 949 BUFx4 and BUFx2 pads took 2.4 mW of its 19.5 mW; a hold buffer's cell switches about a sixth of a
 # BUFx4's internal energy for twice its delay.
 set delay_pads {}
+# A gate's next pad goes behind it while its enable keeps this much setup slack at SS, in ps: the level's 30 ps
+# setup margin and about 40 ps for the pad. 237 of route-11's 284 gates had pads in front, and the enable of all
+# but five of them kept 75 ps or more (tree stage, placement estimates).
+set pads_after_gates 70.0
 
 # Carry a clock net to a point through repeaters at most 80 um apart
 # The repeaters run down from the net's driver and then across, as the trunk is routed. At 60 um apart the latest

@@ -131,7 +131,7 @@ for {set round 1} {$round <= 3} {incr round} {
   incr overflow [route_incremental $build/reports/grt_congestion_repair.rpt]
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold -hold_margin $hold_margin
   global_route -start_incremental
   detailed_placement
   incr overflow [route_incremental $build/reports/grt_congestion_timing.rpt]
@@ -147,7 +147,7 @@ for {set round 1} {$round <= 3} {incr round} {
 if {[info exists recover_power_percent]} {
   set full_routes 0
   repair_timing -recover_power $recover_power_percent -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold -hold_margin $hold_margin
   global_route -start_incremental
   detailed_placement
   incr overflow [route_incremental $build/reports/grt_congestion_recover.rpt]

@@ -30,7 +30,7 @@ proc report_hold {when} {
 report_hold before
 
 # Repair, legalize and check
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+repair_hold -hold_margin $hold_margin -max_utilization $repair_utilization
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
