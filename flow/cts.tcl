@@ -419,9 +419,11 @@ foreach size {2 3 4 5} {
     lappend trim_masters BUFx${size}_ASAP7_75t_$flavour
   }
 }
-proc balance {label groups {target ""} {fine 0} {trim 0}} {
+proc balance {label groups {target ""} {fine 0} {trim 0} {tolerance ""}} {
   global design pad_count balance_quantile trim_masters delay_pads pads_after_gates
-  set tolerance [expr {$fine ? 6 : 12}]
+  if {$tolerance eq ""} {
+    set tolerance [expr {$fine ? 6 : 12}]
+  }
   set pads {}
   for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement

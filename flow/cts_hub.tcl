@@ -23,6 +23,13 @@ set delay_pads {}
 # setup margin and about 40 ps for the pad. 237 of route-11's 284 gates had pads in front, and the enable of all
 # but five of them kept 75 ps or more (tree stage, placement estimates).
 set pads_after_gates 70.0
+# Early leaves below the hub are lifted to within this many ps of the top's register mean at SS. The lift was
+# set at 6 ps when the earliest leaf set the skew across the hierarchy (route-6). The SRAM pins now stand 30 ps
+# before the mean, so a leaf up to 12 ps early widens neither skew limit's measure. On route-10's placement, 12 ps
+# took the lift's pads from 470 to 264, each of them switching in every cycle, the tree stage's hold buffers from
+# 857 to 785, and the registers' mean and latest arrival from 310.8 and 343.4 ps to 308.0 and 338.7 ps at SS
+# (tree stage, placement estimates).
+set leaf_lift_tolerance 12.0
 
 # Carry a clock net to a point through repeaters at most 80 um apart
 # The repeaters run down from the net's driver and then across, as the trunk is routed. At 60 um apart the latest

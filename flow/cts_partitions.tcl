@@ -22,8 +22,9 @@ if {$internal eq ""} {
 # Lift the top's early leaves
 # The tree builder's leaves reached the top's registers from 266.0 to 320.0 ps at SS (route-6, flat), and the
 # earliest of them set the skew across the hierarchy against the partitions' latest registers (104.6 ps against
-# 100). Each leaf of registers below the hub that arrives more than 6 ps before the top's mean gets pads in front
-# of its buffer. With 12 ps, the earliest leaf stayed 12 ps before the mean at the tree stage. Every buffer net
+# 100). Each leaf of registers below the hub that arrives more than a tolerance before the top's mean gets pads in
+# front of its buffer: 6 ps unless the level sets $leaf_lift_tolerance. With 12 ps, the earliest leaf stayed 12 ps
+# before the mean at the tree stage. Every buffer net
 # below the hub whose loads are all registers counts as a leaf, the copies of split drivers among them: with the
 # tree builder's own nets alone, the registers on copies were left out and arrived from 262.9 ps, 42 ps before
 # the mean of 305.4 ps at SS (a trial tree stage on route-7's placement with the far-load repeaters 80 um apart,
@@ -59,8 +60,11 @@ foreach net [lindex [tree_below $hub_net] 0] {
 }
 set hub_input [[[$hub_net getFirstOutput] getInst] findITerm A]
 estimate_parasitics -placement
+if {![info exists leaf_lift_tolerance]} {
+  set leaf_lift_tolerance 6
+}
 set before $pad_count
-balance "top leaves" $leaves [mean_arrival [list $hub_input]] 1
+balance "top leaves" $leaves [mean_arrival [list $hub_input]] 1 0 $leaf_lift_tolerance
 puts "$design: [expr {$pad_count - $before}] pads lift the early ones of [dict size $leaves] leaves below the hub"
 
 # Run a trunk from the pin's buffer to each partition pin, beside the hub
