@@ -822,6 +822,27 @@ between builds. A trial of the tree stage on release 1.1's placement at X = 40 p
 pins 261.2 to 280.4 ps at SS against a latest register of 343.9 ps (82.7 ps apart, over the
 limit), and cut the tree stage's hold buffers from 2,474 to 1,210.
 
+Balancing pads and hold cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's tree brings its groups together with buffer pads: the registers behind each clock gate,
+the early leaves, and each SRAM and partition pin. A pad switches whenever the net ahead of it
+does, so its place decides its power. In route-11's layout the 453 pads ahead of gates took
+1.362 mW at TT in the workload, the 396 ahead of leaves and macro pins 1.015 mW, and the 103
+behind gates 0.015 mW (``make power-breakdown`` on its partial sign-off, an estimate).
+
+- A gate's next pad goes behind the gate, between its output and its registers' tree, while the
+  gate's enable keeps 70 ps of setup slack at SS: the 30 ps setup margin and about 40 ps for the
+  pad, since the pad no longer delays the gate's own clock pin. Otherwise it goes ahead of the
+  gate, as before.
+- The leaves below the hub are lifted to within 12 ps of the top's register mean at SS. The lift
+  was 6 ps when the earliest leaf set the skew across the hierarchy. The SRAM pins now stand
+  30 ps before the mean, so they, not the leaves, set both skew figures.
+
+Hold repair at the top may take the kit's delay cells HB1xp67 to HB4xp67, which the platform
+bars from every other repair. It takes HB4xp67, 28.6 ps at FF for 0.102 um2, 2.6 times the delay
+of a BUFx2 for 1.4 times its area, so a path needs fewer cells.
+
 Clock slew and the rx spine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -29,6 +29,7 @@ TOKEN = re.compile(r"\s*(?:\\(\S+)|([A-Za-z_][\w$]*(?:\[\d+\])?)|(\[\d+:\d+\])|(
                    re.I)
 ACTIVITY = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}')
 ANONYMOUS = re.compile(r"_\d+_")
+PAD = re.compile(r"clock_pad_\d+")
 TOLERANCE_PCT = 0.5
 
 
@@ -306,6 +307,30 @@ def main():
                      f"{show(row['buffers'])} {show(total)} {100 * total / own:6.1f}%")
     lines += ["", "Buffers are the hold and repair buffers within the combinational power. The top level's clock is",
               "the tree above the leaves that serves more than one unit."]
+
+    # Sum the balancing pads by their place in the tree
+    # A pad behind a gate switches only while the gate is open, one ahead of a gate or of a leaf in every cycle.
+    def place_of(name):
+        node = parent.get(name)
+        while node in clock_cells:
+            if kinds[node] == "gate":
+                return "behind a gate"
+            node = parent.get(node)
+        while True:
+            nexts = [load for net in outputs[name] for load, _ in loads[net]]
+            if len(nexts) == 1 and PAD.fullmatch(nexts[0]):
+                name = nexts[0]
+                continue
+            return "ahead of a gate" if any(kinds[load] == "gate" for load in nexts) else "elsewhere"
+    pads = collections.defaultdict(lambda: [0, 0.0])
+    for name in clock_cells:
+        if PAD.fullmatch(name):
+            pads[place_of(name)][0] += 1
+            pads[place_of(name)][1] += power[name][4]
+    lines += ["", "Balancing pads (clock_pad_*) by their place in the tree; elsewhere is ahead of a leaf, an SRAM or a",
+              "partition pin", "", f"{'place':20s} {'pads':>6s} {'mW':>10s}"]
+    for label in ("ahead of a gate", "behind a gate", "elsewhere"):
+        lines.append(f"{label:20s} {pads[label][0]:6d} {show(pads[label][1])}")
 
     # Write the register groups
     registers = collections.defaultdict(list)
