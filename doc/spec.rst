@@ -578,11 +578,12 @@ the registers' mean clock arrival. While ``scan_en`` is high each capture flop l
 input, so the half-cycle paths from ``rx_data`` and ``rx_ctrl`` to the falling-edge capture flops
 carry nothing and are excluded from setup with ``set_false_path -setup``. The scan shift
 simulation backs this exclusion: it drives random data on every functional input through the
-shift, and any capture flop that loaded its D input would corrupt the chain's output. For the same
-reason the top does not time hold from these pins in the shift mode. Timed against the shift
-budget's minimum input delay of 0 at the pin, they took five hold buffers a pin in release 1.1
-(360 in all), which also lengthened the functional capture paths. The rx chains' ``scan_in``
-pins feed SI and keep their hold check. With
+shift, and any capture flop that loaded its D input would corrupt the chain's output. Hold from
+these pins stays timed in the shift mode, against the budget's minimum input delay of 0 at the
+pin, since the sign-off keeps the hold check of every clocked port. The partitions clock their
+capture flops through the rx spines, about 140 ps after the pin at SS, so these paths need hold
+delay at the top: five BUFx2 a pin in release 1.1 (361 in all), about two HB4xp67 a pin from
+route-12 on (144). With
 ``test_mode`` high the reset pins drive the register resets directly, so they are bounded by one
 shift period and have no removal check.
 

@@ -3,14 +3,15 @@ Release 1.2: power and area recovery at the top
 
 Release 1.2 takes back power and area that release 1.1's top spent in its implementation, with the function, the
 outlines, the partition's layout and every limit unchanged. Release 1.2 has not been cut yet. This record holds
-release 1.1's figures, the changes so far with the trial that judged each, and the route-10 build.
+release 1.1's figures, the changes so far with the trial that judged each, and the builds route-10 to route-13.
+Route-11 was the first of the three attempts that the targets allow, route-12 and route-13 the second.
 
 Targets
 -------
 
 Measured at the top in one clean ``make signoff`` of the release commit, against release 1.1's clean run. The
 power and the cell area are goals in signoff/cfe_top.toml, so the sign-off judges them. Each missed target
-stands in signoff/pending with route-11's figure.
+stands in signoff/pending with its best build's figure.
 
 ============================================  ===================  ======================================
 figure                                        release 1.1          release 1.2
@@ -116,9 +117,15 @@ so the advance is 30 ps, as the specification's section on clock trees derives.
 Shift-mode hold at the rx pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The shift mode no longer times hold from ``rx_data`` and ``rx_ctrl`` (constraints/cfe_top.shift.sdc). Every
-capture flop loads SI in shift, so those paths carry nothing, as their setup already did not. The same trial
-put 57 buffers in the shift stage against 435.
+Route-10 and route-11 did not time hold from ``rx_data`` and ``rx_ctrl`` in the shift mode
+(constraints/cfe_top.shift.sdc), since every capture flop loads SI in shift, and the shift stage then took 57 to
+83 buffers against 435. The sign-off keeps the hold check of every clocked port: its check ``constrained``
+failed on these 72 ports in route-12 trial a, the first full sign-off of a build with the change (route-11's
+partial run had left that check out). The specification gives every port a minimum input delay of 0 in shift,
+so the hold check stands again from route-12 on, and the shift stage repairs it. Where those buffers come from
+is unchanged: the partitions' capture flops are clocked through their rx spines about 140 ps after the pin,
+against data that the budget lets change at the pin's edge. No change to the scan or clock structure that removes
+them was found within the specification's shift budget; the delay cells below make them fewer.
 
 Clock gates
 ~~~~~~~~~~~
@@ -288,3 +295,212 @@ the hand-off targets have not run on it. What the next build needs: a clock stru
 regional gate trees came within 10 ps of the insertion limit), global-route clock estimates that do not add hold
 buffers for skew the routed tree lacks (249 in route-10), and an area saving, which neither the gates (their
 registers keep their load logic) nor the hold buffers (78 um2) give in the needed measure.
+
+Second attempt: route-12 and route-13
+-------------------------------------
+
+Where route-11's clock power and cell area went
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` now counts the balancing pads by their place in the tree (cfee5ad). On route-11's
+partial sign-off:
+
+====================  ======  ========
+place                 pads    mW
+====================  ======  ========
+ahead of a gate       453     1.362
+behind a gate         103     0.015
+elsewhere             396     1.015
+====================  ======  ========
+
+A pad behind a gate switches only while the gate is open. Elsewhere means ahead of a leaf of registers (the lift
+of early leaves) or of an SRAM or partition pin. In a scratch session on route-11's tree stage (placement
+estimates), 237 of the 284 gates had 460 pads ahead of them, and the enables of 227 of those gates kept 75 ps or
+more of setup slack at SS, 233 of them 50 ps or more.
+
+The cell area by group, from the cell outlines in a scratch session on route-11's routed database:
+
+=========================================  =======  ==========
+group                                      cells    um2
+=========================================  =======  ==========
+registers (nearly all SDFHx1, 0.3645 um2)  11,621   4,235.9
+logic                                      29,455   3,076.4
+repair buffers (place, wire, load_slew,    7,028    996.3
+fanout, rebuffer and others)
+clock buffers                              1,530    402.4
+inverters                                  5,665    253.0
+hold buffers                               2,197    160.2
+balancing pads                             952      84.5
+clock gates                                284      78.7
+port buffers                               259      27.8
+total                                               9,315.1
+=========================================  =======  ==========
+
+Of the logic, 5,891 NAND2x1 (515.3 um2) and 3,766 OA211x2 (439.3 um2) are mostly the hold-their-value logic of
+the registers that no gate serves. A cell-area cut of 315 um2 is not in the hold buffers (160 um2 in all) nor in
+the pads (85 um2); the one group of that size that a change of this release can reach is the registers' own load
+logic, which clock gates could replace where the registers have a reset of the gate's domain (the review's
+finding keeps it in the registers without one).
+
+Changes
+~~~~~~~
+
+- **Pads behind the gates** (764d114, flow/cts.tcl with the top's setting in flow/cts_hub.tcl). Where the tree
+  stage delays a gate's registers, its next pad goes between the gate's output and its tree while the gate's
+  enable keeps 70 ps of setup slack at SS, the level's 30 ps setup margin and about 40 ps for the pad. Otherwise
+  it goes ahead of the gate as before. The partition keeps its pads ahead of its gates, so its layout is unchanged.
+- **Delay cells for hold repair** (764d114, flow/corners.tcl and flow/cfe_top.tcl). The platform bars every cell
+  named ``*xp*`` and so the kit's delay cells, and hold repair strung BUFx2 cells of 11 ps at FF. The top frees
+  HB1xp67 to HB4xp67 for hold repair alone; the repair takes HB4xp67, 28.6 ps at FF for 0.102 um2.
+- **Shift-mode hold at the rx pins timed again** (764d114), as described above.
+- **Early leaves lifted to 12 ps** (a19808a, flow/cts_partitions.tcl with the top's setting in
+  flow/cts_hub.tcl). The lift of early leaves below the hub stops 12 ps before the top's register mean instead of
+  6 ps. The 6 ps dated from route-6, when the earliest leaf set the skew across the hierarchy; the SRAM pins, 30 ps
+  ahead of the mean since route-10, now set both skew figures.
+
+The tree stage of a19808a wrote a layout byte-identical to the scratch trial that had judged the 12 ps
+(DEF compared), and that of 764d114's scripts one byte-identical to route-12's.
+
+Trials that did not land:
+
+- **Weaker leaf drivers instead of lift pads.** Each early leaf tried weaker drivers (BUFx12f in LVT, BUFx10,
+  BUFx8) before any pad. In a scratch session on route-11's tree stage a BUFx8 in LVT added 9 to 11 ps at SS
+  with 20 to 27 ps of clock slew, and a BUFx6f or smaller added no more. The first version read the arrivals
+  only up to each register's clock pin, which the timer had not updated after a swap, and changed no leaf; the
+  second timed each trial swap fully and had not finished the top's 1,097 leaves after 25 minutes of the tree
+  stage, so it was stopped. The 12 ps lift serves the same end.
+- **Route-12 trial a** (764d114's tree and hold repair with the shift-mode rx hold cut): routed, ECO and
+  recovery passed, and the full sign-off passed every check it reached but ``constrained`` (72 rx ports timed
+  for setup with hold cut) before it was stopped. Its power table put the top's own cells at 18.423 mW against
+  route-11's 19.395 mW, so 56.71 mW with the SRAMs' 23.0 mW and the partitions' 15.285 mW (estimate), with
+  1,275 hold buffers and 3,031 SLVT cells.
+- A ``make signoff`` of 9d79fcb begun as a release candidate at the start of this attempt stopped at the top's
+  tree stage and was not resumed, since route-12 supersedes 9d79fcb.
+
+Route-12 (764d114) and route-13 (a19808a)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both were built at 8 threads from route-10's placement, which the changes do not touch, in scratch copies of the
+build: the tree, shift and global-route stages by the stage scripts directly, the later stages by ``make``. The
+partition's layout is route-11's. Route-12 carries the pads behind the gates, the delay cells for hold repair and
+the shift-mode rx hold; route-13 adds the 12 ps lift.
+
+=======================  ===========================  ===========================  ===============================
+stage                    route-12 setup / hold (ps)   route-13 setup / hold (ps)   notes (route-12; route-13)
+=======================  ===========================  ===========================  ===============================
+clock tree               +30.5 / +6.9                 +30.3 / +8.2                 registers' mean 310.8 and
+                                                                                   308.0 ps at SS, latest 343.4
+                                                                                   and 338.7 ps; 347 of the gates'
+                                                                                   418 pads behind them in both
+shift-mode hold          (shift stage)                (shift stage)                182; 162 hold cells
+global route             +10.9 / +7.2                 +26.8 / +10.0                0 overflow in both
+detailed route           -4.5 / +5.2                  +7.2 / +2.6                  0 routing violations; 94 and 99
+                                                                                   slew and capacitance misses
+ECO                      +31.1 / +7.4                 +22.4 / +7.3                 671 and 530 cells to SLVT, 127
+                                                                                   and 121 slower; 24 misses left
+                                                                                   in route-12, none in route-13
+recovery stage           +16.0 / +7.4                 +15.6 / +7.3                 831 and 820 cells to LVT; SLVT
+                                                                                   cells 2,990 and 2,718
+=======================  ===========================  ===========================  ===============================
+
+``make hold-classes`` on each build's tree, shift and global-route databases:
+
+======================  =====================  =====================
+class                   route-12               route-13
+======================  =====================  =====================
+SRAM inputs             464, 23, 19            410, 4, 5
+scan links              323, 1, 110            310, 0, 160
+partition boundary      2, 144, 65             2, 144, 89
+core_clk registers      58, 1, 55              53, 1, 292
+hclk registers          10, 13, 1              10, 13, 1
+total                   857, 182, 250 (1,289)  785, 162, 547 (1,494)
+======================  =====================  =====================
+
+Every hold cell is an HB4xp67. The global route of route-13 added 292 buffers on core_clk register paths whose
+worst skew read a median +19.6 ps on global-route estimates; route-12's added 55. The two trees differ only in
+the lift, so most of that difference answers the global route's estimate of the clock (runs/release-1.2.rst,
+route-10), not the tree.
+
+A partial sign-off of each (its own output folder for route-12; ``--only
+power,slack,electrical,clocks,constrained,sdc,exceptions,corners,parasitics,size`` for route-13) gave::
+
+    route-12: FAIL  electrical   11 of 13 items passed
+                      fail slew/func/SS: 24 pins over; worst _60045_/B 0.3395 ns (at most 0.32)
+              FAIL  slack        41 of 42 items passed
+                      fail hold/shift/FF: -0.002856 ns (at least 0), rx_data1[0] to u_port1/rx_data[0]; 58 of 24682 endpoints miss, by 0.098 ns in all
+              PASS  power        8 of 8 items passed
+              figures: power_mw=56.723 period_ns=0.941 setup_slack_ns=0.016044 hold_slack_ns=-0.002856
+
+    route-13: PASS  size         2 of 2 items passed
+              PASS  electrical   13 of 13 items passed
+              PASS  parasitics   3 of 3 items passed
+              PASS  corners      11 of 11 items passed
+              FAIL  slack        41 of 42 items passed
+                      fail hold/shift/FF: -0.002856 ns (at least 0), rx_data1[0] to u_port1/rx_data[0]; 58 of 24682 endpoints miss, by 0.098 ns in all
+              PASS  power        8 of 8 items passed
+              PASS  constrained  19 of 19 items passed
+              PASS  clocks       16 of 16 items passed
+              PASS  exceptions   3 of 3 items passed
+              PASS  sdc          25 of 25 items passed
+              figures: synth_cells=50834 power_mw=56.699 period_ns=0.941 setup_slack_ns=0.015564 hold_slack_ns=-0.002856
+
+Both builds miss shift-mode hold at the same 58 rx endpoints by the same amounts, so the cause lies in what they
+share: the shift stage repairs those pins with HB4xp67 cells to its 10 ps margin on placement estimates, and
+routing took up to 13 ps of it. Release 1.1's BUFx2 chains there kept +8.8 ps. A repair in the recovery stage by
+RVT flavours was tried on route-13 (scratch copy of flow/recover.tcl): with every buffer and delay cell of those
+paths in RVT, functional setup fell to +1.8 ps, below the stage's 15 ps margin, so it made no swap, and it did not
+land. The next build repairs those pins in the shift stage with room for routing.
+
+``make power-breakdown`` on route-13's partial sign-off, against route-11's:
+
+====================================  ==========  ==========
+group (mW)                            route-11    route-13
+====================================  ==========  ==========
+clock buffers and inverters           9.991       8.931
+clock gates                           0.196       0.252
+registers                             7.014       7.014
+logic                                 0.878       0.896
+hold buffers                          0.076       0.028
+repair buffers                        1.185       1.221
+port buffers                          0.055       0.055
+top's own cells                       19.395      18.397
+total with the SRAMs and partitions   57.70       56.699
+====================================  ==========  ==========
+
+Pads ahead of gates fell from 453 (1.362 mW) to 67 (0.210 mW), with 368 behind gates (0.018 mW), and the pads
+elsewhere from 396 (1.015 mW) to 266 (0.718 mW). Route-12 read 56.723 mW, with 65 pads ahead of gates and 385
+elsewhere (0.985 mW). The 119 pads that the 12 ps lift took out saved 0.27 mW of pad power, but the top's own
+cells read only 0.024 mW below route-12's: the other clock buffers took 0.22 mW more. That difference is not yet
+explained. Route-11's partial sign-off had no partition report beside it, so its table holds the partitions at
+zero; the 57.70 mW adds their 15.285 mW.
+
+Targets after the second attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+====================================  ==============  ===============  ===============  ==========================
+figure                                release 1.1     route-11         route-13         state
+====================================  ==============  ===============  ===============  ==========================
+power at TT in the workload           57.8 mW         57.70 mW         56.699 mW        missed by 0.9 mW
+(estimate)
+cell area                             9,356.0 um2     9,315.1 um2      9,294.9 um2      missed by 295 um2
+hold buffers over all stages          3,271           2,197            1,494            met
+SLVT cells in the top                 3,507           2,924            2,718            met
+setup at the top (sign-off)           +27.8 ps        +15.6 ps         +15.6 ps         met
+hold at the top (sign-off)            +8.8 ps         +8.6 ps          -2.9 ps          missed in shift mode at
+                                                                                        58 rx endpoints
+====================================  ==============  ===============  ===============  ==========================
+
+Route-13's cell area is read from the cell outlines of its routed database, fill, decap and tap cells left out
+(scratch session, the same reading that gives route-11's 9,315.1 um2); route-12's reads 9,274.0 um2. Route-13 is the second of the three attempts.
+Its full sign-off, the project's checks and the hand-off targets have not run on it. What is left:
+
+- **Power**, 0.9 mW over the goal. The pads behind the gates and the 12 ps lift took the top's own cells from
+  19.395 to 18.397 mW. What is left in the clock is the registers' own clock power (7.0 mW) and the leaf buffers,
+  which only clock gates on the groups that load in few cycles reduce (about 3.5 mW of register and leaf power in
+  release 1.1's breakdown). The gates wait on a tree that balances them within the insertion limit.
+- **Cell area**, 295 um2 over the goal. The hold cells in the routed top went from 160.2 to 145.3 um2 (2,197
+  BUFx2 to 1,424 HB4xp67, some of the stages' cells having been removed again by later repairs) and the pads from
+  84.5 to 64.8 um2. No change of this attempt reaches a group of the size needed; the registers' load logic is
+  the one that does, through the same gates.
+- **Shift-mode hold at 58 rx endpoints**, -2.9 ps: a new miss of this attempt, to be repaired in the shift
+  stage.

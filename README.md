@@ -7,7 +7,7 @@ matches its stream, stamps its arrival time, strips the headers, reorders the fr
 reaches it over AHB-Lite. It is built in ASAP7 at a 1.0625 GHz core clock, in two levels: the port partition
 `cfe_port`, hardened once and placed four times, and the top `cfe_top` with ten SRAMs.
 
-![cfe_top routed (route-11, ab20dd6), with its four cfe_port partitions along the south edge](runs/cfe_top_route.png)
+![cfe_top routed (route-13, a19808a), with its four cfe_port partitions along the south edge](runs/cfe_top_route.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and integration notes in [doc/integration.rst](doc/integration.rst).
@@ -70,18 +70,23 @@ both.
 
 | change | state |
 |---|---|
-| SRAM clock pins 30 ps ahead of the top's registers at SS | in route-10 and route-11: SRAM-input hold buffers 2,084 to 1,105 (route-10) |
-| no shift-mode hold at `rx_data` and `rx_ctrl` | in route-10 and route-11: shift-stage hold buffers 435 to 83 (route-10) |
-| nets of over 32 loads split at global route | in route-10 and route-11: detailed route cost 24.5 ps of setup in route-11 against 50.5 in route-9 |
-| recovery stage after the ECO (SLVT to LVT off the critical paths) | in route-11: 756 cells, SLVT cells 3,680 to 2,924 |
+| SRAM clock pins 30 ps ahead of the top's registers at SS | in route-10 to route-13: SRAM-input hold buffers 2,084 to 1,105 (route-10) |
+| no shift-mode hold at `rx_data` and `rx_ctrl` | in route-10 and route-11; withdrawn in 764d114, since the sign-off keeps the hold check of every clocked port (check `constrained` failed on 72 ports) |
+| nets of over 32 loads split at global route | in route-10 to route-13: detailed route cost 24.5 ps of setup in route-11 against 50.5 in route-9 |
+| recovery stage after the ECO (SLVT to LVT off the critical paths) | in route-11 to route-13: 820 cells in route-13, SLVT cells 3,538 to 2,718 |
+| balancing pads behind clock gates where the enable keeps 70 ps of setup slack | in route-12 and route-13 (764d114): pads ahead of gates 453 (1.362 mW) to 67 (0.210 mW) |
+| hold repair with the kit's delay cells (HB4xp67) at the top | in route-12 and route-13 (764d114): 1,494 hold buffers over the stages in route-13 |
+| early leaves lifted to 12 ps of the register mean instead of 6 ps | in route-13 (a19808a): lift pads 470 to 264 at the tree stage |
 | clock gates on the counters, configuration, link table, port keys and bank registers | written and passing the bench at RTL, withdrawn: the tree stage balanced them only past the 350 ps insertion limit |
 | power recovery at global route | tried in route-10 and turned off: it left 35 slew and capacitance misses after routing |
 
-Route-11 (ab20dd6), the best build so far, against the targets: 57.70 mW (estimate; partial sign-off of power,
-slack and electrical), 9,315.1 um2, 2,197 hold buffers and 2,924 SLVT cells, with setup +15.6 ps and hold +8.6 ps
-at sign-off. Only the SLVT target is met. The full sign-off, the project's checks and the hand-off targets have
-not run on it. signoff/pending lists the three missed targets with route-11's figures: the power and cell-area
-goals, and the hold buffers as the project's own row. Each has had one of its three attempts.
+Route-13 (a19808a), the best build so far, against the targets: 56.699 mW (estimate), 9,294.9 um2, 1,494 hold
+buffers and 2,718 SLVT cells, with setup +15.6 ps at sign-off (partial run: power, slack, electrical, clocks,
+constrained, sdc, exceptions, corners, parasitics, size). The hold-buffer and SLVT targets are met; power misses
+by 0.9 mW and cell area by 295 um2, each after the second of its three attempts. Shift-mode hold misses at 58
+rx endpoints by up to 2.9 ps at FF: the shift stage's delay cells at those pins lost up to 13 ps in routing, a
+miss new in this attempt. The full sign-off, the project's checks and the hand-off targets have not run on it.
+signoff/pending lists the power and cell-area goals with route-13's figures.
 
 ## Known weaknesses
 
@@ -108,7 +113,14 @@ runs/port-mutants.rst.
 - Every figure that rests on the SRAMs' abstract models is an estimate.
 - The global-route estimate gives the clock trunks' wide-spaced nets 1.4 times their extracted capacitance, so
   global route sees clock skew that the routed tree does not have and adds hold buffers for it (249 on core_clk
-  register paths in route-10).
+  register paths in route-10, 292 in route-13).
+- The top's hold cells (HB4xp67) are about three times slower at SS than at FF, so a hold repair that places
+  them can take a path's setup close to zero (+5.3 ps after a trial global route of route-13's tree, two of them
+  on one path at 79 and 89 ps at SS), and the
+  shift stage's cells at the rx pins lost up to 13 ps of hold in routing (route-13: 58 endpoints below zero in
+  shift mode at FF, worst -2.9 ps).
+- Route-13's 12 ps lift took 0.27 mW of pad power out against route-12, yet its own cells read only 0.024 mW
+  lower, since its other clock buffers took 0.22 mW more; the cause is not found.
 - The flow keeps three settings that the top leaves off, each with the trial that turned it off: delay-cell
   balancing pads, a cap on a clock gate's registers, and power recovery at global route.
 - `duplicates` also finds the set-up of flow/recover.tcl repeating that of flow/eco.tcl (the extraction read at

@@ -54,6 +54,12 @@
 | release 1.2 gate trials 4 to 10 | 9bad805 with scratch copies of the tree scripts | cfe_top | clock tree (registers' mean 311.6 to 696.2 ps; best: latest register 360.3 ps) | +18.2 (best, tree) | | -1.6 | | not run | | |
 | route-10 | c410a8d | cfe_top | ECO (recovery stage stopped: the ECO left 35 slew and capacitance misses and +6.1 ps); not signed off | +6.1 (ECO) | 0 | +6.2 | 0 | 0 router | | |
 | route-11 | ab20dd6 (route-10's database from its global route) | cfe_top | GDS; partial sign-off (power, slack, electrical PASS: setup +15.6 ps, hold +8.6 ps, 57.70 mW with the partitions, estimate); full sign-off not run | +15.6 | 0 | +8.6 | 0 | 0 router | 9,315.1 | |
+| release 1.2 candidate run | 9d79fcb, make signoff from an empty build/ | both | stopped at the top's tree stage and not resumed, since route-12 supersedes 9d79fcb | | | | | not run | | |
+| release 1.2 trials, weaker leaf drivers | scratch copies of flow/cts_partitions.tcl on route-10's placement | cfe_top | clock tree (first version changed no leaf, second stopped after 25 minutes; not landed) | | | | | not run | | |
+| release 1.2 trial, lift of 12 ps | 764d114's tree scripts with the lift at 12 ps (scratch; a19808a wrote the same tree) | cfe_top | clock tree: lift pads 470 to 264, hold buffers 857 to 785 | +30.3 (tree) | 0 | +8.2 | | not run | | |
+| route-12 trial a | 764d114's tree and hold scripts with route-11's shift constraints (scratch) | cfe_top | GDS; full sign-off stopped after `constrained` failed (72 rx ports timed for setup with hold cut); own cells 18.423 mW | +16.3 (recovery) | 0 | +7.2 | 0 | 0 router | | |
+| route-12 | 764d114 (route-10's placement, scratch build) | cfe_top | GDS; partial sign-off FAIL: electrical (24 slew misses), shift-mode hold -2.9 ps at FF; 56.723 mW (estimate) | +16.0 | 0 | -2.9 | 0 | 0 router | 9,274.0 | |
+| route-13 | a19808a (route-10's placement, scratch build) | cfe_top | GDS; partial sign-off (power, slack, electrical, clocks, constrained, sdc, exceptions, corners, parasitics, size): all pass but shift-mode hold -2.9 ps at FF at 58 rx endpoints; 56.699 mW (estimate); full sign-off not run | +15.6 | 0 | -2.9 | 0 | 0 router | 9,294.9 | |
 
 The cell area is the standard-cell area of the placed or routed layout, macros left out. The cells
 placed are given where the run's record holds them.
