@@ -445,11 +445,19 @@ power,slack,electrical,clocks,constrained,sdc,exceptions,corners,parasitics,size
               figures: synth_cells=50834 power_mw=56.699 period_ns=0.941 setup_slack_ns=0.015564 hold_slack_ns=-0.002856
 
 Both builds miss shift-mode hold at the same 58 rx endpoints by the same amounts, so the cause lies in what they
-share: the shift stage repairs those pins with HB4xp67 cells to its 10 ps margin on placement estimates, and
-routing took up to 13 ps of it. Release 1.1's BUFx2 chains there kept +8.8 ps. A repair in the recovery stage by
-RVT flavours was tried on route-13 (scratch copy of flow/recover.tcl): with every buffer and delay cell of those
-paths in RVT, functional setup fell to +1.8 ps, below the stage's 15 ps margin, so it made no swap, and it did not
-land. The next build repairs those pins in the shift stage with room for routing.
+share. After its repair the shift stage read the worst hold of the four rx clocks at +14.3 to +35.9 ps at FF on
+placement estimates (route-13's log), so the loss came later. On the worst pin, ``rx_data1[0]``, the shift stage put two HB4xp67 cells on the path, one
+ahead of the port buffer and one between it and the partition pin; the global route's functional setup repair
+removed the second (databases of route-13's shift, global-route and final stages compared in a scratch
+session). The functional stages neither time the shift mode nor keep its hold cells, and 70 of the 1,494 hold
+cells that the stages placed were gone from route-13's routed top. Two repairs were tried and did not land:
+
+- RVT flavours in the recovery stage (scratch copy of flow/recover.tcl): with every buffer and delay cell of
+  those paths in RVT, functional setup fell to +1.8 ps, below the stage's 15 ps margin, so it made no swap.
+- The rx pins held 15 ps beyond the shift stage's margin (scratch copy of flow/shift_hold.tcl): the stage wrote
+  a database byte-identical to route-13's, since those paths already stood above it.
+
+The next build keeps the shift stage's hold cells through the later repairs.
 
 ``make power-breakdown`` on route-13's partial sign-off, against route-11's:
 
@@ -502,5 +510,5 @@ Its full sign-off, the project's checks and the hand-off targets have not run on
   BUFx2 to 1,424 HB4xp67, some of the stages' cells having been removed again by later repairs) and the pads from
   84.5 to 64.8 um2. No change of this attempt reaches a group of the size needed; the registers' load logic is
   the one that does, through the same gates.
-- **Shift-mode hold at 58 rx endpoints**, -2.9 ps: a new miss of this attempt, to be repaired in the shift
-  stage.
+- **Shift-mode hold at 58 rx endpoints**, -2.9 ps: a new miss of this attempt. The global route's setup repair
+  removes shift-stage hold cells that the functional mode does not need.

@@ -84,8 +84,8 @@ Route-13 (a19808a), the best build so far, against the targets: 56.699 mW (estim
 buffers and 2,718 SLVT cells, with setup +15.6 ps at sign-off (partial run: power, slack, electrical, clocks,
 constrained, sdc, exceptions, corners, parasitics, size). The hold-buffer and SLVT targets are met; power misses
 by 0.9 mW and cell area by 295 um2, each after the second of its three attempts. Shift-mode hold misses at 58
-rx endpoints by up to 2.9 ps at FF: the shift stage's delay cells at those pins lost up to 13 ps in routing, a
-miss new in this attempt. The full sign-off, the project's checks and the hand-off targets have not run on it.
+rx endpoints by up to 2.9 ps at FF, a miss new in this attempt: the global route's functional setup repair
+removed shift-stage hold cells there (one of the two on `rx_data1[0]`). The full sign-off, the project's checks and the hand-off targets have not run on it.
 signoff/pending lists the power and cell-area goals with route-13's figures.
 
 ## Known weaknesses
@@ -116,9 +116,10 @@ runs/port-mutants.rst.
   register paths in route-10, 292 in route-13).
 - The top's hold cells (HB4xp67) are about three times slower at SS than at FF, so a hold repair that places
   them can take a path's setup close to zero (+5.3 ps after a trial global route of route-13's tree, two of them
-  on one path at 79 and 89 ps at SS), and the
-  shift stage's cells at the rx pins lost up to 13 ps of hold in routing (route-13: 58 endpoints below zero in
-  shift mode at FF, worst -2.9 ps).
+  on one path at 79 and 89 ps at SS).
+- The functional stages after the shift stage neither time the shift mode nor keep its hold cells: route-13's
+  global route removed one of the two on `rx_data1[0]`, and 58 rx endpoints end below zero in shift mode at FF
+  (worst -2.9 ps); 70 of the 1,494 hold cells that the stages placed were gone from its routed top.
 - Route-13's 12 ps lift took 0.27 mW of pad power out against route-12, yet its own cells read only 0.024 mW
   lower, since its other clock buffers took 0.22 mW more; the cause is not found.
 - The flow keeps three settings that the top leaves off, each with the trial that turned it off: delay-cell
