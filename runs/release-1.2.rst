@@ -511,4 +511,5 @@ Its full sign-off, the project's checks and the hand-off targets have not run on
   84.5 to 64.8 um2. No change of this attempt reaches a group of the size needed; the registers' load logic is
   the one that does, through the same gates.
 - **Shift-mode hold at 58 rx endpoints**, -2.9 ps: a new miss of this attempt. The global route's setup repair
-  removes shift-stage hold cells that the functional mode does not need.
+  removes shift-stage hold cells that the functional mode does not need. It stands in signoff/pending as
+  ``cfe_top:slack:hold/shift/FF`` with route-13's figure until a build keeps those cells.

@@ -86,7 +86,7 @@ constrained, sdc, exceptions, corners, parasitics, size). The hold-buffer and SL
 by 0.9 mW and cell area by 295 um2, each after the second of its three attempts. Shift-mode hold misses at 58
 rx endpoints by up to 2.9 ps at FF, a miss new in this attempt: the global route's functional setup repair
 removed shift-stage hold cells there (one of the two on `rx_data1[0]`). The full sign-off, the project's checks and the hand-off targets have not run on it.
-signoff/pending lists the power and cell-area goals with route-13's figures.
+signoff/pending lists the power and cell-area goals and the shift-mode hold miss with route-13's figures.
 
 ## Known weaknesses
 
