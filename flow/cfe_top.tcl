@@ -136,6 +136,8 @@ set setup_margin 30
 set hold_margin 10
 # Hold repair may take the kit's delay cells (flow/setup.tcl, repair_hold).
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The shift stage's hold cells stay through the later repairs (flow/shift_hold.tcl).
+set keep_shift_hold 1
 # The core outputs keep 15 ps of hold beyond the margin in every repair. Their budgets count from the registers'
 # mean arrival, and the registers that the top sees are its own: flat, with the partitions' registers about 30 ps
 # later among them, the mean moved later, and out_data[8] missed hold by 0.5 ps at FF in the shift mode while

@@ -30,7 +30,22 @@ proc report_hold {when} {
 report_hold before
 
 # Repair, legalize and check
+# A level may keep the cells that this stage adds: the functional stages after it neither time the shift mode nor
+# keep its hold cells, and route-13's global route removed one of the two on rx_data1[0], which left 58 rx
+# endpoints below zero in shift mode at FF after routing.
+set before [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
 repair_hold -hold_margin $hold_margin -max_utilization $repair_utilization
+if {[info exists keep_shift_hold] && $keep_shift_hold} {
+  set known [dict create {*}[concat {*}[lmap name $before {list $name 1}]]]
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $known [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "$design: $kept shift-mode hold cells kept through the later repairs"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
