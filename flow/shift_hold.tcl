@@ -35,6 +35,15 @@ report_hold before
 # endpoints below zero in shift mode at FF after routing.
 set before [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
 repair_hold -hold_margin $hold_margin -max_utilization $repair_utilization
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_hold after
+report_checks -path_delay min -corner slow -group_path_count 3 -digits 1 > $build/reports/shift_hold_slow.txt
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 1 > $build/reports/shift_hold_fast.txt
+
+global_connect
+# The kept cells are marked once their supplies are joined, since global_connect skips a cell marked dont_touch.
 if {[info exists keep_shift_hold] && $keep_shift_hold} {
   set known [dict create {*}[concat {*}[lmap name $before {list $name 1}]]]
   set kept 0
@@ -46,14 +55,6 @@ if {[info exists keep_shift_hold] && $keep_shift_hold} {
   }
   puts "$design: $kept shift-mode hold cells kept through the later repairs"
 }
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-report_hold after
-report_checks -path_delay min -corner slow -group_path_count 3 -digits 1 > $build/reports/shift_hold_slow.txt
-report_checks -path_delay min -corner fast -group_path_count 3 -digits 1 > $build/reports/shift_hold_fast.txt
-
-global_connect
 check_supplies 1
 write_db $::env(RESULT)
 stage_done "shift-mode hold"
