@@ -297,7 +297,7 @@ proc next_on_chain {net output} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
