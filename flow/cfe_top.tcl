@@ -67,6 +67,11 @@ set capture_flops 0
 # gate) the latest gate group arrived at 360.5 ps at SS and the free registers at 218.0 ps, and balancing them
 # took the top's registers to 408 ps (tree-stage trial, placement estimates).
 set gate_most_registers 0
+# The clock gates of release 1.2, on register groups that load in few cycles, drive their registers from the
+# tree's leaves (flow/cts.tcl): the counters of each port, the configuration registers, the link table, the port
+# keys and each bank's write and read data registers.
+set leaf_gates {u_regs.u_config_gate.* u_regs.g_port*.u_gate.* u_pool.u_link_table_gate.* u_pool.u_bank*.u_wdata_gate.*
+  u_pool.u_bank*.u_rdata_gate.* u_ptime_check.u_key_gate.*}
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_L

@@ -140,6 +140,61 @@ if {$partitions ne ""} {
 }
 set roots [dict values $roots]
 
+# Clock gates at the leaves
+# A level may name clock gates (patterns of instance names) whose registers the tree builder clusters with the
+# free registers. The gates are taken out here and come back as copies at the leaves of the built tree, so a gate
+# of many registers adds no level to the tree. With a tree
+# of its own behind it, the gate and that tree arrived 100 to 150 ps after its clock pin, and balancing the free
+# registers up to such gates took the top's latest register to 352 to 408 ps at SS against the insertion limit of
+# 350 ps (runs/release-1.2.rst, clock gates).
+if {![info exists leaf_gates]} {
+  set leaf_gates {}
+}
+set leaf_members [dict create]
+set leaf_gate_pins [dict create]
+set leaf_gate_hits [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $roots [[$inst findITerm CLK] getNet]] < 0} {
+    continue
+  }
+  set listed 0
+  foreach pattern $leaf_gates {
+    if {[string match $pattern $name]} {
+      set listed 1
+      dict incr leaf_gate_hits $pattern
+    }
+  }
+  if {!$listed} {
+    continue
+  }
+  set root [[$inst findITerm CLK] getNet]
+  set output [[$inst findITerm GCLK] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set registers [lmap iterm $loads {
+    expr {[regexp {^(SDF|DFF|DHL|DLL)} [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+  }]
+  if {$loads eq "" || [llength $registers] < [llength $loads]} {
+    error "clock gate $name is listed for the leaves but drives [expr {[llength $loads] - [llength $registers]}] pins other than registers"
+  }
+  dict set leaf_gate_pins $name [list [[$inst findITerm ENA] getNet] [[$inst findITerm SE] getNet]]
+  foreach iterm $registers {
+    reconnect $iterm $root
+    dict set leaf_members [[$iterm getInst] getName] $name
+  }
+  reconnect [$inst findITerm CLK] ""
+  reconnect [$inst findITerm ENA] ""
+  reconnect [$inst findITerm SE] ""
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+foreach pattern $leaf_gates {
+  if {![dict exists $leaf_gate_hits $pattern]} {
+    error "no clock gate on a root matches the leaf gate pattern $pattern"
+  }
+}
+puts "$design: [dict size $leaf_gate_pins] clock gates with [dict size $leaf_members] registers go to the leaves"
+
 # Find the roots whose clock gates spread wide
 # A gate adds about 100 to 150 ps of its own before its registers. Gates that lie within 100 um of each other
 # hang on their root itself, beside the free tree. Spread wider, they would make the root a long, slow net.
@@ -334,6 +389,126 @@ foreach {net loads} [builder_nets] {
   }
 }
 puts "$design: $leaf_copies leaf buffer copies for registers far apart"
+
+# Copy the leaf gates into the leaves
+# Below each inner net of the tree whose leaves reach registers of a leaf gate, the registers of those leaves are
+# grouped again by gate, the free ones as a group of their own, and each group is halved at the median of its
+# longer spread until no part holds more than 16 registers or spans more than 20 um (x plus y), the tree builder's
+# cluster size and diameter: a regrouped leaf of 12 registers over 31 um put them at 357 ps at SS. Each part of a gate
+# gets a copy of the gate, each free part a leaf buffer, all on the inner net. Copies on the leaf buffers' input
+# nets beside leaves that mix gates put up to 98 loads on one inner net and the latest counter register at
+# 405.4 ps at SS (tree-stage trial, placement estimates). A copy drives up to four registers as an ICGx3 and more
+# as an ICGx5.
+proc halve {iterms most} {
+  global dbu
+  set open [list $iterms]
+  set parts {}
+  while {$open ne ""} {
+    set part [lindex $open 0]
+    set open [lrange $open 1 end]
+    set axis [expr {[spread $part 1] >= [spread $part 2] ? 1 : 2}]
+    if {[llength $part] < 2 || ([llength $part] <= $most && [spread $part 1] + [spread $part 2] <= 20 * $dbu)} {
+      lappend parts $part
+      continue
+    }
+    set ordered [lmap item [lsort -integer -index 1 [lmap iterm $part {list $iterm [lindex [$iterm getAvgXY] $axis]}]] {lindex $item 0}]
+    set half [expr {[llength $ordered] / 2}]
+    lappend open [lrange $ordered 0 $half-1] [lrange $ordered $half end]
+  }
+  return $parts
+}
+set leaf_gate_count 0
+set leaf_free_count 0
+set leaf_regrouped 0
+if {[dict size $leaf_members] > 0} {
+  set parents {}
+  foreach root $roots {
+    foreach net [lindex [tree_below $root 0] 0] {
+      set leaves {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set leaf_net [[$inst findITerm Y] getNet]
+        if {$leaf_net eq "NULL"} {
+          continue
+        }
+        set loads [lmap load [$leaf_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        if {[registers_only $loads]} {
+          lappend leaves $inst $loads
+        }
+      }
+      set groups [dict create]
+      set gated 0
+      foreach {inst loads} $leaves {
+        foreach load $loads {
+          set owner [$load getInst]
+          if {[dict exists $leaf_members [$owner getName]]} {
+            dict lappend groups [dict get $leaf_members [$owner getName]] $load
+            set gated 1
+          } else {
+            dict lappend groups "" $load
+          }
+        }
+      }
+      if {$gated} {
+        lappend parents [list $net $leaves $groups]
+      }
+    }
+  }
+  foreach parent $parents {
+    lassign $parent net leaves groups
+    foreach {inst loads} $leaves {
+      set leaf_net [[$inst findITerm Y] getNet]
+      foreach load $loads {
+        reconnect $load ""
+      }
+      [$inst findITerm A] disconnect
+      [$inst findITerm Y] disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $leaf_net
+      incr leaf_regrouped
+    }
+    dict for {gate members} $groups {
+      foreach part [halve $members 16] {
+        lassign [centre $part] x y
+        if {$gate eq ""} {
+          set part_net [clock_buffer BUFx12f_ASAP7_75t_$clock_flavour clock_leaf_free_[incr leaf_free_count] $x $y $net]
+        } else {
+          set size [expr {[llength $part] <= 4 ? "x3" : "x5"}]
+          set copy [odb::dbInst_create $block [[ord::get_db] findMaster ICG${size}_ASAP7_75t_$clock_flavour] \
+            leaf_gate_[incr leaf_gate_count]]
+          $copy setLocation $x $y
+          $copy setPlacementStatus PLACED
+          lassign [dict get $leaf_gate_pins $gate] enable test_enable
+          [$copy findITerm CLK] connect $net
+          [$copy findITerm ENA] connect $enable
+          [$copy findITerm SE] connect $test_enable
+          set part_net [odb::dbNet_create $block leaf_gate_${leaf_gate_count}_clk]
+          $part_net setSigType CLOCK
+          [$copy findITerm GCLK] connect $part_net
+        }
+        foreach iterm $part {
+          reconnect $iterm $part_net
+        }
+      }
+    }
+  }
+  puts "$design: $leaf_regrouped leaves regrouped into $leaf_gate_count leaf gate copies and $leaf_free_count leaf buffers"
+  # An inner net that now drives more than 16 leaves gets a copy of its driver for each part of up to 16. Without
+  # this, nets of 19 to 34 leaves brought the copies' clock pins 100 to 154 ps of slew, and their registers
+  # arrived up to 367.4 ps at SS (tree-stage trial, placement estimates).
+  set parent_copies 0
+  foreach parent $parents {
+    set net [lindex $parent 0]
+    set driver [[$net getFirstOutput] getInst]
+    if {[lsearch -exact $roots $net] < 0 && [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 16} {
+      incr parent_copies [split_driver $driver {A} Y 1e6 16]
+    }
+  }
+  puts "$design: $parent_copies copies of the drivers of inner nets with more than 16 leaves"
+}
 dict for {root gate_net} $gate_trees {
   [[[$gate_net getFirstOutput] getInst] findITerm A] connect $root
 }

@@ -48,14 +48,22 @@ foreach net [lindex [tree_below $hub_net] 0] {
   }
 }
 puts "$design: $own_leaves leaf buffers for registers on inner nets of the tree"
+# The leaf gates' copies (flow/cts.tcl) count as leaf buffers, padded in front of their clock pin or behind them.
 set leaves {}
 foreach net [lindex [tree_below $hub_net] 0] {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL"} {
+    continue
+  }
+  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+  } elseif {[string match leaf_gate_* [[$driver getInst] getName]]} {
+    set input [[$driver getInst] findITerm CLK]
+  } else {
     continue
   }
   if {[registers_only [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
-    dict set leaves [$net getName] [list [[$driver getInst] findITerm A]]
+    dict set leaves [$net getName] [list $input]
   }
 }
 set hub_input [[[$hub_net getFirstOutput] getInst] findITerm A]

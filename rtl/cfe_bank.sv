@@ -2,6 +2,7 @@
 module cfe_bank (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         rd_valid,
   input  logic [7:0]   rd_row,
   input  logic         wr_valid,
@@ -18,6 +19,8 @@ module cfe_bank (
   logic         read_pending;
   logic [63:0]  sram_lo;
   logic [63:0]  sram_hi;
+  logic         wdata_clk;
+  logic         rdata_clk;
 
   // Register the command, reads first
   always_ff @(posedge clk) begin
@@ -32,7 +35,19 @@ module cfe_bank (
 
   // The SRAM reads address and data only with ce_q, so they have no reset.
   always_ff @(posedge clk) begin
-    addr_q  <= rd_valid ? rd_row : wr_row;
+    addr_q <= rd_valid ? rd_row : wr_row;
+  end
+
+  // Load the write data only for a write
+  // The SRAM takes wdata_q only with we_q, which follows wr_valid, so the register holds between writes.
+  cfe_clock_gate u_wdata_gate (
+    .clk        (clk),
+    .enable     (wr_valid || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
     wdata_q <= wr_data;
   end
 
@@ -55,9 +70,8 @@ module cfe_bank (
     .rdata(sram_hi)
   );
 
-  // Capture the SRAM output in the one cycle that it is valid.
-  // The data register loads every cycle and has no reset, so it holds no
-  // data between reads and only rdata_valid marks the cycle to use.
+  // Capture the SRAM output in the one cycle that it is valid
+  // The data register loads only with read_pending and has no reset, so rdata_valid marks the cycle to use.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
@@ -68,7 +82,14 @@ module cfe_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
+  cfe_clock_gate u_rdata_gate (
+    .clk        (clk),
+    .enable     (read_pending || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     rdata <= {sram_hi, sram_lo};
   end
 

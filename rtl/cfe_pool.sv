@@ -4,6 +4,7 @@ module cfe_pool
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_enable,
 
   input  logic [PORTS-1:0]           alloc_request,
   output logic [PORTS-1:0]           alloc_grant,
@@ -46,6 +47,7 @@ module cfe_pool
   cfe_bank u_bank0 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable(test_enable),
     .rd_valid   (rd_valid && rd_bank == 2'd0),
     .rd_row     (rd_row),
     .wr_valid   (wr_valid[0]),
@@ -58,6 +60,7 @@ module cfe_pool
   cfe_bank u_bank1 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable(test_enable),
     .rd_valid   (rd_valid && rd_bank == 2'd1),
     .rd_row     (rd_row),
     .wr_valid   (wr_valid[1]),
@@ -70,6 +73,7 @@ module cfe_pool
   cfe_bank u_bank2 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable(test_enable),
     .rd_valid   (rd_valid && rd_bank == 2'd2),
     .rd_row     (rd_row),
     .wr_valid   (wr_valid[2]),
@@ -82,6 +86,7 @@ module cfe_pool
   cfe_bank u_bank3 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable(test_enable),
     .rd_valid   (rd_valid && rd_bank == 2'd3),
     .rd_row     (rd_row),
     .wr_valid   (wr_valid[3]),
@@ -275,7 +280,16 @@ module cfe_pool
 
   // A page's link is written when the ingress adds the next page, before the close message that lets
   // the walker or the merge follow it, so the table has no reset.
-  always_ff @(posedge clk) begin
+  logic link_table_clk;
+
+  cfe_clock_gate u_link_table_gate (
+    .clk        (clk),
+    .enable     (link_any || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (link_table_clk)
+  );
+
+  always_ff @(posedge link_table_clk) begin
     if (link_any) begin
       link_table[link_from[link_pick]] <= link_to[link_pick];
     end

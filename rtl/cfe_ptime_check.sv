@@ -4,6 +4,7 @@ module cfe_ptime_check
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
   input  logic [31:0]          now,
   input  logic [31:0]          max_transit,
 
@@ -87,11 +88,24 @@ module cfe_ptime_check
     end
   end
 
-  // Pass the record and hold the port keys
-  always_ff @(posedge clk) begin
+  // Hold the port keys, clocked only for a record
+  logic key_clk;
+
+  cfe_clock_gate u_key_gate (
+    .clk        (clk),
+    .enable     (in_valid || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
     if (in_valid) begin
       previous_key[in_port] <= key;
     end
+  end
+
+  // Pass the record
+  always_ff @(posedge clk) begin
     out_port   <= in_port;
     out_key    <= key;
     out_page   <= in_page;

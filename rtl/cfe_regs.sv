@@ -18,6 +18,7 @@ module cfe_regs
 
   input  logic         core_clk,
   input  logic         core_rst_n_sync,
+  input  logic         test_enable,
 
   output logic [3:0]   cfg_req,
   output logic         cfg_write,
@@ -349,10 +350,38 @@ module cfe_regs
   assign irq_set[5] = |ev_duplicate;
   assign irq_clear = (top_write && word == WORD_IRQ_STATUS) ? core_wdata_q[5:0] : 6'd0;
 
-  // Write top registers
+  // Step status, interrupt and time commands
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_sync) begin
       irq_status_q <= 6'd0;
+      time_load_q <= 1'b0;
+      time_step_q <= 1'b0;
+      irq_core_q <= 1'b0;
+    end else begin
+      irq_status_q <= (irq_status_q & ~irq_clear) | irq_set;
+      irq_core_q <= |(irq_status_q & irq_enable_q);
+      time_load_q <= 1'b0;
+      time_step_q <= 1'b0;
+      if (top_write && word == WORD_TIME_CMD) begin
+        time_load_q <= core_wdata_q[0];
+        time_step_q <= core_wdata_q[1];
+      end
+    end
+  end
+
+  // Write configuration and snapshot registers
+  // Every write and the TIME_NS_LO read that loads the snapshot come with top_access, which opens their gate.
+  logic config_clk;
+
+  cfe_clock_gate u_config_gate (
+    .clk        (core_clk),
+    .enable     (top_access || !core_rst_n_sync),
+    .test_enable(test_enable),
+    .gated_clk  (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (!core_rst_n_sync) begin
       irq_enable_q <= 6'd0;
       snapshot_ns_hi_q <= 32'd0;
       snapshot_frac_q <= 28'd0;
@@ -363,15 +392,7 @@ module cfe_regs
       rate_q <= 32'h0F0F_0F0F;
       max_transit_q <= 32'd2_000_000;
       reorder_timeout_q <= 8'd83;
-      time_load_q <= 1'b0;
-      time_step_q <= 1'b0;
-      irq_core_q <= 1'b0;
     end else begin
-      irq_status_q <= (irq_status_q & ~irq_clear) | irq_set;
-      irq_core_q <= |(irq_status_q & irq_enable_q);
-      time_load_q <= 1'b0;
-      time_step_q <= 1'b0;
-
       if (top_read_strobe && word == WORD_TIME_NS_LO) begin
         snapshot_ns_hi_q <= time_ns[63:32];
         snapshot_frac_q <= time_frac;
@@ -389,10 +410,6 @@ module cfe_regs
           WORD_RATE: rate_q <= core_wdata_q;
           WORD_MAX_TRANSIT: max_transit_q <= core_wdata_q;
           WORD_REORDER_TIMEOUT: reorder_timeout_q <= core_wdata_q[7:0];
-          WORD_TIME_CMD: begin
-            time_load_q <= core_wdata_q[0];
-            time_step_q <= core_wdata_q[1];
-          end
           default: begin
           end
         endcase
@@ -427,16 +444,37 @@ module cfe_regs
     end
   end
 
-  // Count port events
-  always_ff @(posedge core_clk) begin
-    for (int p = 0; p < PORTS; p++) begin
+  // Count port events, each port's counters clocked only in a cycle that adds to one of them
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic port_clk;
+    logic port_event;
+
+    always_comb begin
+      port_event = 1'b0;
       for (int k = 0; k < COUNTERS; k++) begin
+        port_event = port_event || counter_add[p][k] != 8'd0;
+      end
+    end
+
+    cfe_clock_gate u_gate (
+      .clk        (core_clk),
+      .enable     (port_event || !core_rst_n_sync),
+      .test_enable(test_enable),
+      .gated_clk  (port_clk)
+    );
+
+    for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+      logic [31:0] count;
+
+      always_ff @(posedge port_clk) begin
         if (!core_rst_n_sync) begin
-          counter_q[p][k] <= 32'd0;
+          count <= 32'd0;
         end else begin
-          counter_q[p][k] <= counter_q[p][k] + {24'd0, counter_add[p][k]};
+          count <= count + {24'd0, counter_add[p][k]};
         end
       end
+
+      assign counter_q[p][k] = count;
     end
   end
 

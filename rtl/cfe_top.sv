@@ -469,6 +469,7 @@ module cfe_top
   cfe_pool u_pool (
     .clk             (core_clk),
     .rst_n           (core_rst_n_sync),
+    .test_enable     (scan_en),
     .alloc_request   (alloc_request),
     .alloc_grant     (alloc_grant),
     .alloc_page      (alloc_page),
@@ -557,6 +558,7 @@ module cfe_top
   cfe_ptime_check u_ptime_check (
     .clk        (core_clk),
     .rst_n      (core_rst_n_sync),
+    .test_enable(scan_en),
     .now        (ptp_time_ns[31:0]),
     .max_transit(max_transit),
     .in_valid   (rel_valid),
@@ -651,6 +653,7 @@ module cfe_top
     .irq            (irq),
     .core_clk       (core_clk),
     .core_rst_n_sync(core_rst_n_sync),
+    .test_enable    (scan_en),
     .cfg_req        (cfg_req),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),
