@@ -583,7 +583,10 @@ these pins stays timed in the shift mode, against the budget's minimum input del
 pin, since the sign-off keeps the hold check of every clocked port. The partitions clock their
 capture flops through the rx spines, about 140 ps after the pin at SS, so these paths need hold
 delay at the top: five BUFx2 a pin in release 1.1 (361 in all), about two HB4xp67 a pin from
-route-12 on (144). With
+route-12 on (144). The flow repairs them in its shift stage only, and the later stages time the
+functional mode alone, so the top marks the shift stage's hold cells dont_touch. In route-13 the
+global route's setup repair removed one of the two on ``rx_data1[0]``, and 58 rx endpoints then
+missed shift-mode hold by up to 2.9 ps at FF. With
 ``test_mode`` high the reset pins drive the register resets directly, so they are bounded by one
 shift period and have no removal check.
 

@@ -513,3 +513,154 @@ Its full sign-off, the project's checks and the hand-off targets have not run on
 - **Shift-mode hold at 58 rx endpoints**, -2.9 ps: a new miss of this attempt. The global route's setup repair
   removes shift-stage hold cells that the functional mode does not need. It stands in signoff/pending as
   ``cfe_top:slack:hold/shift/FF`` with route-13's figure until a build keeps those cells.
+
+Shift-mode hold cells kept
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift stage now marks the hold cells that it adds dont_touch at the top (``keep_shift_hold`` in the top's
+settings), so the functional repairs of the later stages can neither resize nor remove them. The first clean run
+of this change (ae623b4) stopped in the shift stage: global_connect skips a cell marked dont_touch, and the
+stage's supply check found 324 supply pins of the 162 kept cells on no net. fe741cf marks them after
+global_connect. On route-13's tree the stage then kept 162 cells and every supply pin was joined (scratch run of
+the stage script), and the release candidate's run below kept the same 162.
+
+Third attempt: clock gates at the leaves
+----------------------------------------
+
+The second attempt left the clock gates of release 1.2's plan waiting on a tree that balances them within the
+insertion limit. Every earlier trial hung a gate of many registers in front of a tree of its own, so the gate and
+that tree arrived 100 to 150 ps after the gate's clock pin, and the free registers were padded up to them. This
+attempt keeps the 15 gates of 9bad805 in the RTL (2,754 registers: each port's counters, the configuration and
+snapshot registers, the link table, the port keys, and each bank's write and read data) and moves them to the
+leaves of the register tree:
+
+- Before the tree builder runs, the registers of each listed gate hang on the root with the free registers, and
+  the gate itself is taken out.
+- Below each inner net of the built tree whose leaves reach such registers, the leaves' registers are grouped
+  again by gate, the free ones as a group of their own. Each group is halved until no part holds more than 16
+  registers or spans more than 20 um, the tree builder's own cluster limits. Each part of a gate gets a copy of
+  the gate (ICGx3 up to four registers, ICGx5 above), each free part a leaf buffer.
+- An inner net that then drives more than 16 leaves gets a copy of its driver for each part of up to 16.
+
+A gate copy then adds no level to the tree. It is slower than a leaf buffer, about 34 ps against 26 ps at SS into
+10 to 14 registers.
+
+The trials ran on a scratch build of the gates' RTL, synthesized and placed at 6 threads, so their placement is
+not route-10's. Figures are the tree stage's, on placement estimates at SS:
+
+=========================================  ================  ====================  ===============  ==========
+trial                                      gate copies       latest register       hold buffers     lift pads
+=========================================  ================  ====================  ===============  ==========
+copies beside the leaf buffers             486               405.4 ps              928              785
+regrouped below each inner net             261               367.4 ps              not read         not read
+and inner nets split at 16 leaves          261               356.9 ps              791              not read
+and late copies on the kit's DC gates      261 (19 DC)       358.5 ps              795              not read
+regrouped parts also split at 20 um        307               351.9 ps              866              274
+=========================================  ================  ====================  ===============  ==========
+
+Route-13's tree stage read 338.5 ps, 785 hold buffers and 264 lift pads on route-10's placement.
+
+- Beside the leaf buffers, the copies of one inner net reached 98 loads, since the configuration and counter
+  registers of ``u_regs`` share leaves among five gates.
+- Regrouped without splitting, nets of 19 to 34 leaves gave the copies' clock pins 100 to 154 ps of slew.
+- The kit's ICGx5p33DC to ICGx8DC gates are 7 to 9 ps faster than an ICGx5, but their 5.9 fF clock pin, against
+  2.2 fF, delayed the other leaves on the same net. The free ``u_ptp_time`` leaves then reached 357 ps, so that
+  step was taken out again.
+- Regrouped parts of 12 registers over 31 um put them at 357 ps, which the 20 um split fixed.
+
+The latest registers are the configuration and snapshot registers of ``u_regs``, behind gate copies on the west
+edge, 130 um from the hub. Their inner nets arrive about 15 ps later than route-13's, and a gate copy adds about
+8 ps more than a leaf buffer.
+
+Route-14 (8cb009f) is the last trial's tree stage taken to GDS by ``make`` at 6 threads in the scratch build, with
+the shift stage of fe741cf. Its stage scripts equal 8cb009f's but for one comment in flow/cts.tcl. A partial
+sign-off (``--only power,slack,electrical,clocks,parasitics,size,corners``, in its own output folder) and the
+project's clock-insertion check on its layout gave::
+
+    PASS  power        8 of 8 items passed
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 35 pins over; worst u_merge.g_buffer[2].u_data_gate.u_icg/SE 0.3515 ns (at most 0.32)
+            fail slew/shift/SS: 35 pins over; worst u_merge.g_buffer[2].u_data_gate.u_icg/SE 0.3515 ns (at most 0.32)
+    FAIL  slack        42 of 43 items passed
+            fail pending/hold/shift/FF: nothing fails under the pending row cfe_top:slack:hold/shift/FF: remove the row
+    PASS  clocks       16 of 16 items passed
+    figures: synth_cells=50907 power_mw=52.225 period_ns=0.941 setup_slack_ns=0.007022 hold_slack_ns=0.008671
+
+    group             sinks    min_ps    max_ps  limit_ps   skew_ps  limit_ps  status
+    top               11517     280.8     348.9       350      68.1         -  pass
+    top and SRAMs     11527     280.3     348.9       350      68.6        80  pass
+    hierarchy         24815     280.3     360.1       595      79.8       100  pass
+    clock_insertion: cfe_top SS: PASS
+    clock_insertion: cfe_top FF: PASS
+
+On the routed layout the latest top register came in 3 ps earlier than the tree stage's estimate, where
+fe741cf's came in 22 ps later (below). The other figures of route-14:
+
+=================================  ==================  ==================  ===================
+figure                             fe741cf clean run   route-14            target
+=================================  ==================  ==================  ===================
+power at TT (estimate)             56.715 mW           52.225 mW           at most 55.8 mW
+cell area                          9,303.1 um2         9,457.7 um2         at most 9,000 um2
+hold buffers over all stages       1,494               1,417               at most 1,635
+SLVT cells                         2,804               3,059               at most 3,507
+setup, hold (sign-off)             +7.0, +10.0 ps      +7.0, +8.7 ps       no negative slack
+latest top register, SS (flat)     360.1 ps            348.9 ps            350 ps
+skew within the top, SS (flat)     96.4 ps             68.6 ps             80 ps
+slew and capacitance misses        0                   35                  0
+=================================  ==================  ==================  ===================
+
+Route-14's cell area is read from its cell outlines in a scratch session (the same reading gives 9,301.9 um2 for
+fe741cf's layout, whose sign-off reads 9,303.1). Its hold buffers are 866, 149 and 402 by stage
+(``make hold-classes``). Not run on route-14: the rest of the sign-off (bench at gate level, equivalence,
+mutants, drc, lvs, ir and the others), the project's checks other than the clock insertion, and the hand-off
+targets. The 35 slew misses are scan-enable pins of existing gates that share nets with the leaf gate copies,
+which add 307 SE loads; the repair that left them over is not yet traced.
+
+Release candidate run of fe741cf
+--------------------------------
+
+One ``make signoff`` from a clean clone of fe741cf (route-13's scripts with the kept shift-stage hold cells), with
+an empty build/ and an empty home folder, at 8 threads, took 2 h 40 min. Its tree stage and global route match
+route-13's (785, 162 and 547 hold buffers by stage, 162 kept cells)::
+
+    SIGNOFF PASS cfe_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    FAIL  slack        42 of 43 items passed
+            fail pending/hold/shift/FF: nothing fails under the pending row cfe_top:slack:hold/shift/FF: remove the row
+    OPEN  goals        4 of 6 items passed
+            fail power_mw: 56.715 (at most 55.8)
+            fail cell_area_um2: 9303.1 (at most 9000)
+    FAIL  record       16 of 17 items passed
+            fail setup_slack_ns: 0.007022, recorded as 0.027844 (within 0.0188)
+    figures: ... cell_area_um2=9303.1 ... power_mw=56.715 period_ns=0.941 setup_slack_ns=0.007022 hold_slack_ns=0.010001
+    SIGNOFF FAIL cfe_top (not signed off): 27 passed; failed: slack, record; open: goals
+
+The shift-mode hold miss is gone, so its pending row was stale. The record still holds route-9's setup slack. Of
+the project's checks, the floorplan check failed on chain 8 (0 flops traced), because its walk stopped at the HB
+delay cells that hold repair has placed on scan links since 764d114. 9e1cc5f lets it pass them. With that fix it
+passed on this build, as did the capture, flat-timing, Vt-mix, reset and scan-shift checks (``make -k checks``
+again on the same build). The clock-insertion check failed::
+
+    top               11519     283.7     360.1       350      76.4         -  FAIL
+    top and SRAMs     11529     263.7     360.1       350      96.4        80  FAIL
+    clock_insertion: cfe_top SS: FAIL (2 groups over their limits)
+    clock_insertion: cfe_top FF: FAIL (1 groups over their limits)
+
+147 registers of ``u_ptp_time`` and ``u_regs`` on the west edge stand over 350 ps at SS, where the tree stage
+estimated the latest at 338.5 ps, and one SRAM pin came 19 ps before its 282.5 ps aim. Route-12 and route-13 share
+this tree and had no project checks, so both very likely miss these limits as well. ``make handoff``,
+``handoff-check``, ``handoff-liberty-check`` (largest difference 20.0 ps) and ``handoff-bad`` passed on a copy of
+this build. fe741cf is therefore not a release. The power breakdown of its sign-off matches route-13's to within
+0.02 mW in every group.
+
+Targets after the third attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **Power** is met in route-14 (52.225 mW). Its row in signoff/pending is gone.
+- **Cell area** is missed after three attempts: fewer hold buffers (route-11), delay cells and fewer pads
+  (route-13), and the gates at the leaves (route-14, 155 um2 more). No change found reaches the 295 um2 still
+  needed. Kogge-Stone adders cost 86 um2 against the default tree at synthesis (scratch synthesis of the top), a small part
+  of the gap, and the 64-bit time add needs their speed.
+- **Hold buffers** (1,417), **SLVT cells** (3,059), setup and hold are met in route-14, and so are the insertion
+  and skew limits.
+- **Open for the release**: the 35 scan-enable slew misses, the record, and a clean run of the release commit
+  with the full sign-off and the project's checks.

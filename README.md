@@ -77,16 +77,22 @@ both.
 | balancing pads behind clock gates where the enable keeps 70 ps of setup slack | in route-12 and route-13 (764d114): pads ahead of gates 453 (1.362 mW) to 67 (0.210 mW) |
 | hold repair with the kit's delay cells (HB4xp67) at the top | in route-12 and route-13 (764d114): 1,494 hold buffers over the stages in route-13 |
 | early leaves lifted to 12 ps of the register mean instead of 6 ps | in route-13 (a19808a): lift pads 470 to 264 at the tree stage |
-| clock gates on the counters, configuration, link table, port keys and bank registers | written and passing the bench at RTL, withdrawn: the tree stage balanced them only past the 350 ps insertion limit |
+| clock gates on the counters, configuration, link table, port keys and bank registers | withdrawn from route-10 to route-13 (a gate of many registers in front of its own tree passed 350 ps); back in 8cb009f, at the leaves |
 | power recovery at global route | tried in route-10 and turned off: it left 35 slew and capacitance misses after routing |
 
-Route-13 (a19808a), the best build so far, against the targets: 56.699 mW (estimate), 9,294.9 um2, 1,494 hold
-buffers and 2,718 SLVT cells, with setup +15.6 ps at sign-off (partial run: power, slack, electrical, clocks,
-constrained, sdc, exceptions, corners, parasitics, size). The hold-buffer and SLVT targets are met; power misses
-by 0.9 mW and cell area by 295 um2, each after the second of its three attempts. Shift-mode hold misses at 58
-rx endpoints by up to 2.9 ps at FF, a miss new in this attempt: the global route's functional setup repair
-removed shift-stage hold cells there (one of the two on `rx_data1[0]`). The full sign-off, the project's checks and the hand-off targets have not run on it.
-signoff/pending lists the power and cell-area goals and the shift-mode hold miss with route-13's figures.
+| clock gates at the leaves of the register tree (the same 15 gates, 307 leaf copies) | in route-14 (8cb009f): 52.225 mW, latest top register 348.9 ps at SS (flat) |
+
+Route-14 (8cb009f, partial sign-off and the flat clock-insertion check, scratch build at 6 threads) meets the
+power goal at 52.225 mW (estimate), the hold-buffer target (1,417), the SLVT target (3,059), setup (+7.0 ps) and
+hold (+8.7 ps) at sign-off, and the insertion and skew limits (348.9 ps, 68.6 ps within the top). It misses the
+cell area at 9,457.7 um2, after three attempts, and its electrical check fails on 35 scan-enable pins (351.5 ps
+against 320 ps). Both stand in signoff/pending. The rest of its sign-off, the project's checks and the hand-off
+targets have not run on it.
+
+The clean `make signoff` of fe741cf (route-13's tree with the kept shift-stage hold cells) gave `cfe_port`
+SIGNOFF PASS and fixed the shift-mode hold miss. Its top failed the flat clock-insertion check (latest register
+360.1 ps at SS, 96.4 ps of skew within the top against 80), which route-12 and route-13 had never run, so that
+tree is no release. Details are in runs/release-1.2.rst.
 
 ## Known weaknesses
 
@@ -117,9 +123,13 @@ runs/port-mutants.rst.
 - The top's hold cells (HB4xp67) are about three times slower at SS than at FF, so a hold repair that places
   them can take a path's setup close to zero (+5.3 ps after a trial global route of route-13's tree, two of them
   on one path at 79 and 89 ps at SS).
-- The functional stages after the shift stage neither time the shift mode nor keep its hold cells: route-13's
-  global route removed one of the two on `rx_data1[0]`, and 58 rx endpoints end below zero in shift mode at FF
-  (worst -2.9 ps); 70 of the 1,494 hold cells that the stages placed were gone from its routed top.
+- The top's latest register in route-14 stands 1.1 ps inside the 350 ps insertion limit (flat, SS). The tree stage's
+  estimate of the west edge's registers (``u_ptp_time``, ``u_regs``) was 3 ps high in route-14 and 22 ps low in
+  fe741cf's clean run, so a new placement can move it past the limit.
+- Route-14 was placed and routed at 6 threads; the flow's own runs use 8, so a clean run of 8cb009f gives another
+  placement, whose figures are not yet known.
+- A leaf gate copy is about 8 ps slower than a leaf buffer at SS, and its registers are the latest of the top.
+- The leaf regrouping in flow/cts.tcl halves register groups as split_driver does, in a loop of its own.
 - Route-13's 12 ps lift took 0.27 mW of pad power out against route-12, yet its own cells read only 0.024 mW
   lower, since its other clock buffers took 0.22 mW more; the cause is not found.
 - The flow keeps three settings that the top leaves off, each with the trial that turned it off: delay-cell
