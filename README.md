@@ -7,7 +7,7 @@ matches its stream, stamps its arrival time, strips the headers, reorders the fr
 reaches it over AHB-Lite. It is built in ASAP7 at a 1.0625 GHz core clock, in two levels: the port partition
 `cfe_port`, hardened once and placed four times, and the top `cfe_top` with ten SRAMs.
 
-![cfe_top routed (route-13, a19808a), with its four cfe_port partitions along the south edge](runs/cfe_top_route.png)
+![cfe_top routed (route-14, 8cb009f, scratch build), with its four cfe_port partitions along the south edge](runs/cfe_top_route.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and integration notes in [doc/integration.rst](doc/integration.rst).
@@ -86,7 +86,7 @@ Route-14 (8cb009f, partial sign-off and the flat clock-insertion check, scratch 
 power goal at 52.225 mW (estimate), the hold-buffer target (1,417), the SLVT target (3,059), setup (+7.0 ps) and
 hold (+8.7 ps) at sign-off, and the insertion and skew limits (348.9 ps, 68.6 ps within the top). It misses the
 cell area at 9,457.7 um2, after three attempts, and its electrical check fails on 35 scan-enable pins (351.5 ps
-against 320 ps). Both stand in signoff/pending. The rest of its sign-off, the project's checks and the hand-off
+against 320 ps). Both stand in signoff/pending, with the stale record and fe741cf's clock-insertion miss. The rest of its sign-off, the project's checks and the hand-off
 targets have not run on it.
 
 The clean `make signoff` of fe741cf (route-13's tree with the kept shift-stage hold cells) gave `cfe_port`
