@@ -11,3 +11,8 @@
 # setup paths after detailed route, which lost a median 21 ps and at worst 51 ps against global route. The
 # global route's repairs therefore split nets of over 32 loads, whichever stage made them.
 set max_fanout 32
+
+# Passes of the global route's slew and capacitance repair
+# One pass left the nets of its own fanout buffers unrepaired: on route-14's top 73 pins, most of them scan-enable
+# pins of clock gates and their leaf copies, stood over the 320 ps limit after global route and 35 after the ECO.
+set electrical_passes 2

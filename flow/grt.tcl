@@ -123,9 +123,19 @@ if {$partition_master ne ""} {
 # A repaired cell is legalized and its nets routed again. A full route after an overflowed incremental one can
 # undo the repair (the top went from +30.2 ps after it to -16.6 ps after the full route, route-6), so the repairs
 # run again on the new routes, for up to three rounds.
+#
+# repair_design does not time again the nets of the buffers that it inserts for fanout and wire length in the same
+# pass. On route-14's top one such BUFx2 drove 32 scan-enable loads over 108 um at 359 ps (limit 320), and 73 pins
+# stood over the limit after the stage; a second pass on that database left none (scratch trial). The level's
+# settings give the number of passes ($electrical_passes, one unless set).
+if {![info exists electrical_passes]} {
+  set electrical_passes 1
+}
 for {set round 1} {$round <= 3} {incr round} {
   set full_routes 0
-  repair_electrical
+  for {set pass 1} {$pass <= $electrical_passes} {incr pass} {
+    repair_electrical
+  }
   global_route -start_incremental
   detailed_placement
   incr overflow [route_incremental $build/reports/grt_congestion_repair.rpt]
