@@ -175,3 +175,39 @@ lines, branches            99.3%, 98.9%                99.3%, 98.9%
 =========================  ==========================  ==========================
 
 ``make bench`` passed all 12 runs on the same commit (workload 1,000 words per 1,000 cycles, 0 frames dropped).
+
+
+Release 1.2 draw (RTL of 8cb009f)
+---------------------------------
+
+The clock gates of release 1.2 changed the RTL, and with it the sign-off's draw of mutants and their numbers.
+``signoff run signoff/cfe_top.toml --only gatesim,equiv,mutants`` on route-14's layouts (8cb009f's RTL, own output
+folder) gave::
+
+    PASS  mutants      2 of 2 items passed, 1133 s
+    90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+======  ==============================================  ==================================================
+mutant  change                                          where
+======  ==============================================  ==================================================
+4       ``i < keep_bytes`` stuck at 1                   ``u_port3.u_strip.kept_data``, cfe_strip.sv:92
+6       ``read_hold`` stuck at 1 in ``read_clear``      ``u_port1.u_fifo``, cfe_async_fifo.sv:126
+16      ``in_valid`` inverted in the key gate's enable  ``u_ptime_check.u_key_gate.enable``, cfe_ptime_check.sv:96
+102     entry 5 loads on every write                    ``u_port3.u_fifo.g_entry[5].load``, cfe_async_fifo.sv:103
+106     ``!write_rst_n`` inverted in entry 13's load    ``u_port3.u_fifo.g_entry[13].load``, cfe_async_fifo.sv:103
+107     ``ack_h`` match stuck at 1                      ``u_regs.hrdata_q``, cfe_regs.sv:151
+======  ==============================================  ==================================================
+
+Five are the earlier survivors 4, 6, 101, 105 and 106 under new numbers (the same changes at the same lines,
+cfe_regs.sv one line further down), and the reasons above stand for them. The earlier 19 and 109 were not drawn
+or were caught in this draw; the run's mutants.csv was not compared with the old draw line by line.
+
+**Key gate enable (16), new.** This mutant is not shown to be equivalent. With ``in_valid`` inverted, the port
+keys' gated clock runs only in cycles without a record, while the keys still load only with ``in_valid``, so
+``previous_key`` never loads after reset. ``previous_key`` is read only for a record with ``tv`` = 0 whose port
+holds a previous key still ahead of the current time (``keep_previous``); such a record then takes the current
+time as its merge key instead of the previous key. The key sets only the merge order. The bench's random-key
+test sends ``tv`` = 0 records (cfe_tb.sv) but checks each record's contents, not the merge order among ports in
+that test. This reading of the RTL and the bench was not simulated. The bench is locked for release 1.2, so no
+test was added. The survivor stands as a weakness of the bench.

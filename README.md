@@ -79,20 +79,18 @@ both.
 | early leaves lifted to 12 ps of the register mean instead of 6 ps | in route-13 (a19808a): lift pads 470 to 264 at the tree stage |
 | clock gates on the counters, configuration, link table, port keys and bank registers | withdrawn from route-10 to route-13 (a gate of many registers in front of its own tree passed 350 ps); back in 8cb009f, at the leaves |
 | power recovery at global route | tried in route-10 and turned off: it left 35 slew and capacitance misses after routing |
+| clock gates at the leaves of the register tree (the same 15 gates, 307 leaf copies) | in route-14 and route-15 (8cb009f): 52.251 mW, latest top register 348.1 ps at SS (flat, route-15) |
+| two slew-repair passes at the top's global route | in route-15 (74b62c4): scan-enable slew misses 35 to 0; one bank scan input left at 324.6 ps |
 
-| clock gates at the leaves of the register tree (the same 15 gates, 307 leaf copies) | in route-14 (8cb009f): 52.225 mW, latest top register 348.9 ps at SS (flat) |
-
-Route-14 (8cb009f, partial sign-off and the flat clock-insertion check, scratch build at 6 threads) meets the
-power goal at 52.225 mW (estimate), the hold-buffer target (1,417), the SLVT target (3,059), setup (+7.0 ps) and
-hold (+8.7 ps) at sign-off, and the insertion and skew limits (348.9 ps, 68.6 ps within the top). It misses the
-cell area at 9,457.7 um2, after three attempts, and its electrical check fails on 35 scan-enable pins (351.5 ps
-against 320 ps). Both stand in signoff/pending, with the stale record and fe741cf's clock-insertion miss. The rest of its sign-off, the project's checks and the hand-off
-targets have not run on it.
-
-The clean `make signoff` of fe741cf (route-13's tree with the kept shift-stage hold cells) gave `cfe_port`
-SIGNOFF PASS and fixed the shift-mode hold miss. Its top failed the flat clock-insertion check (latest register
-360.1 ps at SS, 96.4 ps of skew within the top against 80), which route-12 and route-13 had never run, so that
-tree is no release. Details are in runs/release-1.2.rst.
+Route-15 is one `make signoff` from a clean clone of 74b62c4 with an empty build/ and an empty home folder
+(runs/release-1.2.rst). `cfe_port` gave SIGNOFF PASS (28 checks). `cfe_top` gave SIGNOFF FAIL on one check:
+electrical, one pin (`u_pool.u_bank2.wdata_q[38]_reg/SI`) at 324.6 ps against 320 ps in both modes. The
+cell-area goal is open at 9,508.8 um2 after three attempts. The record passed and 28 checks passed, among them
+slack (setup +7.0 ps, hold +7.7 ps), gatesim, equiv, mutants, drc, lvs and ir. Power is 52.251 mW (estimate), the
+goal of 55.8 met. The flat clock-insertion check passed: 348.1 ps at SS, 68.7 ps within the top with the SRAMs,
+80.1 ps across the hierarchy. The slew miss and the cell area stand in signoff/pending. Release 1.2 is not cut:
+the slew miss needs a last slew repair after the global route's timing and hold repair, then a clean run.
+The picture above is route-14's; route-15 shares its placement and tree.
 
 ## Known weaknesses
 
@@ -105,7 +103,7 @@ runs/port-mutants.rst.
 - The ECO swaps flavours only, so it can neither add cells nor strengthen an SLVT driver.
 - The partition's early view, which the top's sign-off reads alone, needs a late derate of 1.16 in the top's constraints; that factor rests on each output's ratio at one load of 4 fF.
 - The top's views read hold at its inputs up to 7.8 ps optimistic against flat timing (limit 10 ps), since their constraint tables are timed with an ideal edge at the clock ports.
-- Seven mutants of the top survive (4, 6, 19, 101, 105, 106 and 109), none killable through the ports within the specification's clock rates and reset lengths.
+- Six mutants of the top survive in release 1.2's draw (4, 6, 16, 102, 106 and 107, runs/top-mutants.rst). Five are release 1.1's survivors under new numbers, none killable through the ports within the specification's clock rates and reset lengths. Mutant 16, new with the clock gates, inverts `in_valid` in the port keys' gate enable. It would change only the merge order after a `tv` = 0 record, which the locked bench does not check in that test (a reading, not simulated).
 - One mutant of the partition survives (108); it changes only cell bytes past `cell_bytes`, which the top masks.
 - The ingress FIFO's reset handshake has no formal proof.
 - With the output stalled, the bench checks the OVERFLOW and POOL_DROP counters as ranges.
@@ -123,11 +121,9 @@ runs/port-mutants.rst.
 - The top's hold cells (HB4xp67) are about three times slower at SS than at FF, so a hold repair that places
   them can take a path's setup close to zero (+5.3 ps after a trial global route of route-13's tree, two of them
   on one path at 79 and 89 ps at SS).
-- The top's latest register in route-14 stands 1.1 ps inside the 350 ps insertion limit (flat, SS). The tree stage's
-  estimate of the west edge's registers (``u_ptp_time``, ``u_regs``) was 3 ps high in route-14 and 22 ps low in
-  fe741cf's clean run, so a new placement can move it past the limit.
-- Route-14 was placed and routed at 6 threads; the flow's own runs use 8, so a clean run of 8cb009f gives another
-  placement, whose figures are not yet known.
+- The top's latest register in route-15 stands 1.9 ps inside the 350 ps insertion limit (flat, SS). The tree stage's
+  estimate of the west edge's registers (``u_ptp_time``, ``u_regs``) was 2 to 3 ps high in route-14 and route-15
+  and 22 ps low in fe741cf's clean run, so a new placement can move it past the limit.
 - A leaf gate copy is about 8 ps slower than a leaf buffer at SS, and its registers are the latest of the top.
 - The leaf regrouping in flow/cts.tcl halves register groups as split_driver does, in a loop of its own.
 - Route-13's 12 ps lift took 0.27 mW of pad power out against route-12, yet its own cells read only 0.024 mW

@@ -62,6 +62,7 @@
 | route-13 | a19808a (route-10's placement, scratch build) | cfe_top | GDS; partial sign-off (power, slack, electrical, clocks, constrained, sdc, exceptions, corners, parasitics, size): all pass but shift-mode hold -2.9 ps at FF at 58 rx endpoints; 56.699 mW (estimate); full sign-off not run | +15.6 | 0 | -2.9 | 0 | 0 router | 9,294.9 | |
 | release candidate | fe741cf (clean `make signoff`, 8 threads) | both | GDS; `cfe_port` SIGNOFF PASS; `cfe_top` SIGNOFF FAIL (a stale pending row, the record; goals open at 56.715 mW and 9,303.1 um2); flat clock insertion 360.1 ps and 96.4 ps skew within the top, over the limits; hand-off targets pass | +7.0 | 0 | +10.0 | 0 | 0 router | 9,303.1 | |
 | route-14 | 8cb009f (scratch build, 6 threads) | cfe_top | GDS; partial sign-off (power, slack, electrical, clocks, parasitics, size, corners): 52.225 mW (estimate), 35 scan-enable slew misses; flat clock insertion 348.9 ps, pass; full sign-off not run | +7.0 | 0 | +8.7 | 0 | 0 router | 9,457.7 | 58,750 |
+| route-15 | 74b62c4 (clean run, 8 threads) | cfe_top | GDS; full sign-off: SIGNOFF FAIL on electrical alone (1 pin at 324.6 ps against 320), cell-area goal open at 9,508.8 um2, record passing; 52.251 mW (estimate); flat clock insertion 348.1 ps, pass; `cfe_port` SIGNOFF PASS in the same run | +7.0 | 0 | +7.7 | 0 | 0 router, 0 drc | 9,508.8 | 58,990 |
 
 The cell area is the standard-cell area of the placed or routed layout, macros left out. The cells
 placed are given where the run's record holds them.
