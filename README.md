@@ -7,7 +7,7 @@ matches its stream, stamps its arrival time, strips the headers, reorders the fr
 reaches it over AHB-Lite. It is built in ASAP7 at a 1.0625 GHz core clock, in two levels: the port partition
 `cfe_port`, hardened once and placed four times, and the top `cfe_top` with ten SRAMs.
 
-![cfe_top routed (route-14, 8cb009f, scratch build), with its four cfe_port partitions along the south edge](runs/cfe_top_route.png)
+![cfe_top routed (route-15, the clean run of 74b62c4), with its four cfe_port partitions along the south edge](runs/cfe_top_route.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and integration notes in [doc/integration.rst](doc/integration.rst).
@@ -90,7 +90,7 @@ slack (setup +7.0 ps, hold +7.7 ps), gatesim, equiv, mutants, drc, lvs and ir. P
 goal of 55.8 met. The flat clock-insertion check passed: 348.1 ps at SS, 68.7 ps within the top with the SRAMs,
 80.1 ps across the hierarchy. The slew miss and the cell area stand in signoff/pending. Release 1.2 is not cut:
 the slew miss needs a last slew repair after the global route's timing and hold repair, then a clean run.
-The picture above is route-14's; route-15 shares its placement and tree.
+The picture above is route-15's routed top.
 
 ## Known weaknesses
 
