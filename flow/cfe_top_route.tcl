@@ -16,3 +16,8 @@ set max_fanout 32
 # One pass left the nets of its own fanout buffers unrepaired: on route-14's top 73 pins, most of them scan-enable
 # pins of clock gates and their leaf copies, stood over the 320 ps limit after global route and 35 after the ECO.
 set electrical_passes 2
+
+# Slew repair at the end of global route
+# The last round's timing and hold repair left six pins over 320 ps on route-15's top, and the ECO's cell swaps
+# brought the worst only to 324.6 ps.
+set final_electrical 1

@@ -166,6 +166,21 @@ if {[info exists recover_power_percent]} {
   report_worst_slack -max
   report_worst_slack -min
 }
+# Repair slew once more after the last round
+# The timing and hold repair of each round run after its slew repair, and their buffers and resized cells left
+# six pins over the limit after route-15's stage (scratch trial), so the level's settings can end the stage with
+# one more slew repair ($final_electrical, off unless set).
+if {[info exists final_electrical] && $final_electrical} {
+  set full_routes 0
+  repair_electrical
+  global_route -start_incremental
+  detailed_placement
+  incr overflow [route_incremental $build/reports/grt_congestion_final.rpt]
+  estimate_parasitics -global_routing
+  puts "$design: final slew repair, $full_routes full routes"
+  report_worst_slack -max
+  report_worst_slack -min
+}
 foreach inst $held_clock_cells {
   $inst setPlacementStatus PLACED
 }

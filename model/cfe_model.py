@@ -330,7 +330,7 @@ class TopModel:
         limit = (now + self.max_transit) & KEY_MASK
         if not record.tv:
             previous = self.previous_key.get(port)
-            if previous is not None and not before(previous, now_key):
+            if previous is not None and (previous - now_key) & KEY_MASK <= (limit - now_key) & KEY_MASK:
                 return previous, False, False
             return now_key, False, False
         if before(record.ptime, now_key):

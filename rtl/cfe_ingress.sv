@@ -25,6 +25,9 @@ module cfe_ingress
   output logic                         alloc_request,
   input  logic                         alloc_grant,
   input  logic [PAGE_BITS-1:0]         alloc_page,
+  input  logic                         pool_empty,
+  output logic                         return_valid,
+  output logic [PAGE_BITS-1:0]         return_page,
   output logic                         link_valid,
   output logic [PAGE_BITS-1:0]         link_from,
   output logic [PAGE_BITS-1:0]         link_to,
@@ -89,32 +92,38 @@ module cfe_ingress
     desc_arrival_q <= desc_arrival;
   end
 
-  // Prefetched free pages
-  logic [PAGE_BITS-1:0] prefetch0;
-  logic [PAGE_BITS-1:0] prefetch1;
-  logic [1:0]           prefetch_count;
-  logic                 page_take;
+  // Spare page
+  // The ingress asks for a page only when a descriptor waits or the next cell of a live fragment starts a page,
+  // so every page that no record or open fragment holds stays in the pool for any port. The descriptor or cell
+  // waits for the grant while the pool has a page, and goes on without one, dropping its fragment, once the pool
+  // is empty. A spare that is no longer wanted goes back to the pool.
+  logic                         spare_valid;
+  logic                         spare_next;
+  logic [PAGE_BITS-1:0]         spare_page;
+  logic                         page_wanted;
+  logic                         page_take;
+  logic                         page_missing;
 
-  assign alloc_request = (prefetch_count + 2'(alloc_grant)) < 2'd2;
+  assign alloc_request = page_wanted && !spare_valid && !alloc_grant;
+  assign page_missing = !spare_valid && !alloc_grant && pool_empty;
+  assign spare_next = alloc_grant || (spare_valid && !page_take && page_wanted);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prefetch_count <= '0;
+      spare_valid  <= 1'b0;
+      return_valid <= 1'b0;
     end else begin
-      prefetch_count <= prefetch_count + 2'(alloc_grant) - 2'(page_take);
+      spare_valid  <= spare_next;
+      return_valid <= spare_valid && !page_take && !page_wanted;
     end
   end
 
-  // Hold the pages that prefetch_count marks
+  // The spare is read only while spare_valid is set, so it has no reset.
   always_ff @(posedge clk) begin
-    if (page_take) begin
-      prefetch0 <= (prefetch_count == 2'd2) ? prefetch1 : alloc_page;
-    end else if (prefetch_count == 2'd0) begin
-      prefetch0 <= alloc_page;
-    end
     if (alloc_grant) begin
-      prefetch1 <= alloc_page;
+      spare_page <= alloc_page;
     end
+    return_page <= spare_page;
   end
 
   // Open fragment contexts
@@ -131,8 +140,8 @@ module cfe_ingress
   assign context_new.seq      = desc_seq_q;
   assign context_new.ptime    = desc_ptime_q;
   assign context_new.tv       = desc_tv_q;
-  assign context_new.page     = prefetch0;
-  assign context_new.has_page = prefetch_count != 2'd0;
+  assign context_new.page     = spare_page;
+  assign context_new.has_page = spare_valid;
 
   // A context is read only between its push and its pop, so the entries have no reset.
   for (genvar e = 0; e < CONTEXTS; e++) begin : g_context
@@ -243,7 +252,7 @@ module cfe_ingress
   assign transfer         = cell_valid && cell_ready;
   assign need_page        = cell_index[3:0] == 4'd0;
   assign fragment_dropped = dropped || !context_head.has_page;
-  assign page_ok          = prefetch_count != 2'd0 && extra_pages != MAX_EXTRA_PAGES;
+  assign page_ok          = spare_valid && extra_pages != MAX_EXTRA_PAGES;
   assign drop_now         = fragment_dropped || (need_page && !page_ok);
   assign cell_write       = transfer && !drop_now;
   assign length_next      = length + 12'(cell_bytes);
@@ -253,7 +262,7 @@ module cfe_ingress
 
   always_comb begin
     if (need_page) begin
-      cell_page = prefetch0;
+      cell_page = spare_page;
     end else if (cell_index == 7'd1) begin
       cell_page = context_head.page;
     end else begin
@@ -261,16 +270,22 @@ module cfe_ingress
     end
   end
 
+  // Want a page for a waiting descriptor or the next page of a live fragment
+  logic page_ahead;
+
+  assign page_ahead = cell_index[3:0] == 4'd0 && !fragment_dropped && extra_pages != MAX_EXTRA_PAGES;
+  assign page_wanted = desc_valid || desc_pending || page_ahead;
+
   // Choose the write of the cycle
-  assign desc_write = desc_pending && (skid_count != 2'd2 || req_pop);
-  assign page_take = (desc_write && prefetch_count != 2'd0) || (transfer && need_page && !drop_now);
+  assign desc_write = desc_pending && (skid_count != 2'd2 || req_pop) && (spare_valid || page_missing);
+  assign page_take = (desc_write && spare_valid) || (transfer && need_page && !drop_now);
   assign context_push = desc_write;
   assign context_pop = close;
-  assign skid_push = (desc_write && prefetch_count != 2'd0) || cell_write;
+  assign skid_push = (desc_write && spare_valid) || cell_write;
 
   always_comb begin
     if (desc_write) begin
-      skid_data = {2'd0, prefetch0, 2'd0,
+      skid_data = {2'd0, spare_page, 2'd0,
                    desc_ptime_q, 12'd0, desc_seq_q, 2'(PORT), desc_stream_q, desc_tv_q, 5'd0,
                    desc_arrival_q};
     end else begin
@@ -303,7 +318,7 @@ module cfe_ingress
   always_ff @(posedge clk) begin
     if (transfer && !cell_last) begin
       if (need_page && !drop_now) begin
-        current_page <= prefetch0;
+        current_page <= spare_page;
       end else if (cell_index == 7'd1) begin
         current_page <= context_head.page;
       end
@@ -324,7 +339,7 @@ module cfe_ingress
   always_ff @(posedge clk) begin
     if (transfer && need_page && !drop_now) begin
       link_from <= current_page;
-      link_to   <= prefetch0;
+      link_to   <= spare_page;
     end
   end
 
@@ -386,6 +401,14 @@ module cfe_ingress
   assign link_valid_next = (transfer && need_page && !drop_now) || (link_valid && !link_ack);
   assign next_cell_low = close ? 4'd1 : (transfer ? cell_index[3:0] + 4'd1 : cell_index[3:0]);
 
+  // Hold a cell that starts a page until its grant arrives, unless the pool is empty
+  logic live_next;
+  logic page_wait_next;
+
+  assign live_next = !(transfer ? drop_now : fragment_dropped)
+                     && (extra_pages + 3'(transfer && need_page && !drop_now)) != MAX_EXTRA_PAGES;
+  assign page_wait_next = next_cell_low == 4'd0 && live_next && !spare_next && !pool_empty;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_pending <= 1'b0;
@@ -393,7 +416,7 @@ module cfe_ingress
     end else begin
       desc_pending <= desc_pending_next;
       cell_ready   <= !desc_pending_next && skid_count_next != 2'd2 && !msg_pending_next
-                      && !(link_valid_next && next_cell_low == 4'd0);
+                      && !(link_valid_next && next_cell_low == 4'd0) && !page_wait_next;
     end
   end
 

@@ -1,9 +1,7 @@
 // Four-way merge by presentation time
 module cfe_merge
   import cfe_pkg::*;
-#(
-  parameter int QUEUE_DEPTH = 3
-) (
+(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 test_enable,
@@ -16,7 +14,6 @@ module cfe_merge
   input  logic                 in_late,
   input  logic                 in_early,
   input  logic [2:0]           in_lost,
-  output logic [PORTS-1:0]     queue_pop,
 
   output logic                 rd_valid,
   output logic [1:0]           rd_bank,
@@ -36,6 +33,7 @@ module cfe_merge
   output logic [PORTS-1:0]     ev_record
 );
 
+  localparam int QUEUE_DEPTH = 3;
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int BUFFER_CELLS = 6;
   localparam int OVERLAY_BITS = 12 + 1 + 1 + 3;
@@ -49,6 +47,14 @@ module cfe_merge
     logic [2:0]           lost;
   } entry_t;
 
+  typedef struct packed {
+    logic [31:0] key;
+    logic [11:0] length;
+    logic        late;
+    logic        early;
+    logic [2:0]  lost;
+  } stored_t;
+
   entry_t in_entry;
 
   assign in_entry.key    = in_key;
@@ -59,15 +65,160 @@ module cfe_merge
   assign in_entry.lost   = in_lost;
 
   // Release queues
+  // Each port's queue is a front of QUEUE_DEPTH entries in flops, which the heads are merged from, and a list
+  // in the shared store behind it. Every record holds its first page until the merge has read it, so the store
+  // has an entry for each page and the queues together hold every record that the pool can hold. A record
+  // enters the front only while its port's list is empty, and the list refills the front in order.
   entry_t [PORTS-1:0][QUEUE_DEPTH-1:0] queue;
   logic [PORTS-1:0][COUNT_BITS-1:0]    queue_count;
   logic [PORTS-1:0]                    push;
   logic [PORTS-1:0]                    pop;
   logic [PORTS-1:0]                    settled;
+  entry_t                              push_entry;
+
+  // Shared store
+  stored_t [PAGES-1:0]                 store;
+  logic [PAGES-1:0][PAGE_BITS-1:0]     store_next;
+  logic [PORTS-1:0][PAGE_BITS-1:0]     list_head;
+  logic [PORTS-1:0][PAGE_BITS-1:0]     list_tail;
+  logic [PORTS-1:0][PAGE_BITS:0]       list_count;
+  logic [PORTS-1:0]                    list_busy;
+  logic [PORTS-1:0]                    append;
+  logic [PORTS-1:0]                    enter;
+  logic                                refill_valid;
+  logic [1:0]                          refill_port;
+  logic [PAGE_BITS-1:0]                refill_page;
+  logic [PORTS-1:0]                    refill_room;
+  logic                                refill_any;
+  logic [1:0]                          refill_pick;
+  logic [1:0]                          refill_last;
+  logic [PAGE_BITS-1:0]                refill_next;
+  entry_t                              refill_entry;
+
+  // Route each release to the front or the list
+  // A refill in flight counts as part of the list, so a release never passes it.
+  always_comb begin
+    for (int q = 0; q < PORTS; q++) begin
+      list_busy[q] = list_count[q] != '0 || (refill_valid && refill_port == 2'(q));
+      enter[q] = in_valid && in_port == 2'(q) && !list_busy[q] && queue_count[q] != COUNT_BITS'(QUEUE_DEPTH);
+      append[q] = in_valid && in_port == 2'(q) && !enter[q];
+    end
+  end
+
+  // Write the store entries, which list_count qualifies
+  for (genvar e = 0; e < PAGES; e++) begin : g_store
+    logic    entry_clk;
+    logic    next_clk;
+    logic    link;
+    stored_t entry;
+    logic [PAGE_BITS-1:0] next;
+
+    assign link = |append && list_count[in_port] != '0 && list_tail[in_port] == PAGE_BITS'(e);
+
+    cfe_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     ((|append && in_page == PAGE_BITS'(e)) || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk  (entry_clk)
+    );
+
+    cfe_clock_gate u_next_gate (
+      .clk        (clk),
+      .enable     (link || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk  (next_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {in_key, in_length, in_late, in_early, in_lost};
+    end
+
+    always_ff @(posedge next_clk) begin
+      next <= in_page;
+    end
+
+    assign store[e] = entry;
+    assign store_next[e] = next;
+  end
+
+  // Pick a list to refill its front round robin
+  always_comb begin
+    for (int q = 0; q < PORTS; q++) begin
+      refill_room[q] = list_count[q] != '0
+                       && (queue_count[q] + COUNT_BITS'(refill_valid && refill_port == 2'(q)))
+                          < COUNT_BITS'(QUEUE_DEPTH);
+    end
+    refill_any = 1'b0;
+    refill_pick = refill_last;
+    for (int i = 4; i >= 1; i--) begin
+      if (refill_room[2'(refill_last + 2'(i))]) begin
+        refill_any = 1'b1;
+        refill_pick = 2'(refill_last + 2'(i));
+      end
+    end
+  end
+
+  // Step the lists
+  // A list that gives its last entry while a release appends to it takes the release as its new head.
+  assign refill_next = store_next[list_head[refill_pick]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_count   <= '0;
+      refill_valid <= 1'b0;
+      refill_last  <= '0;
+    end else begin
+      refill_valid <= refill_any;
+      if (refill_any) begin
+        refill_last <= refill_pick;
+      end
+      for (int q = 0; q < PORTS; q++) begin
+        list_count[q] <= list_count[q] + (PAGE_BITS + 1)'(append[q])
+                         - (PAGE_BITS + 1)'(refill_any && refill_pick == 2'(q));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < PORTS; q++) begin
+      if (refill_any && refill_pick == 2'(q)) begin
+        list_head[q] <= (append[q] && list_count[q] == (PAGE_BITS + 1)'(1)) ? in_page : refill_next;
+      end else if (append[q] && list_count[q] == '0) begin
+        list_head[q] <= in_page;
+      end
+      if (append[q]) begin
+        list_tail[q] <= in_page;
+      end
+    end
+    if (refill_any) begin
+      refill_port <= refill_pick;
+      refill_page <= list_head[refill_pick];
+    end
+  end
+
+  assign refill_entry.key    = store[refill_page].key;
+  assign refill_entry.page   = refill_page;
+  assign refill_entry.length = store[refill_page].length;
+  assign refill_entry.late   = store[refill_page].late;
+  assign refill_entry.early  = store[refill_page].early;
+  assign refill_entry.lost   = store[refill_page].lost;
+  assign push_entry = refill_valid ? refill_entry : in_entry;
+
+  // Check the lists
+  // Every record holds its first page, so a list never holds more entries than the pool has pages, and a
+  // front takes one push a cycle.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int q = 0; q < PORTS; q++) begin
+        assert (!(append[q] && list_count[q] == (PAGE_BITS + 1)'(PAGES)));
+        assert (!(enter[q] && refill_valid && refill_port == 2'(q)));
+      end
+    end
+  end
 
   // Queue entries have no reset, because queue_count and settled qualify every read of them.
   for (genvar q = 0; q < PORTS; q++) begin : g_queue
-    assign push[q] = in_valid && in_port == 2'(q);
+    assign push[q] = enter[q] || (refill_valid && refill_port == 2'(q));
 
     for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
       logic   entry_clk;
@@ -87,7 +238,7 @@ module cfe_merge
 
       always_ff @(posedge entry_clk) begin
         if (load_push || i == QUEUE_DEPTH - 1) begin
-          entry <= in_entry;
+          entry <= push_entry;
         end else begin
           entry <= queue[q][(i + 1) % QUEUE_DEPTH];
         end
@@ -244,14 +395,12 @@ module cfe_merge
       rd_valid   <= 1'b0;
       free_early <= 1'b0;
       free_valid <= 1'b0;
-      queue_pop  <= '0;
       ev_record  <= '0;
     end else begin
       rd_valid   <= issue;
       free_early <= issue_last || (issue && cell_number[3:0] == 4'd15);
       free_valid <= free_early;
-      queue_pop  <= pop;
-      ev_record  <= pop;
+      ev_record  <= in_valid ? (PORTS'(1) << in_port) : '0;
     end
   end
 

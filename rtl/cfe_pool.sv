@@ -9,6 +9,9 @@ module cfe_pool
   input  logic [PORTS-1:0]           alloc_request,
   output logic [PORTS-1:0]           alloc_grant,
   output logic [PAGE_BITS-1:0]       alloc_page,
+  output logic                       pool_empty,
+  input  logic [PORTS-1:0]           return_valid,
+  input  logic [PORTS-1:0][PAGE_BITS-1:0] return_page,
 
   input  logic [PORTS-1:0]           link_valid,
   input  logic [PORTS-1:0][PAGE_BITS-1:0] link_from,
@@ -233,17 +236,25 @@ module cfe_pool
     if (walk_active) begin
       free_set[walk_page] = 1'b1;
     end
+    for (int p = 0; p < PORTS; p++) begin
+      if (return_valid[p]) begin
+        free_set[return_page[p]] = 1'b1;
+      end
+    end
     free_clear = '0;
     if (alloc_fire) begin
       free_clear[first_free] = 1'b1;
     end
   end
 
+  // Flag an empty map for the ingresses
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_map <= '1;
+      free_map   <= '1;
+      pool_empty <= 1'b0;
     end else begin
-      free_map <= (free_map & ~free_clear) | free_set;
+      free_map   <= (free_map & ~free_clear) | free_set;
+      pool_empty <= ((free_map & ~free_clear) | free_set) == '0;
     end
   end
 

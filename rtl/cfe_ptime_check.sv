@@ -57,7 +57,9 @@ module cfe_ptime_check
 
   assign late = in_tv && (in_ptime - now_q) >= 32'h8000_0000;
   assign early = in_tv && !late && (limit_q - in_ptime) >= 32'h8000_0000;
-  assign keep_previous = previous_valid[in_port] && (previous_key[in_port] - now_q) < 32'h8000_0000;
+  // Keep a previous key only from now to now + MAX_TRANSIT, where clamped keys lie, so a key left from before a
+  // pause or a time load gives way to now.
+  assign keep_previous = previous_valid[in_port] && (previous_key[in_port] - now_q) <= (limit_q - now_q);
 
   // Clamp the key
   always_comb begin

@@ -1,9 +1,7 @@
 // Per-stream reorder
 module cfe_reorder
   import cfe_pkg::*;
-#(
-  parameter int QUEUE_DEPTH = 3
-) (
+(
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              test_enable,
@@ -33,14 +31,11 @@ module cfe_reorder
   output logic                              rel_tv,
   output logic [31:0]                       rel_ptime,
   output logic [2:0]                        rel_lost,
-  input  logic [PORTS-1:0]                  queue_pop,
 
   output logic [PORTS-1:0]                  ev_duplicate,
   output logic [PORTS-1:0]                  ev_timeout,
   output logic [PORTS-1:0][7:0]             lost_add
 );
-
-  localparam int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
 
   localparam logic [1:0] SLOT_EMPTY     = 2'd0;
   localparam logic [1:0] SLOT_COMMITTED = 2'd1;
@@ -163,32 +158,6 @@ module cfe_reorder
     end
   end
 
-  // Count release queue credits
-  // Every step in flight may still take a credit, so a port's streams are picked for a release
-  // only while its credits outnumber its steps in flight.
-  logic [PORTS-1:0][CREDIT_BITS-1:0] credit;
-  logic [PORTS-1:0][1:0] steps_in_flight;
-  logic [PORTS-1:0]      credit_room;
-  logic [PORTS-1:0]      release_port;
-
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      steps_in_flight[p] = 2'(read_valid && read_op != OP_MSG && read_stream[5:4] == 2'(p))
-                           + 2'(decide_valid && decide_op != OP_MSG && decide_stream[5:4] == 2'(p));
-      credit_room[p] = credit[p] > steps_in_flight[p];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit <= {PORTS{CREDIT_BITS'(QUEUE_DEPTH)}};
-    end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        credit[p] <= credit[p] - CREDIT_BITS'(release_port[p]) + CREDIT_BITS'(queue_pop[p]);
-      end
-    end
-  end
-
   // Mark streams with a head to step
   logic [STREAMS-1:0] step_needed;
 
@@ -201,7 +170,7 @@ module cfe_reorder
       for (int i = 0; i < 4; i++) begin
         any_committed = any_committed | (streams[s].slot[i] == SLOT_COMMITTED);
       end
-      step_needed[s] = ((head == SLOT_COMMITTED && credit_room[s / 16])
+      step_needed[s] = (head == SLOT_COMMITTED
                         || head == SLOT_HOLE
                         || (head == SLOT_EMPTY && any_committed && expired[s]))
                        && !in_flight[s];
@@ -209,18 +178,33 @@ module cfe_reorder
   end
 
   // Pick a stream to step
+  // A commit at the base is stepped in the next pick, ahead of the round robin, so streams in sequence are
+  // released in the order of their reports while other streams pass holes or time out.
   logic [5:0]             step_last;
   logic [63:0]            step_after;
   logic [6:0]             step_first_after;
   logic [6:0]             step_first;
   logic                   step_any;
   logic [5:0]             step_pick;
+  logic                   urgent_valid;
+  logic [5:0]             urgent_stream;
+  logic                   urgent_pick;
 
   assign step_after = step_needed & ~((64'd2 << step_last) - 64'd1);
   assign step_first_after = find_first(step_after);
   assign step_first = find_first(step_needed);
   assign step_any = step_first[6];
-  assign step_pick = step_first_after[6] ? step_first_after[5:0] : step_first[5:0];
+  assign urgent_pick = urgent_valid && step_needed[urgent_stream];
+
+  always_comb begin
+    if (urgent_pick) begin
+      step_pick = urgent_stream;
+    end else if (step_first_after[6]) begin
+      step_pick = step_first_after[5:0];
+    end else begin
+      step_pick = step_first[5:0];
+    end
+  end
 
   // Pick a message round robin
   // Every message in flight may still free pages, and so may the free request in its register,
@@ -429,7 +413,7 @@ module cfe_reorder
         end
         OP_STEP: begin
           if (head == SLOT_COMMITTED) begin
-            release_head = credit[decide_stream[5:4]] != '0;
+            release_head = 1'b1;
           end else if (head == SLOT_HOLE) begin
             skip_head = 1'b1;
           end else begin
@@ -444,7 +428,7 @@ module cfe_reorder
             jump = 1'b1;
             end_drain = 1'b1;
           end else if (head == SLOT_COMMITTED) begin
-            release_head = credit[decide_stream[5:4]] != '0;
+            release_head = 1'b1;
           end else begin
             skip_head = 1'b1;
           end
@@ -455,6 +439,34 @@ module cfe_reorder
 
   assign head_passed = release_head || skip_head;
   assign decide_hold = start_drain || (decide_valid && decide_op == OP_DRAIN && !end_drain);
+
+  // Mark a commit at the base for the next pick
+  // A drain holds the pick but never commits at the base, so one mark at most waits at a time.
+  logic commit_at_base;
+
+  assign commit_at_base = decide_valid && decide_op == OP_MSG
+                          && ((store && decide_distance == 8'd0) || (jump && decide_msg.good));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      urgent_valid  <= 1'b0;
+      urgent_stream <= '0;
+    end else if (commit_at_base) begin
+      urgent_valid  <= 1'b1;
+      urgent_stream <= decide_stream;
+    end else if (urgent_pick && !decide_hold) begin
+      urgent_valid  <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && commit_at_base) begin
+      assert (!urgent_valid || (urgent_pick && !decide_hold));
+    end
+    if (rst_n && urgent_valid) begin
+      assert (step_needed[urgent_stream]);
+    end
+  end
 
   // New stream state
   always_comb begin
@@ -487,13 +499,6 @@ module cfe_reorder
   end
 
   assign decide_refresh = jump || store || release_head || start_drain;
-
-  always_comb begin
-    release_port = '0;
-    if (release_head) begin
-      release_port[decide_stream[5:4]] = 1'b1;
-    end
-  end
 
   // Age streams on a tick of 256 cycles. Each stream is checked every 64
   // cycles, well before its 9-bit stamp can wrap, and expired stays set.

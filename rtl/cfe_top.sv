@@ -46,8 +46,6 @@ module cfe_top
   output logic [9:0]  scan_out
 );
 
-  localparam int QUEUE_DEPTH = 3;
-
   // Scan chains are stitched by the flow
   assign scan_out = '0;
 
@@ -112,6 +110,9 @@ module cfe_top
   logic [PORTS-1:0]                  alloc_request;
   logic [PORTS-1:0]                  alloc_grant;
   logic [PAGE_BITS-1:0]              alloc_page;
+  logic                              pool_empty;
+  logic [PORTS-1:0]                  return_valid;
+  logic [PORTS-1:0][PAGE_BITS-1:0]   return_page;
   logic [PORTS-1:0]                  link_valid;
   logic [PORTS-1:0][PAGE_BITS-1:0]   link_from;
   logic [PORTS-1:0][PAGE_BITS-1:0]   link_to;
@@ -282,6 +283,9 @@ module cfe_top
     .alloc_request(alloc_request[0]),
     .alloc_grant  (alloc_grant[0]),
     .alloc_page   (alloc_page),
+    .pool_empty   (pool_empty),
+    .return_valid (return_valid[0]),
+    .return_page  (return_page[0]),
     .link_valid   (link_valid[0]),
     .link_from    (link_from[0]),
     .link_to      (link_to[0]),
@@ -325,6 +329,9 @@ module cfe_top
     .alloc_request(alloc_request[1]),
     .alloc_grant  (alloc_grant[1]),
     .alloc_page   (alloc_page),
+    .pool_empty   (pool_empty),
+    .return_valid (return_valid[1]),
+    .return_page  (return_page[1]),
     .link_valid   (link_valid[1]),
     .link_from    (link_from[1]),
     .link_to      (link_to[1]),
@@ -368,6 +375,9 @@ module cfe_top
     .alloc_request(alloc_request[2]),
     .alloc_grant  (alloc_grant[2]),
     .alloc_page   (alloc_page),
+    .pool_empty   (pool_empty),
+    .return_valid (return_valid[2]),
+    .return_page  (return_page[2]),
     .link_valid   (link_valid[2]),
     .link_from    (link_from[2]),
     .link_to      (link_to[2]),
@@ -411,6 +421,9 @@ module cfe_top
     .alloc_request(alloc_request[3]),
     .alloc_grant  (alloc_grant[3]),
     .alloc_page   (alloc_page),
+    .pool_empty   (pool_empty),
+    .return_valid (return_valid[3]),
+    .return_page  (return_page[3]),
     .link_valid   (link_valid[3]),
     .link_from    (link_from[3]),
     .link_to      (link_to[3]),
@@ -473,6 +486,9 @@ module cfe_top
     .alloc_request   (alloc_request),
     .alloc_grant     (alloc_grant),
     .alloc_page      (alloc_page),
+    .pool_empty      (pool_empty),
+    .return_valid    (return_valid),
+    .return_page     (return_page),
     .link_valid      (link_valid),
     .link_from       (link_from),
     .link_to         (link_to),
@@ -505,14 +521,11 @@ module cfe_top
   logic                   rel_tv;
   logic [31:0]            rel_ptime;
   logic [2:0]             rel_lost;
-  logic [PORTS-1:0]       queue_pop;
   logic [PORTS-1:0]       ev_duplicate;
   logic [PORTS-1:0]       ev_timeout;
   logic [PORTS-1:0][7:0]  lost_add;
 
-  cfe_reorder #(
-    .QUEUE_DEPTH(QUEUE_DEPTH)
-  ) u_reorder (
+  cfe_reorder u_reorder (
     .clk            (core_clk),
     .rst_n          (core_rst_n_sync),
     .test_enable    (scan_en),
@@ -538,7 +551,6 @@ module cfe_top
     .rel_tv         (rel_tv),
     .rel_ptime      (rel_ptime),
     .rel_lost       (rel_lost),
-    .queue_pop      (queue_pop),
     .ev_duplicate   (ev_duplicate),
     .ev_timeout     (ev_timeout),
     .lost_add       (lost_add)
@@ -583,9 +595,7 @@ module cfe_top
   // Merge onto the output
   logic [PORTS-1:0] ev_record;
 
-  cfe_merge #(
-    .QUEUE_DEPTH(QUEUE_DEPTH)
-  ) u_merge (
+  cfe_merge u_merge (
     .clk          (core_clk),
     .rst_n        (core_rst_n_sync),
     .test_enable  (scan_en),
@@ -597,7 +607,6 @@ module cfe_top
     .in_late      (key_late),
     .in_early     (key_early),
     .in_lost      (key_lost),
-    .queue_pop    (queue_pop),
     .rd_valid     (rd_valid),
     .rd_bank      (rd_bank),
     .rd_row       (rd_row),
