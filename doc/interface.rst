@@ -355,7 +355,8 @@ its ``cell_status`` gives the close status.
      - bad FCS, an error code or any other unexpected control code in the frame, a start inside the
        frame, or an abort because the rx side entered reset
    * - ``LENGTH_ERROR`` (2)
-     - the frame ends before its last stated payload byte, or exceeds 1,522 bytes
+     - the frame ends, or its FCS begins, before its last stated payload byte, or the frame exceeds
+       1,522 bytes
    * - ``OVERFLOW`` (3)
      - the cell buffer filled. The fragment is truncated and one entry is kept for the closing cell.
 
