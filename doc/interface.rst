@@ -281,7 +281,7 @@ Each rx cycle carries one word {lane 3, lane 2, lane 1, lane 0}, and lane 0 is f
 
 Data is valid from 250 ps before to 250 ps after each edge at the pins. A lane with its control
 bit set carries a code: idle 0x07, start 0xFB (valid in lane 0 only), terminate 0xFD (any lane) or
-error 0xFE.
+error 0xFE. A start in lanes 1 to 3 is an unexpected control code and begins no frame.
 
 A frame is sent as the start word {0x55, 0x55, 0x55, start}, then {0xD5, 0x55, 0x55, 0x55}, then
 the frame bytes from the destination address to the FCS, then a terminate in the lane after the
