@@ -289,7 +289,8 @@ last FCS byte, then idles. The preamble is not checked. The FCS is the Ethernet 
 bytes from the destination address on. A frame of fewer than 4 bytes has a bad FCS. The length
 limit of a frame is 1,522 bytes from the destination address to the FCS. A frame ends at the first
 lane whose control bit is set. If that lane holds anything but a terminate, the frame is bad.
-Between frames every lane is ignored except a start in lane 0.
+Between frames every lane is ignored except a start in lane 0. No idle word is needed between
+frames, and a start may come in the word after the terminate's.
 
 After the 6-byte destination and 6-byte source addresses comes the EtherType. An EtherType of
 0x8100 means one VLAN tag of 4 bytes, and the real EtherType follows. Only one tag is read. A frame
