@@ -340,10 +340,11 @@ Frame handling
 
 The 64-bit stream ID is compared with every enabled entry, and the lowest matching index wins. A
 frame of a matched stream whose {format, format_subtype} equals the entry's expected format becomes
-a fragment. Both checks are decided when AVTP byte 17 has arrived, and the partition issues the
-descriptor at that point. It then offers exactly ``stream_data_length`` payload bytes from AVTP
-byte 24 on, packed into 16-byte cells. Padding and FCS are dropped. The last cell is offered only after the FCS has been checked, and
-its ``cell_status`` gives the close status.
+a fragment. Both checks are decided when AVTP byte 17 has arrived (every frame byte counts, the FCS
+included), and the partition issues the descriptor at that point. It then offers exactly
+``stream_data_length`` payload bytes from AVTP byte 24 on, packed into 16-byte cells. Padding and
+FCS are dropped. The last cell is offered only after the FCS has been checked, and its
+``cell_status`` gives the close status.
 
 .. list-table::
    :header-rows: 1
