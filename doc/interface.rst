@@ -806,7 +806,10 @@ Counters
 ~~~~~~~~
 
 Every counter is 32 bits wide, wraps, is not cleared by a read and is cleared by the core reset.
-The port counters are counted by frame as given in the frame handling table. The top counters
+The port counters are counted by frame as given in the frame handling table. ``UNKNOWN_STREAM``,
+``BAD_FORMAT`` and the ``OVERFLOW`` of a frame that finds the close of the previous fragment still
+in the cell buffer are counted when AVTP byte 17 has arrived. The other port counters are counted
+when the frame ends, or for a frame of more than 1,522 bytes when it is closed. The top counters
 count per port.
 
 .. list-table::
