@@ -497,9 +497,9 @@ and 256 x (``REORDER_TIMEOUT`` + 1) core cycles after it was cleared. Once it ha
 rules apply.
 
 * Timeout. If the slot at the base is not committed but a later slot is, every number before the
-  first committed slot is passed and counted in both ``LOST`` and ``TIMEOUT``, and the committed
-  records are released. This happens at the latest 256 x (``REORDER_TIMEOUT`` + 2) core cycles
-  after the age was cleared.
+  first committed slot is passed, each empty one counted in both ``LOST`` and ``TIMEOUT`` and each
+  hole in ``LOST`` only, and the committed records are released. This happens at the latest
+  256 x (``REORDER_TIMEOUT`` + 2) core cycles after the age was cleared.
 * Restart. If no slot is committed, the stream waits for a restart. A lost report is then ignored,
   and the next commit clears the window without counting and its sequence number becomes the new
   base. A talker that restarts its numbers is taken this way. After a core reset every stream waits
