@@ -540,7 +540,9 @@ The merge sends the record of one queue head at a time. It picks the lowest-numb
 whose key no other valid head's key is before. Equal keys therefore go to the lowest-numbered port,
 and if no head qualifies the lowest-numbered valid head is taken, so the merge never stops. The
 clamping keeps every head's key within 2^31 ns of the others, and the order is then total, as long
-as ``MAX_TRANSIT`` plus the time a record waits at a head stays below 2^31 ns (about 2.1 s).
+as ``MAX_TRANSIT`` plus the time a record waits at a head stays below 2^31 ns (about 2.1 s). The
+merge can pick the next head in the cycle in which it issues the pool read of the previous record's
+last cell, while up to 15 words of that record, its last word included, still wait to leave.
 
 Records of one port leave in their release order and the records of one stream in sequence order.
 Only the heads are merged, so with several talkers on a port the keys of the whole output can run
