@@ -85,7 +85,7 @@ The following rules were decided while the models were written. The specificatio
 #. A lost report for a number outside the window is ignored. Behind the window it is stale. Ahead of it the wait ends by a later commit or by the timeout.
 #. A lost report marks a slot as a hole only when the slot is empty. A filled slot keeps its record, because the loss is then a duplicate's.
 #. A commit to a slot that is a hole is a duplicate and is dropped.
-#. The age counts from the last move of the base. A timeout and a restart both need it to have run out.
+#. The age counts from the last store, release or new base. A timeout and a restart both need it to have run out.
 #. A restart empties the whole window, holes included, before it takes the new base.
 #. A restart takes any number as the new base, even one older than the last record released, so a copy that arrives after ``REORDER_TIMEOUT`` of silence is delivered again. Order holds between restarts only. ``REORDER_TIMEOUT`` must therefore be longer than a copy can be delayed in the network.
 #. The window is empty when no slot is committed. A window with holes only can restart.
