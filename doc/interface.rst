@@ -285,7 +285,9 @@ error 0xFE. A start in lanes 1 to 3 is an unexpected control code and begins no 
 
 A frame is sent as the start word {0x55, 0x55, 0x55, start}, then {0xD5, 0x55, 0x55, 0x55}, then
 the frame bytes from the destination address to the FCS, then a terminate in the lane after the
-last FCS byte, then idles. The preamble is not checked. The FCS is the Ethernet CRC-32 over the
+last FCS byte, then idles. The preamble bytes are not checked, and a control code in lanes 1 to 3
+of the start word is ignored. The frame begins at its start code, so a control code in the second
+preamble word ends it with no bytes. The FCS is the Ethernet CRC-32 over the
 bytes from the destination address on. A frame of fewer than 4 bytes has a bad FCS. The length
 limit of a frame is 1,522 bytes from the destination address to the FCS. A frame ends at the first
 lane whose control bit is set. If that lane holds anything but a terminate, the frame is bad.
@@ -365,8 +367,10 @@ FCS are dropped. The last cell is offered only after the FCS has been checked, a
 
 When several causes apply, the status is the first of ``FRAME_ERROR``, ``OVERFLOW`` and
 ``LENGTH_ERROR``. A frame that exceeds 1,522 bytes is closed in the word that holds its 1,523rd
-byte, its FCS is not checked, and the rest of it is ignored. Without a fragment it counts nothing.
-A start inside a frame closes that frame as bad and begins a new one.
+byte, its FCS is not checked, and the rest of it is ignored. Without a fragment it counts only what
+the table gives when AVTP byte 17 has arrived (``UNKNOWN_STREAM``, ``BAD_FORMAT`` or ``OVERFLOW``),
+and never ``CRC_ERROR``. A start in lane 0 inside a frame closes that frame as bad and begins a new
+one.
 
 Each frame changes the port counters as follows. The first row that applies is taken, and a bad
 FCS means a bad FCS, an error code or an unexpected control code.
