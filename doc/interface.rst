@@ -461,7 +461,11 @@ by its payload cells, in pages of 16 cells. A fragment with n payload cells take
 (n + 1) / 16 pages, rounded up. The ingress drops a fragment that closes with a bad status, or for
 which a page was missing when it needed one, frees its pages at ``cell_last``, counts it in
 ``POOL_DROP`` and reports its sequence number to the reorder unit as lost. It commits every other
-fragment to the reorder unit. The ingress never holds ``cell_ready`` low for lack of pages.
+fragment to the reorder unit. The ingress asks the pool for a page only when a descriptor waits or
+the next cell starts a page, and holds no page while idle, so a fragment can have every page that
+no record or open fragment holds. While the pool has a free page, the descriptor or cell waits a
+few cycles for its grant. Once the pool is empty it goes on without a page, so the ingress never
+holds ``cell_ready`` low for lack of pages.
 
 The reorder unit keeps for each stream a base (the next sequence number it waits for), a window of
 four slots for base to base + 3, and an age. A slot is empty, committed or a hole. With
@@ -513,8 +517,9 @@ Each released record carries in ``lost`` the count of numbers passed over withou
 the previous record of its stream, or since its last restart, saturated at 7. The per-port counters
 count every such number.
 
-A released record enters its port's release queue. Its merge key is set at that moment from
-now = G[31:0] of that cycle, by the first rule that applies.
+A released record enters its port's release queue at once. The four queues together hold 64
+records, as many as the pool can hold, so a release never waits for room. The record's merge key
+is set at the release from now = G[31:0] of that cycle, by the first rule that applies.
 
 .. list-table::
    :header-rows: 1
@@ -524,7 +529,7 @@ now = G[31:0] of that cycle, by the first rule that applies.
      - Key
      - Flag
    * - tv = 0
-     - the previous key of the port if it is not before now, else now
+     - the previous key of the port if it lies from now to now + ``MAX_TRANSIT``, else now
      - none
    * - ptime before now
      - now

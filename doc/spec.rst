@@ -479,9 +479,11 @@ Top
    * - Unit
      - Pipeline
    * - ``cfe_ingress``
-     - A register right above its partition takes the descriptor and cells. The ingress allocates
-       a page at the descriptor and every 16 cells, and keeps a context for each open fragment (up
-       to 9, the cell buffer's 8 plus one). It never lowers ``cell_ready`` for lack of pages.
+     - A register right above its partition takes the descriptor and cells. The ingress asks for
+       a page when a descriptor waits or the next cell starts a page, holds no page while idle, and
+       keeps a context for each open fragment (up to 9, the cell buffer's 8 plus one). A descriptor
+       or cell waits for its grant only while the pool has a free page, so the ingress never lowers
+       ``cell_ready`` for lack of pages.
    * - ``cfe_xbar``
      - A round-robin arbiter per bank gives a registered grant. A 2-entry skid buffer per port
        holds the cells that wait. The winner's cell goes into a write register beside the bank.
@@ -495,7 +497,9 @@ Top
    * - ``cfe_merge``
      - The select is a one-cycle loop. A 6-bit order matrix holds the pairwise order of the four
        heads, and the next entry of each queue is compared with the other heads one cycle ahead,
-       so the loop is only the select from the matrix and its update. Pool reads are issued only
+       so the loop is only the select from the matrix and its update. Each port's queue is a
+       front of three entries in flops, backed by a list in a shared store of 64 entries indexed
+       by the record's first page, which refills the fronts one entry a cycle. Pool reads are issued only
        against free space in the output buffer. The SRAM output is valid only in the cycle after a
        read, so each read is captured in that cycle. A skid buffer sits one stage before the output
        flops, and ``out_ready`` drives the output flops' load enable directly.
