@@ -81,28 +81,29 @@ Cells per unit
 
 A logic cell is a synthesized cell other than a buffer or a tie cell, as the flow and the
 sign-off's size check count them. The planned 22,000 and 16,000 cells were estimates made before
-any synthesis. The flow's synthesis in route-6 (commit 575b131, ``make cfe_port-synth
-cfe_top-synth``) gave 18,128 logic cells for the partition and 46,849 for the top's own logic. The
-top is 2.9 times its estimate and 1,151 cells under the sign-off's size ceiling of 48,000.
+any synthesis. The flow's synthesis at commit d46d640 (``make cfe_port-synth cfe_top-synth``) gives
+18,128 logic cells for the partition and 58,858 for the top's own logic. The top is 3.7 times its
+estimate and 10,858 cells over the sign-off's size ceiling of 48,000. The release store, which
+must hold a record for each of the 64 pages, added 3,520 flops and their 64-to-1 read to the
+merge and took the top from 46,872 to 58,858 logic cells, so the size check is open.
 
-Most of the top's cells hold or load state. It has 11,621 flops, more than two thirds of the
-whole estimate. The kit's flop has only an inverted output, so most flops drive an inverter, and
-the load enables and synchronous resets of most registers map to a NAND2 and an OA211 cell per
-bit. In the flat netlist the flops and these three cell types (5,665 INV, 5,896 NAND2 and 3,766
-OA211) make up 26,948 of the 46,849 logic cells.
+Most of the top's cells hold or load state. It has 15,228 flops, nearly the whole estimate. The
+kit's flop has only an inverted output, so most flops drive an inverter, and the load enables and
+synchronous resets of most registers map to a NAND2 and an OA211 cell per bit. In the flat netlist
+the flops and these three cell types (7,381 INV, 7,556 NAND2 and 5,884 OA211) make up 36,049 of the
+58,858 logic cells.
 
 The flat synthesis gives no figure per unit. The tables below come from
-``scripts/unit_cells.sh`` at commit d16f966, whose RTL and synthesis settings are those of
-route-6. For each level the script runs ``flow/synth.tcl`` twice with the flow's own settings.
-The first run is the flow's, and it gives the totals above again. The second keeps the
-hierarchy (``read_slang --keep-hierarchy`` and ``synth`` without ``-flatten``), and the script
-sums each unit's modules from its ``stat`` report. With the hierarchy kept, synthesis cannot
-share or remove logic across unit boundaries, so the totals come out higher, with 19,265 logic
-cells in the partition (6.3% more than the flat run) and 50,527 in the top (7.9% more). The flops
-agree (4,014 in both runs of the partition, 11,653 against 11,621 in the top), so the difference
-is almost all combinational logic. Take the shares from these tables and the size from the flat
-totals. ``scripts/unit_cells.sh`` writes its tables to ``build/h_scripts/unit_cells/`` in about two
-minutes, and fails when a synthesis fails or a unit is missing from the hierarchy.
+``scripts/unit_cells.sh`` at commit d46d640. For each level the script runs ``flow/synth.tcl`` twice
+with the flow's own settings. The first run is the flow's, and it gives the totals above again.
+The second keeps the hierarchy (``read_slang --keep-hierarchy`` and ``synth`` without
+``-flatten``), and the script sums each unit's modules from its ``stat`` report. With the
+hierarchy kept, synthesis cannot share or remove logic across unit boundaries, so the totals come
+out higher, with 19,265 logic cells in the partition (6.3% more than the flat run) and 61,943 in
+the top (5.2% more). The flops agree (4,014 in both runs of the partition, 15,260 against 15,228
+in the top), so the difference is almost all combinational logic. Take the shares from these
+tables and the size from the flat totals. ``scripts/unit_cells.sh`` writes its tables to
+``build/h_scripts/unit_cells/`` in about two minutes, and fails when a synthesis fails or a unit is missing from the hierarchy.
 
 .. list-table:: ``cfe_port``, synthesis with the hierarchy kept
    :header-rows: 1
@@ -197,54 +198,56 @@ than half of the partition. ``u_table`` alone takes about 444 logic cells per en
      - Flops
      - Where the cells go
    * - ``u_ingress0`` to ``u_ingress3``
-     - 3,126 to 3,130 each
-     - 6.2% each
+     - 3,099 to 3,119 each
+     - 5.0% each
      - 992 to 993 each
      - nine fragment contexts of 52 bits (468 flops) behind 9 clock gates, a two-entry skid
        buffer of 138-bit bank requests (276 flops), and the registered descriptor (109 flops)
    * - ``u_xbar``
-     - 2,734
-     - 5.4%
+     - 2,803
+     - 4.5%
      - 24
      - a 4-to-1 selection of 138-bit requests and a round-robin arbiter for each bank. It holds
        only its grants, because the waiting requests stay in the ingresses' skid buffers.
    * - ``u_pool``
-     - 5,702
-     - 11.3%
-     - 1,587
+     - 6,027
+     - 9.7%
+     - 1,588
      - the write and read registers of each bank (4 x 268 flops, 2,228 logic cells), the page
        link table of 64 six-bit links (384 flops) with its read ports, the 64-bit free bitmap and
-       the page allocation
+       the page allocation and return
    * - ``u_reorder``
-     - 10,341
-     - 20.5%
-     - 2,249
+     - 10,277
+     - 16.6%
+     - 2,250
      - the state of 64 streams, 19 bits and a 9-bit age stamp each (1,792 flops) behind 64 clock
        gates, the 64-to-1 read of one stream's state and its write-back, and the pick, read and
        decide pipeline
    * - ``u_ptime_check``
-     - 2,005
-     - 4.0%
+     - 1,977
+     - 3.2%
      - 262 (230 in the flat run)
      - the wrap-aware compares of each key against the time and the maximum transit, and each
        port's previous key (128 flops) for records with tv = 0
    * - ``u_merge``
-     - 6,988
-     - 13.8%
-     - 1,853
-     - the six-cell output buffer (768 data and 120 control flops), four release queues of three
-       55-bit entries (660 flops), the two-word skid buffer and the output register, the order
-       matrix and its key compares, and 24 clock gates
+     - 18,188
+     - 29.4%
+     - 5,460
+     - the shared release store of 64 entries of 49 bits with their 6-bit links (3,520 flops)
+       behind 128 clock gates and its 64-to-1 read, the four queue fronts of three 55-bit entries
+       (660 flops), the six-cell output buffer (768 data and 120 control flops), the two-word
+       skid buffer and the output register, the order matrix and its key compares, and 24 more
+       clock gates
    * - ``u_ptp_time``
      - 1,849
-     - 3.7%
+     - 3.0%
      - 190
      - the 92-bit time, the 64-bit register in which a load or step waits, and the registered
        fraction output, with the 64-bit and 28-bit adds
    * - ``u_regs``
-     - 8,192
-     - 16.2%
-     - 1,448 (1,446 in the flat run)
+     - 8,193
+     - 13.2%
+     - 1,446
      - the 28 counters of 32 bits, seven for each port (896 flops), with their incrementers and
        read-back, the load, step, rate, transit and timeout registers (256 flops), and the
        AHB-Lite slave with its bridge
@@ -255,14 +258,14 @@ than half of the partition. ``u_table`` alone takes about 444 logic cells per en
      - the reset synchronizers
    * - ``cfe_top`` itself
      - 194
-     - 0.4%
+     - 0.3%
      - 65
      - the ``time_ns`` register to the partitions (64 flops) and their reset register
    * - Total
-     - 50,527
+     - 61,943
      - 100%
-     - 11,653
-     - 46,849 logic cells and 11,621 flops in the flat run
+     - 15,260
+     - 58,858 logic cells and 15,228 flops in the flat run
 
 The ingresses, the reorder unit, the registers and the merge take three quarters of the top. Their
 fragment contexts, per-stream state, queues, buffers and counters are all held in flops, as the
