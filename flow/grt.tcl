@@ -166,10 +166,12 @@ if {[info exists recover_power_percent]} {
   report_worst_slack -max
   report_worst_slack -min
 }
-# Repair slew once more after the last round
+# Repair slew once more after the last round, then setup within the slew limit
 # The timing and hold repair of each round run after its slew repair, and their buffers and resized cells left
 # six pins over the limit after route-15's stage (scratch trial), so the level's settings can end the stage with
-# one more slew repair ($final_electrical, off unless set).
+# one more slew repair ($final_electrical, off unless set). That repair alone split a 64-load net of the
+# reorder's read stage with a BUFx2 at 184 ps of slew and left -60.6 ps (trial on route-15's placement), so a
+# setup repair follows with the slew and fanout limits in force, and it may not break them again.
 if {[info exists final_electrical] && $final_electrical} {
   set full_routes 0
   repair_electrical
@@ -178,6 +180,19 @@ if {[info exists final_electrical] && $final_electrical} {
   incr overflow [route_incremental $build/reports/grt_congestion_final.rpt]
   estimate_parasitics -global_routing
   puts "$design: final slew repair, $full_routes full routes"
+  report_worst_slack -max
+  set_max_transition $electrical_slew [current_design]
+  set_max_fanout $max_fanout [current_design]
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  set_max_transition 1e6 [current_design]
+  set_max_fanout 1e6 [current_design]
+  read_constraints $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  global_route -start_incremental
+  detailed_placement
+  incr overflow [route_incremental $build/reports/grt_congestion_final_timing.rpt]
+  estimate_parasitics -global_routing
+  puts "$design: setup repair within the slew limit, $full_routes full routes"
   report_worst_slack -max
   report_worst_slack -min
 }
