@@ -944,18 +944,27 @@ interface* by an engineer other than the RTL's author. ``cfe_port`` is tested wh
        record and port counter against the model's expected results.
    * - ``+test=out_ready``
      - Random ``out_ready`` with single-cycle lows and a low in the first valid cycle of a record.
+       It opens with ``out_ready`` held low on port 0: four draws of 24 fragments of one stream,
+       after which ``RECORDS``, ``GOOD``, ``OVERFLOW`` and ``POOL_DROP`` must read 24, 24, 0 and 0
+       and all 24 records must leave in order with lost 0, then eight trials of four streams in
+       random order, whose records must leave in the order their fragments closed.
    * - ``+test=pool_full``
      - ``out_ready`` low for 5 us on all four ports, a descriptor at a full pool, two 9,018-byte
        frames, and 20 us of data without terminate under a watchdog. Records and drop counts are
-       checked, and the pool must take 64 pages of traffic again when idle. Before that, port 0's
-       cell buffer is filled behind a stalled reorder unit by a fragment of exactly 8 cells, which
-       must close good, and one that overflows.
+       checked, and the pool must take 64 pages of traffic again when idle, with exact drop
+       counts. Before that, port 0 sends a fragment of exactly 8 cells and a 100-byte fragment
+       behind port 1's jump with the output stopped, and both must close good. Ten 1,408-byte
+       fragments behind missing bases (60 of the 64 pages) must then be taken with no drop while
+       the other ingresses are idle.
    * - ``+test=reorder_gap``
      - Gaps, holes, duplicates, stale numbers, a lost fragment followed by later ones, timeouts and
        a restarted talker.
    * - ``+test=merge_wrap``
      - The keys 0x1000_0000, 0x6000_0000 and 0xB000_0000 under a watchdog, random keys across the
        wrap, late and early records, and tv = 0 records inheriting and clamping their keys.
+       ``RECORDS`` must count three records that wait behind another port's record, and a tv = 0
+       record after time loads of 2.2, 3.0 and 4.0 s must be keyed now and leave before a record
+       keyed now + 1 ms.
    * - ``+test=regs``
      - Every register's reset value and access type, stream table writes while enabled, time load
        and step with fractions, ``RATE`` and ``irq``.
