@@ -92,6 +92,27 @@ goal of 55.8 met. The flat clock-insertion check passed: 348.1 ps at SS, 68.7 ps
 the slew miss needs a last slew repair after the global route's timing and hold repair, then a clean run.
 The picture above is route-15's routed top.
 
+### RTL repairs after route-15
+
+Commits f440365 to a452149 mend four defects of the top's RTL, each with a bench part that failed before the mend
+and passes after it (Verilator, the twelve runs of tb/tb.mk, all passing at a452149):
+
+- Each port's release queue is a front of three entries backed by a list in a shared store of 64 entries, one per
+  page, so a release never waits for room and no report waits for another stream's release. The queue credits of
+  the reorder unit are gone, and a commit at the base is stepped in the next pick, so streams in sequence leave in
+  the order their fragments closed.
+- An ingress asks for a page only when a descriptor waits or the next cell starts a page, and holds none while
+  idle.
+- `RECORDS` counts at the release.
+- A tv = 0 record keeps its port's previous key only while that key lies from now to now + `MAX_TRANSIT`.
+
+The top's global route also ends with one more slew repair followed by a setup repair within the slew limit
+(5aefde4). The store took the top's logic cells after synthesis from 46,872 to 58,858, over the size check's
+ceiling of 48,000; that check stands in signoff/pending with its cause. The layout of these commits was started
+(cfe_top through clock tree, global route and into detailed route) but has not finished, so no sign-off figure of
+it exists yet, and the table above still gives release 1.1's figures. No ECO script or metal patch of an earlier
+layout is left in the tree to keep.
+
 ## Known weaknesses
 
 Each is detailed in runs/route-9.rst and runs/history.rst, and the surviving mutants in runs/top-mutants.rst and
@@ -106,7 +127,8 @@ runs/port-mutants.rst.
 - Six mutants of the top survive in release 1.2's draw (4, 6, 16, 102, 106 and 107, runs/top-mutants.rst). Five are release 1.1's survivors under new numbers, none killable through the ports within the specification's clock rates and reset lengths. Mutant 16, new with the clock gates, inverts `in_valid` in the port keys' gate enable. It would change only the merge order after a `tv` = 0 record, which the locked bench does not check in that test (a reading, not simulated).
 - One mutant of the partition survives (108); it changes only cell bytes past `cell_bytes`, which the top masks.
 - The ingress FIFO's reset handshake has no formal proof.
-- With the output stalled, the bench checks the OVERFLOW and POOL_DROP counters as ranges.
+- With the output stalled, the bench checks the OVERFLOW and POOL_DROP counters exactly where the pool has room, and as ranges where the pool runs out (the pool back-up in `frames`, the pool fill in `pool_full`).
+- The bench's runs take about 44 s in the sign-off's bench check, over its 40 s budget, which the sign-off notes as slowing gatesim and mutants.
 - The scan shift simulation runs two-state, so it cannot see an unknown at `scan_out`.
 - The top's crossing of each rx reset into its partition is listed, not verified, by the sign-off.
 - The flat scripts join the two levels' extractions by instance path.
