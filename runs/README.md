@@ -63,6 +63,8 @@
 | release candidate | fe741cf (clean `make signoff`, 8 threads) | both | GDS; `cfe_port` SIGNOFF PASS; `cfe_top` SIGNOFF FAIL (a stale pending row, the record; goals open at 56.715 mW and 9,303.1 um2); flat clock insertion 360.1 ps and 96.4 ps skew within the top, over the limits; hand-off targets pass | +7.0 | 0 | +10.0 | 0 | 0 router | 9,303.1 | |
 | route-14 | 8cb009f (scratch build, 6 threads) | cfe_top | GDS; partial sign-off (power, slack, electrical, clocks, parasitics, size, corners): 52.225 mW (estimate), 35 scan-enable slew misses; flat clock insertion 348.9 ps, pass; full sign-off not run | +7.0 | 0 | +8.7 | 0 | 0 router | 9,457.7 | 58,750 |
 | route-15 | 74b62c4 (clean run, 8 threads) | cfe_top | GDS; full sign-off: SIGNOFF FAIL on electrical alone (1 pin at 324.6 ps against 320), cell-area goal open at 9,508.8 um2, record passing; 52.251 mW (estimate); flat clock insertion 348.1 ps, pass; `cfe_port` SIGNOFF PASS in the same run | +7.0 | 0 | +7.7 | 0 | 0 router, 0 drc | 9,508.8 | 58,990 |
+| route-16 trial (scratch, route-15 placement) | 74b62c4 placement, global route of f440365 and 5aefde4 | cfe_top | global route | -60.6 (final slew repair alone), +27.0 (with the setup repair after it) | 0 | +4.4 | 0 | not run | | |
+| route-16 | 5aefde4 (RTL f440365) | cfe_top | detailed route, stopped | +25.1 (global route) | 0 | -10.4 (global route, FF) | 0 | not run | | |
 
 The cell area is the standard-cell area of the placed or routed layout, macros left out. The cells
 placed are given where the run's record holds them.
