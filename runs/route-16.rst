@@ -12,11 +12,13 @@ The partition's synthesis netlist matched that of 06c8896, so its later stages w
 06c8896 on the same machine at 8 threads. The top ran from synthesis at 8 threads. The run was stopped in
 detailed route at the session's end, so it has no sign-off and no layout picture.
 
-| figure | before (06c8896) | route-16 |
-|---|---|---|
-| top synthesis, logic cells / flops | 46,872 / 11,619 | 58,858 / 15,228 |
-| global route: setup at SS, hold at FF | | +25.1 ps, -10.4 ps |
-| global route overflow | | 0 |
+==========================================  ==================  ==================
+Figure                                      Before (06c8896)    Route-16
+==========================================  ==================  ==================
+Top synthesis, logic cells / flops          46,872 / 11,619     58,858 / 15,228
+Global route: setup at SS, hold at FF       (not rerun)         +25.1 ps, -10.4 ps
+Global route overflow                       (not rerun)         0
+==========================================  ==================  ==================
 
 The stage log shows the global route's slew repair finding 210, then 77, then 9 slew violations.
 
