@@ -1,12 +1,11 @@
 # cfe_top settings
 
 # Outline
-# The partitions sit flush in a row along the south edge, so the row sets the width. The rows above them
-# hold the top's cells at 55%, once the tree, repair and hold buffers have grown them by a sixth.
+# The partitions sit flush in a row along the south edge, so the row sets the width. The outline, width by
+# height in um, was fixed at RTL freeze, and the band above the SRAMs takes the height that it leaves.
 set partition_master cfe_port
 set channel 10.8
-set utilization 0.55
-set growth 0.16
+set outline {272.16 197.1}
 set core_margin 1.08
 
 # Strip of rows under the partitions, in um
@@ -16,18 +15,22 @@ set partition_strip 3.24
 
 # Macros
 # Bank b sits above partition b with its low SRAM on the west, mirrored so that both SRAMs' pins face the
-# registers in the channel between them. The descriptor SRAMs face each other at the centre in the same way.
+# registers in the channel between them. The reorder unit's descriptor SRAM and the merge's queue SRAM face
+# each other at the centre in the same way.
 set ingress_band 16.2
 set sram_channel 17.28
 set bank_srams {u_pool.u_bank(\d+).u_sram_(lo|hi).u_ram}
-set descriptor_srams {u_reorder.u_desc_sram([01]).u_ram}
+set centre_srams {
+  west u_reorder.u_desc_sram.u_ram
+  east u_merge.u_queue_sram.u_ram
+}
 set macro_halo 1.08
 set macro_orientations {
   u_port* R0
   *u_sram_lo.u_ram MY
   *u_sram_hi.u_ram R0
-  *u_desc_sram0.u_ram MY
-  *u_desc_sram1.u_ram R0
+  *u_desc_sram.u_ram MY
+  *u_queue_sram.u_ram R0
 }
 
 # Pins

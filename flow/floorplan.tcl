@@ -120,22 +120,25 @@ if {$partition_master eq ""} {
   set core_width [expr {ceil($core_width / $site_width / 10) * 10 * $site_width}]
   set core_height [expr {$cell_area * (1 + $growth) / $utilization / $core_width}]
 } else {
-  # The partition row sets the width. Above it lie the ingress band, the SRAM row and the band that takes
-  # the rest of the top's cells, less what the channels between each SRAM pair hold.
+  # The partition row sets the width and the outline the height. Above the partitions lie the ingress band,
+  # the SRAM row and the band that holds the rest of the top's cells.
   set partition_width [expr {[[$partition getMaster] getWidth] / double($dbu)}]
   set partition_height [expr {[[$partition getMaster] getHeight] / double($dbu)}]
   set core_width [expr {[llength $partitions] * $partition_width + ([llength $partitions] - 1) * $channel}]
   set sram_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
-  set pair_rows [expr {([llength $macros] / 2) * ($sram_channel - 2 * $macro_halo) * $sram_height}]
-  set upper_band [expr {($cell_area * (1 + $growth) / $utilization - $pair_rows) / $core_width - $ingress_band}]
-  set core_height [expr {$partition_strip + $partition_height + $ingress_band + $sram_height + 2 * $macro_halo +
-    $upper_band}]
+  set core_height [expr {[lindex $outline 1] - 2 * $core_margin}]
+  set upper_band [expr {$core_height - $partition_strip - $partition_height - $ingress_band - $sram_height -
+    2 * $macro_halo}]
   puts [format "%s: partitions %.2f x %.2f um, ingress band %.2f um, band above the SRAMs %.2f um" $design \
     $partition_width $partition_height $ingress_band $upper_band]
 }
 set core_height [expr {ceil($core_height / $row_height / 2) * 2 * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+if {[info exists outline] && (abs($die_width - [lindex $outline 0]) > 0.001 ||
+    abs($die_height - [lindex $outline 1]) > 0.001)} {
+  error [format "%s: die %.3f x %.3f um misses the outline %s" $design $die_width $die_height $outline]
+}
 puts [format "%s: die %.3f x %.3f um, core %.3f x %.3f um, scan netlist at %.1f%% of the core" $design \
   $die_width $die_height $core_width $core_height \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -185,17 +188,21 @@ if {$partitions ne ""} {
   }
 
   # Place the SRAM row above the ingress band
-  # Bank 0 and bank 3 sit centred on their partitions and the descriptor pair on the centre of the core. Banks 1
+  # Bank 0 and bank 3 sit centred on their partitions and the centre pair on the centre of the core. Banks 1
   # and 2 sit centred between them, so each bank stays above its own partition.
   set sram_y [expr {[$core yMin] / double($dbu) + $partition_strip + $partition_height + $ingress_band + $macro_halo}]
   set banks {}
-  set descriptors {}
+  set centre {}
   foreach inst $macros {
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp $bank_srams $name -> bank half]} {
       dict set banks $bank $half [$inst getName]
-    } elseif {[regexp $descriptor_srams $name -> half]} {
-      dict set descriptors $half [$inst getName]
+    } else {
+      dict for {side pattern} $centre_srams {
+        if {[regexp "^$pattern\$" $name]} {
+          dict set centre $side [$inst getName]
+        }
+      }
     }
   }
   proc place_pair {west east centre} {
@@ -215,7 +222,7 @@ if {$partitions ne ""} {
   if {[dict size $banks] > 0} {
     set bank0_east [lindex [place_pair [dict get $banks 0 lo] [dict get $banks 0 hi] [partition_centre 0]] 1]
     set bank3_west [lindex [place_pair [dict get $banks 3 lo] [dict get $banks 3 hi] [partition_centre 3]] 0]
-    lassign [place_pair [dict get $descriptors 0] [dict get $descriptors 1] $core_centre] centre_west centre_east
+    lassign [place_pair [dict get $centre west] [dict get $centre east] $core_centre] centre_west centre_east
     place_pair [dict get $banks 1 lo] [dict get $banks 1 hi] [expr {($bank0_east + $centre_west) / 2}]
     place_pair [dict get $banks 2 lo] [dict get $banks 2 hi] [expr {($centre_east + $bank3_west) / 2}]
   }

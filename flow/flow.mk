@@ -151,6 +151,14 @@ cfe_top-check-final-bad: FORCE
 	elif ! grep -q "FAIL  buffers of [1-9][0-9]* south partition pins in the 0.27 um strip" $(BUILD)/cfe_top/logs/check_floorplan_bad.log; then \
 	  echo "flow: check_floorplan failed the bad strip case for another reason"; exit 1; \
 	else echo "flow: check_floorplan rejects the bad strip case"; fi
+	@echo "flow: cfe_top check_floorplan on tests/cases/check_floorplan_bad_outline.tcl"
+	@if env DESIGN=cfe_top CHECK_DB=$(BUILD)/cfe_top/final.odb SETTINGS=tests/cases/check_floorplan_bad_outline.tcl \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl > $(BUILD)/cfe_top/logs/check_floorplan_bad_outline.log 2>&1 && \
+	    ! grep -q "check_floorplan: FAIL" $(BUILD)/cfe_top/logs/check_floorplan_bad_outline.log; then \
+	  echo "flow: check_floorplan passed the bad outline case"; exit 1; \
+	elif ! grep -q "FAIL  die 272.160 x 197.100 um, outline 272.160 x 212.760 um" $(BUILD)/cfe_top/logs/check_floorplan_bad_outline.log; then \
+	  echo "flow: check_floorplan failed the bad outline case for another reason"; exit 1; \
+	else echo "flow: check_floorplan rejects the bad outline case"; fi
 .PHONY: cfe_top-check-final-bad
 
 # Partition views for the top

@@ -47,7 +47,6 @@ module cfe_ingress
   output logic [2:0]                   msg_pages,
   output logic [11:0]                  msg_length,
   output logic                         msg_tv,
-  output logic [31:0]                  msg_ptime,
   input  logic                         msg_ack,
 
   output logic                         ev_pool_drop
@@ -60,7 +59,6 @@ module cfe_ingress
   typedef struct packed {
     logic [STREAM_INDEX_BITS-1:0] stream;
     logic [7:0]                   seq;
-    logic [31:0]                  ptime;
     logic                         tv;
     logic [PAGE_BITS-1:0]         page;
     logic                         has_page;
@@ -138,7 +136,6 @@ module cfe_ingress
 
   assign context_new.stream   = desc_stream_q;
   assign context_new.seq      = desc_seq_q;
-  assign context_new.ptime    = desc_ptime_q;
   assign context_new.tv       = desc_tv_q;
   assign context_new.page     = spare_page;
   assign context_new.has_page = spare_valid;
@@ -385,7 +382,6 @@ module cfe_ingress
       msg_pages  <= close_pages;
       msg_length <= length_next;
       msg_tv     <= context_head.tv;
-      msg_ptime  <= context_head.ptime;
     end
   end
 

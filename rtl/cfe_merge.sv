@@ -6,14 +6,23 @@ module cfe_merge
   input  logic                 rst_n,
   input  logic                 test_enable,
 
+  input  logic                 rel_valid,
+  input  logic [1:0]           rel_port,
+  input  logic [PAGE_BITS-1:0] rel_page,
+  input  logic [11:0]          rel_length,
+  input  logic                 rel_tv,
+  input  logic [2:0]           rel_lost,
+  output logic                 rel_taken,
+
+  output logic                 check_valid,
+  output logic [1:0]           check_port,
+  output logic                 check_tv,
+  output logic [31:0]          check_ptime,
+
   input  logic                 in_valid,
-  input  logic [1:0]           in_port,
   input  logic [31:0]          in_key,
-  input  logic [PAGE_BITS-1:0] in_page,
-  input  logic [11:0]          in_length,
   input  logic                 in_late,
   input  logic                 in_early,
-  input  logic [2:0]           in_lost,
 
   output logic                 rd_valid,
   output logic [1:0]           rd_bank,
@@ -33,8 +42,11 @@ module cfe_merge
   output logic [PORTS-1:0]     ev_record
 );
 
-  localparam int QUEUE_DEPTH = 3;
+  // A refill takes about five cycles from the pop that makes room to its entry's arrival, in which records of two
+  // words can leave twice, so each front holds four entries.
+  localparam int QUEUE_DEPTH = 4;
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+  localparam int SLOT_BITS = $clog2(RELEASE_SLOTS);
   localparam int BUFFER_CELLS = 6;
   localparam int OVERLAY_BITS = 12 + 1 + 1 + 3;
 
@@ -48,104 +60,222 @@ module cfe_merge
   } entry_t;
 
   typedef struct packed {
+    logic [1:0]           port;
+    logic [PAGE_BITS-1:0] page;
+    logic [11:0]          length;
+    logic                 tv;
+    logic [2:0]           lost;
+  } release_t;
+
+  typedef struct packed {
+    logic                    valid;
+    logic                    link;
+    logic [1:0]              port;
+    logic [PAGE_BITS-1:0]    page;
+    logic                    one_read;
+    logic [OVERLAY_BITS-1:0] attrs;
+  } list_tag_t;
+
+  // Release buffer
+  // A released record waits here until the merge has read the presentation time from its descriptor cell, the
+  // time check has set its key, and the record has entered its queue. Its slot then returns to the reorder unit.
+  // The records pass the peek, the check and their queue in release order.
+  typedef struct packed {
     logic [31:0] key;
-    logic [11:0] length;
     logic        late;
     logic        early;
-    logic [2:0]  lost;
-  } stored_t;
+  } keyed_t;
 
-  entry_t in_entry;
+  release_t [RELEASE_SLOTS-1:0] releases;
+  keyed_t [RELEASE_SLOTS-1:0]   keys;
+  logic [SLOT_BITS-1:0]         release_write;
+  logic [SLOT_BITS-1:0]         release_peek;
+  logic [SLOT_BITS-1:0]         release_check;
+  logic [SLOT_BITS-1:0]         release_fill;
+  logic [SLOT_BITS-1:0]         release_read;
+  logic [SLOT_BITS:0]           release_held;
+  logic [SLOT_BITS:0]           release_waiting;
+  logic [SLOT_BITS:0]           release_ready;
+  logic                         peek_issue;
+  logic                         peek_return;
+  logic                         place;
 
-  assign in_entry.key    = in_key;
-  assign in_entry.page   = in_page;
-  assign in_entry.length = in_length;
-  assign in_entry.late   = in_late;
-  assign in_entry.early  = in_early;
-  assign in_entry.lost   = in_lost;
+  for (genvar e = 0; e < RELEASE_SLOTS; e++) begin : g_release
+    logic     entry_clk;
+    logic     key_clk;
+    release_t entry;
+    keyed_t   keyed;
+
+    cfe_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     ((rel_valid && release_write == SLOT_BITS'(e)) || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk  (entry_clk)
+    );
+
+    cfe_clock_gate u_key_gate (
+      .clk        (clk),
+      .enable     ((in_valid && release_fill == SLOT_BITS'(e)) || !rst_n),
+      .test_enable(test_enable),
+      .gated_clk  (key_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {rel_port, rel_page, rel_length, rel_tv, rel_lost};
+    end
+
+    always_ff @(posedge key_clk) begin
+      keyed <= {in_key, in_late, in_early};
+    end
+
+    assign releases[e] = entry;
+    assign keys[e] = keyed;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_write   <= '0;
+      release_peek    <= '0;
+      release_check   <= '0;
+      release_fill    <= '0;
+      release_read    <= '0;
+      release_held    <= '0;
+      release_waiting <= '0;
+      release_ready   <= '0;
+      rel_taken       <= 1'b0;
+    end else begin
+      release_write   <= release_write + SLOT_BITS'(rel_valid);
+      release_peek    <= release_peek + SLOT_BITS'(peek_issue);
+      release_check   <= release_check + SLOT_BITS'(peek_return);
+      release_fill    <= release_fill + SLOT_BITS'(in_valid);
+      release_read    <= release_read + SLOT_BITS'(place);
+      release_held    <= release_held + (SLOT_BITS + 1)'(rel_valid) - (SLOT_BITS + 1)'(place);
+      release_waiting <= release_waiting + (SLOT_BITS + 1)'(rel_valid) - (SLOT_BITS + 1)'(peek_issue);
+      release_ready   <= release_ready + (SLOT_BITS + 1)'(in_valid) - (SLOT_BITS + 1)'(place);
+      rel_taken       <= place;
+    end
+  end
+
+  // Tag pool reads until their data returns
+  // The pool returns each read three cycles after rd_valid, in order.
+  logic       rd_peek;
+  logic [2:0] return_trail;
+  logic [2:0] return_peek_trail;
+  logic       cell_return;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_trail      <= '0;
+      return_peek_trail <= '0;
+    end else begin
+      return_trail      <= {return_trail[1:0], rd_valid};
+      return_peek_trail <= {return_peek_trail[1:0], rd_valid && rd_peek};
+    end
+  end
+
+  assign peek_return = return_peek_trail[2];
+  assign cell_return = return_trail[2] && !return_peek_trail[2];
+
+  // Pass the presentation time to the time check
+  // The descriptor cell holds the presentation time in its top 32 bits.
+  logic check_clk;
+
+  cfe_clock_gate u_check_gate (
+    .clk        (clk),
+    .enable     (peek_return || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk  (check_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= peek_return;
+    end
+  end
+
+  always_ff @(posedge check_clk) begin
+    check_port  <= releases[release_check].port;
+    check_tv    <= releases[release_check].tv;
+    check_ptime <= rd_data[127:96];
+  end
 
   // Release queues
   // Each port's queue is a front of QUEUE_DEPTH entries in flops, which the heads are merged from, and a list
-  // in the shared store behind it. Every record holds its first page until the merge has read it, so the store
-  // has an entry for each page and the queues together hold every record that the pool can hold. A record
-  // enters the front only while its port's list is empty, and the list refills the front in order.
+  // in the queue SRAM behind it. Every record holds its first page until the merge has read it, so the list
+  // entries are kept by first page, in two rows: the key, and the link to the next entry with the record's
+  // length and flags. The link row is written once the next entry arrives, so the tail's length and flags
+  // wait in flops. A record enters the front only while its port's list is empty and no refill is on its way.
   entry_t [PORTS-1:0][QUEUE_DEPTH-1:0] queue;
   logic [PORTS-1:0][COUNT_BITS-1:0]    queue_count;
   logic [PORTS-1:0]                    push;
   logic [PORTS-1:0]                    pop;
   logic [PORTS-1:0]                    settled;
-
-  // Shared store
-  stored_t [PAGES-1:0]                 store;
-  logic [PAGES-1:0][PAGE_BITS-1:0]     store_next;
-  logic [PORTS-1:0][PAGE_BITS-1:0]     list_head;
-  logic [PORTS-1:0][PAGE_BITS-1:0]     list_tail;
-  logic [PORTS-1:0][PAGE_BITS:0]       list_count;
-  logic [PORTS-1:0]                    list_busy;
-  logic [PORTS-1:0]                    append;
+  release_t                            head_release;
+  keyed_t                              head_keyed;
+  entry_t                              head_entry;
+  logic [1:0]                          head_port;
+  logic                                head_ready;
   logic [PORTS-1:0]                    enter;
-  logic                                refill_valid;
-  logic [1:0]                          refill_port;
-  logic [PAGE_BITS-1:0]                refill_page;
-  logic [PORTS-1:0]                    refill_room;
-  logic                                refill_any;
-  logic [1:0]                          refill_pick;
-  logic [1:0]                          refill_last;
-  logic [PAGE_BITS-1:0]                refill_next;
-  entry_t                              refill_entry;
+  logic                                append;
 
-  // Route each release to the front or the list
-  // A refill in flight counts as part of the list, so a release never passes it.
-  always_comb begin
-    for (int q = 0; q < PORTS; q++) begin
-      list_busy[q] = list_count[q] != '0 || (refill_valid && refill_port == 2'(q));
-      enter[q] = in_valid && in_port == 2'(q) && !list_busy[q] && queue_count[q] != COUNT_BITS'(QUEUE_DEPTH);
-      append[q] = in_valid && in_port == 2'(q) && !enter[q];
-    end
-  end
+  assign head_release = releases[release_read];
+  assign head_keyed = keys[release_read];
+  assign head_port = head_release.port;
+  assign head_ready = release_ready != '0;
+  assign head_entry.key    = head_keyed.key;
+  assign head_entry.page   = head_release.page;
+  assign head_entry.length = head_release.length;
+  assign head_entry.late   = head_keyed.late;
+  assign head_entry.early  = head_keyed.early;
+  assign head_entry.lost   = head_release.lost;
 
-  // Write the store entries, which list_count qualifies
-  for (genvar e = 0; e < PAGES; e++) begin : g_store
-    logic    entry_clk;
-    logic    next_clk;
-    logic    link;
-    stored_t entry;
-    logic [PAGE_BITS-1:0] next;
+  logic [PORTS-1:0][PAGE_BITS:0]        list_count;
+  logic [PORTS-1:0][PAGE_BITS-1:0]      list_head;
+  logic [PORTS-1:0][PAGE_BITS-1:0]      list_tail;
+  logic [PORTS-1:0][OVERLAY_BITS-1:0]   tail_attrs;
+  logic [PORTS-1:0][1:0]                refill_pending;
 
-    assign link = |append && list_count[in_port] != '0 && list_tail[in_port] == PAGE_BITS'(e);
+  // Queue SRAM command
+  logic                    list_ce;
+  logic                    list_we;
+  logic [7:0]              list_addr;
+  logic [31:0]             list_wdata;
+  logic [31:0]             list_rdata;
+  list_tag_t               command_tag;
+  list_tag_t               return_tag;
+  logic                    link_write;
+  logic [PAGE_BITS-1:0]    link_page;
+  logic [PAGE_BITS-1:0]    link_next;
+  logic [OVERLAY_BITS-1:0] link_attrs;
+  logic                    second_read;
+  logic [1:0]              second_port;
+  logic [PAGE_BITS-1:0]    second_page;
+  logic                    link_return;
+  logic                    key_return;
+  logic [PAGE_BITS-1:0]    return_next;
 
-    cfe_clock_gate u_entry_gate (
-      .clk        (clk),
-      .enable     ((|append && in_page == PAGE_BITS'(e)) || !rst_n),
-      .test_enable(test_enable),
-      .gated_clk  (entry_clk)
-    );
-
-    cfe_clock_gate u_next_gate (
-      .clk        (clk),
-      .enable     (link || !rst_n),
-      .test_enable(test_enable),
-      .gated_clk  (next_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry <= {in_key, in_length, in_late, in_early, in_lost};
-    end
-
-    always_ff @(posedge next_clk) begin
-      next <= in_page;
-    end
-
-    assign store[e] = entry;
-    assign store_next[e] = next;
-  end
+  assign link_return = return_tag.valid && return_tag.link;
+  assign key_return = return_tag.valid && !return_tag.link;
+  assign return_next = list_rdata[OVERLAY_BITS +: PAGE_BITS];
 
   // Pick a list to refill its front round robin
+  // A refill reads the link row and then the key row, or only the key row of a list's last entry. The head
+  // that a returning link row gives is used at once, so one list can start a refill every second cycle.
+  logic [PORTS-1:0]     refill_room;
+  logic                 refill_free;
+  logic                 refill_any;
+  logic                 refill_start;
+  logic [1:0]           refill_pick;
+  logic [1:0]           refill_last;
+  logic [PAGE_BITS-1:0] refill_head;
+  logic                 refill_two;
+
   always_comb begin
     for (int q = 0; q < PORTS; q++) begin
       refill_room[q] = list_count[q] != '0
-                       && (queue_count[q] + COUNT_BITS'(refill_valid && refill_port == 2'(q)))
-                          < COUNT_BITS'(QUEUE_DEPTH);
+                       && (3'(queue_count[q]) + 3'(refill_pending[q])) < 3'(QUEUE_DEPTH);
     end
     refill_any = 1'b0;
     refill_pick = refill_last;
@@ -157,55 +287,141 @@ module cfe_merge
     end
   end
 
-  // Step the lists
-  // A list that gives its last entry while a release appends to it takes the release as its new head.
-  assign refill_next = store_next[list_head[refill_pick]];
+  assign refill_free = !second_read && !link_write;
+  assign refill_start = refill_any && refill_free;
+  assign refill_head = (link_return && return_tag.port == refill_pick) ? return_next : list_head[refill_pick];
+  assign refill_two = list_count[refill_pick] != (PAGE_BITS + 1)'(1);
 
+  // Place the record at the head of the release buffer
+  // A refill goes ahead of an append, and an append takes the queue SRAM for two cycles.
+  always_comb begin
+    for (int q = 0; q < PORTS; q++) begin
+      enter[q] = head_ready && head_port == 2'(q) && list_count[q] == '0 && refill_pending[q] == '0
+                 && queue_count[q] != COUNT_BITS'(QUEUE_DEPTH);
+    end
+  end
+
+  assign append = head_ready && !(|enter) && !refill_start && !second_read && !link_write;
+  assign place = (|enter) || append;
+
+  // Issue one command a cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      list_count   <= '0;
-      refill_valid <= 1'b0;
-      refill_last  <= '0;
+      list_ce           <= 1'b0;
+      list_we           <= 1'b0;
+      command_tag.valid <= 1'b0;
+      return_tag.valid  <= 1'b0;
+      link_write        <= 1'b0;
+      second_read       <= 1'b0;
     end else begin
-      refill_valid <= refill_any;
-      if (refill_any) begin
+      list_ce           <= append || link_write || refill_start || second_read;
+      list_we           <= append || link_write;
+      command_tag.valid <= refill_start || second_read;
+      return_tag.valid  <= command_tag.valid;
+      link_write        <= append && list_count[head_port] != '0;
+      second_read       <= refill_start && refill_two;
+    end
+  end
+
+  // The SRAM reads address, data and tag only with list_ce, so they have no reset.
+  always_ff @(posedge clk) begin
+    if (append) begin
+      list_addr  <= {head_entry.page, 2'b00};
+      list_wdata <= head_entry.key;
+    end else if (link_write) begin
+      list_addr  <= {link_page, 2'b01};
+      list_wdata <= 32'({link_next, link_attrs});
+    end else if (refill_start) begin
+      list_addr  <= {refill_head, 1'b0, refill_two};
+    end else begin
+      list_addr  <= {second_page, 2'b00};
+    end
+    if (append) begin
+      link_page  <= list_tail[head_port];
+      link_next  <= head_entry.page;
+      link_attrs <= tail_attrs[head_port];
+    end
+    if (refill_start) begin
+      second_port <= refill_pick;
+      second_page <= refill_head;
+    end
+    command_tag.link     <= refill_start && refill_two;
+    command_tag.port     <= refill_start ? refill_pick : second_port;
+    command_tag.page     <= refill_start ? refill_head : second_page;
+    command_tag.one_read <= refill_start && !refill_two;
+    command_tag.attrs    <= tail_attrs[refill_pick];
+    return_tag.link      <= command_tag.link;
+    return_tag.port      <= command_tag.port;
+    return_tag.page      <= command_tag.page;
+    return_tag.one_read  <= command_tag.one_read;
+    return_tag.attrs     <= command_tag.attrs;
+  end
+
+  cfe_sram_256x32 u_queue_sram (
+    .clk  (clk),
+    .ce   (list_ce),
+    .we   (list_we),
+    .addr (list_addr),
+    .wdata(list_wdata),
+    .rdata(list_rdata)
+  );
+
+  // Step the lists
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_count     <= '0;
+      refill_pending <= '0;
+      refill_last    <= '0;
+    end else begin
+      if (refill_start) begin
         refill_last <= refill_pick;
       end
       for (int q = 0; q < PORTS; q++) begin
-        list_count[q] <= list_count[q] + (PAGE_BITS + 1)'(append[q])
-                         - (PAGE_BITS + 1)'(refill_any && refill_pick == 2'(q));
+        list_count[q] <= list_count[q] + (PAGE_BITS + 1)'(append && head_port == 2'(q))
+                         - (PAGE_BITS + 1)'(refill_start && refill_pick == 2'(q));
+        refill_pending[q] <= refill_pending[q] + 2'(refill_start && refill_pick == 2'(q))
+                             - 2'(key_return && return_tag.port == 2'(q));
       end
     end
   end
 
+  // List heads, tails and the tail's fields have no reset, because list_count qualifies them.
   always_ff @(posedge clk) begin
     for (int q = 0; q < PORTS; q++) begin
-      if (refill_any && refill_pick == 2'(q)) begin
-        list_head[q] <= (append[q] && list_count[q] == (PAGE_BITS + 1)'(1)) ? in_page : refill_next;
-      end else if (append[q] && list_count[q] == '0) begin
-        list_head[q] <= in_page;
+      if (append && head_port == 2'(q)) begin
+        list_tail[q]  <= head_entry.page;
+        tail_attrs[q] <= {head_entry.length, head_entry.late, head_entry.early, head_entry.lost};
       end
-      if (append[q]) begin
-        list_tail[q] <= in_page;
+      if (append && head_port == 2'(q) && list_count[q] == '0) begin
+        list_head[q] <= head_entry.page;
+      end else if (link_return && return_tag.port == 2'(q)) begin
+        list_head[q] <= return_next;
       end
-    end
-    if (refill_any) begin
-      refill_port <= refill_pick;
-      refill_page <= list_head[refill_pick];
     end
   end
 
-  assign refill_entry.key    = store[refill_page].key;
-  assign refill_entry.page   = refill_page;
-  assign refill_entry.length = store[refill_page].length;
-  assign refill_entry.late   = store[refill_page].late;
-  assign refill_entry.early  = store[refill_page].early;
-  assign refill_entry.lost   = store[refill_page].lost;
+  // Rebuild the refilled entry
+  logic [OVERLAY_BITS-1:0] fetched_attrs;
+  entry_t                  refill_entry;
+  logic [OVERLAY_BITS-1:0] refill_attrs;
 
-  // Check the lists
-  // Every record holds its first page, so a list never holds more entries than the pool has pages, and a
-  // front takes one push a cycle. The checks are armed once the reset has been seen asserted, since before it
-  // the registers hold whatever they powered up with.
+  always_ff @(posedge clk) begin
+    if (link_return) begin
+      fetched_attrs <= list_rdata[OVERLAY_BITS-1:0];
+    end
+  end
+
+  assign refill_attrs = return_tag.one_read ? return_tag.attrs : fetched_attrs;
+  assign refill_entry.key    = list_rdata;
+  assign refill_entry.page   = return_tag.page;
+  assign refill_entry.length = refill_attrs[OVERLAY_BITS-1 -: 12];
+  assign refill_entry.late   = refill_attrs[4];
+  assign refill_entry.early  = refill_attrs[3];
+  assign refill_entry.lost   = refill_attrs[2:0];
+
+  // Check the queues
+  // The checks are armed once the reset has been seen asserted, since before it the registers hold whatever
+  // they powered up with.
   logic check_armed = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -216,9 +432,14 @@ module cfe_merge
 
   always_ff @(posedge clk) begin
     if (check_armed && rst_n) begin
+      assert (!(rel_valid && release_held == (SLOT_BITS + 1)'(RELEASE_SLOTS)));
+      assert (rd_data_valid == return_trail[2]);
+      assert (!(in_valid && release_fill == release_check));
+      assert (!(append && (link_write || second_read)));
       for (int q = 0; q < PORTS; q++) begin
-        assert (!(append[q] && list_count[q] == (PAGE_BITS + 1)'(PAGES)));
-        assert (!(enter[q] && refill_valid && refill_port == 2'(q)));
+        assert (!(append && head_port == 2'(q) && list_count[q] == (PAGE_BITS + 1)'(PAGES)));
+        assert (!(append && head_port == 2'(q) && list_count[q] == '0 && link_return && return_tag.port == 2'(q)));
+        assert (!(enter[q] && key_return && return_tag.port == 2'(q)));
       end
     end
   end
@@ -226,10 +447,12 @@ module cfe_merge
   // Queue entries have no reset, because queue_count and settled qualify every read of them.
   for (genvar q = 0; q < PORTS; q++) begin : g_queue
     entry_t push_entry;
+    logic   refill_push;
 
-    // A front takes the refill only when the refill is its own, and otherwise the release
-    assign push[q] = enter[q] || (refill_valid && refill_port == 2'(q));
-    assign push_entry = (refill_valid && refill_port == 2'(q)) ? refill_entry : in_entry;
+    // A front takes its own refill, and otherwise the record at the head of the release buffer
+    assign refill_push = key_return && return_tag.port == 2'(q);
+    assign push[q] = enter[q] || refill_push;
+    assign push_entry = refill_push ? refill_entry : head_entry;
 
     for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
       logic   entry_clk;
@@ -362,7 +585,6 @@ module cfe_merge
   assign record_late   = queue[pick][0].late;
   assign record_early  = queue[pick][0].early;
   assign record_lost   = queue[pick][0].lost;
-  assign issue = active && buffer_room;
   assign issue_last = issue && cell_number == last_cell;
   assign engine_ready = !active || issue_last;
 
@@ -404,20 +626,22 @@ module cfe_merge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_valid   <= 1'b0;
+      rd_peek    <= 1'b0;
       free_early <= 1'b0;
       free_valid <= 1'b0;
       ev_record  <= '0;
     end else begin
-      rd_valid   <= issue;
+      rd_valid   <= issue || peek_issue;
+      rd_peek    <= peek_issue;
       free_early <= issue_last || (issue && cell_number[3:0] == 4'd15);
       free_valid <= free_early;
-      ev_record  <= in_valid ? (PORTS'(1) << in_port) : '0;
+      ev_record  <= rel_valid ? (PORTS'(1) << rel_port) : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    rd_bank         <= cell_number[1:0];
-    rd_row          <= {page, cell_number[3:2]};
+    rd_bank         <= peek_issue ? 2'd0 : cell_number[1:0];
+    rd_row          <= peek_issue ? {releases[release_peek].page, 2'b00} : {page, cell_number[3:2]};
     free_early_page <= page;
     free_page       <= free_early_page;
   end
@@ -445,6 +669,15 @@ module cfe_merge
 
   assign buffer_room = reserved != 3'(BUFFER_CELLS);
 
+  // Share the pool's read port with the peeks
+  // A peek goes ahead of the engine only while five cells or more are reserved, so the delay never
+  // leaves the output without a word.
+  logic engine_want;
+
+  assign engine_want = active && buffer_room;
+  assign peek_issue = release_waiting != '0 && !(engine_want && reserved < 3'd5);
+  assign issue = engine_want && !peek_issue;
+
   assign issue_meta.header      = cell_number == 7'd0;
   assign issue_meta.last        = cell_number == last_cell;
   assign issue_meta.two_words   = cell_number != last_cell || final_two;
@@ -460,7 +693,7 @@ module cfe_merge
 
     cfe_clock_gate u_data_gate (
       .clk        (clk),
-      .enable     ((rd_data_valid && fill_index == 3'(e)) || !rst_n),
+      .enable     ((cell_return && fill_index == 3'(e)) || !rst_n),
       .test_enable(test_enable),
       .gated_clk  (data_clk)
     );
@@ -499,7 +732,7 @@ module cfe_merge
       if (issue) begin
         reserve_index <= next_index(reserve_index);
       end
-      if (rd_data_valid) begin
+      if (cell_return) begin
         fill_index <= next_index(fill_index);
         buffer_filled[fill_index] <= 1'b1;
       end

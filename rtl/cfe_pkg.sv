@@ -17,6 +17,9 @@ package cfe_pkg;
   localparam int PAGE_BITS = 6;
   localparam int CELLS_PER_PAGE = 16;
 
+  // Releases on their way from the reorder unit into the release queues
+  localparam int RELEASE_SLOTS = 8;
+
   // Cell close status
   localparam logic [1:0] STATUS_GOOD = 2'd0;
   localparam logic [1:0] STATUS_FRAME_ERROR = 2'd1;

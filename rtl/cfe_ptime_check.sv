@@ -10,20 +10,13 @@ module cfe_ptime_check
 
   input  logic                 in_valid,
   input  logic [1:0]           in_port,
-  input  logic [PAGE_BITS-1:0] in_page,
-  input  logic [11:0]          in_length,
   input  logic                 in_tv,
   input  logic [31:0]          in_ptime,
-  input  logic [2:0]           in_lost,
 
   output logic                 out_valid,
-  output logic [1:0]           out_port,
   output logic [31:0]          out_key,
-  output logic [PAGE_BITS-1:0] out_page,
-  output logic [11:0]          out_length,
   output logic                 out_late,
   output logic                 out_early,
-  output logic [2:0]           out_lost,
 
   output logic [PORTS-1:0]     ev_late,
   output logic [PORTS-1:0]     ev_early
@@ -106,15 +99,11 @@ module cfe_ptime_check
     end
   end
 
-  // Pass the record
+  // Pass the key
   always_ff @(posedge clk) begin
-    out_port   <= in_port;
-    out_key    <= key;
-    out_page   <= in_page;
-    out_length <= in_length;
-    out_late   <= late;
-    out_early  <= early;
-    out_lost   <= in_lost;
+    out_key   <= key;
+    out_late  <= late;
+    out_early <= early;
   end
 
 endmodule

@@ -14,7 +14,6 @@ module cfe_reorder
   input  logic [PORTS-1:0][2:0]             msg_pages,
   input  logic [PORTS-1:0][11:0]            msg_length,
   input  logic [PORTS-1:0]                  msg_tv,
-  input  logic [PORTS-1:0][31:0]            msg_ptime,
   output logic [PORTS-1:0]                  msg_ack,
 
   input  logic [7:0]                        reorder_timeout,
@@ -29,8 +28,8 @@ module cfe_reorder
   output logic [PAGE_BITS-1:0]              rel_page,
   output logic [11:0]                       rel_length,
   output logic                              rel_tv,
-  output logic [31:0]                       rel_ptime,
   output logic [2:0]                        rel_lost,
+  input  logic                              rel_taken,
 
   output logic [PORTS-1:0]                  ev_duplicate,
   output logic [PORTS-1:0]                  ev_timeout,
@@ -58,7 +57,6 @@ module cfe_reorder
     logic [2:0]           pages;
     logic [11:0]          length;
     logic                 tv;
-    logic [31:0]          ptime;
   } message_t;
 
   function automatic logic [2:0] saturate_lost(input logic [2:0] count, input logic [7:0] add);
@@ -112,6 +110,8 @@ module cfe_reorder
   stream_t                           decide_next;
   logic                              decide_refresh;
   logic                              decide_hold;
+  logic                              release_stall;
+  logic                              pipeline_hold;
 
   logic [8:0]                        tick_count;
 
@@ -158,7 +158,19 @@ module cfe_reorder
     end
   end
 
+  // Count free release slots
+  // A release holds one of the merge's slots until the merge has read the record's descriptor cell, which it
+  // does whatever the output does. Steps that release wait while two slots or fewer are free, so that reports
+  // go ahead of a burst of releases, and a release that finds no slot holds the decide stage.
+  logic [3:0]             release_credits;
+  logic                   release_room;
+  logic                   urgent_valid;
+  logic [5:0]             urgent_stream;
+
+  assign release_room = release_credits > 4'd2;
+
   // Mark streams with a head to step
+  // The stream whose commit at the base waits for the next pick may release without a free slot.
   logic [STREAMS-1:0] step_needed;
 
   always_comb begin
@@ -170,7 +182,7 @@ module cfe_reorder
       for (int i = 0; i < 4; i++) begin
         any_committed = any_committed | (streams[s].slot[i] == SLOT_COMMITTED);
       end
-      step_needed[s] = (head == SLOT_COMMITTED
+      step_needed[s] = ((head == SLOT_COMMITTED && (release_room || (urgent_valid && urgent_stream == 6'(s))))
                         || head == SLOT_HOLE
                         || (head == SLOT_EMPTY && any_committed && expired[s]))
                        && !in_flight[s];
@@ -186,8 +198,6 @@ module cfe_reorder
   logic [6:0]             step_first;
   logic                   step_any;
   logic [5:0]             step_pick;
-  logic                   urgent_valid;
-  logic [5:0]             urgent_stream;
   logic                   urgent_pick;
 
   assign step_after = step_needed & ~((64'd2 << step_last) - 64'd1);
@@ -254,7 +264,6 @@ module cfe_reorder
   assign pick_msg.pages  = msg_pages[msg_pick];
   assign pick_msg.length = msg_length[msg_pick];
   assign pick_msg.tv     = msg_tv[msg_pick];
-  assign pick_msg.ptime  = msg_ptime[msg_pick];
 
   always_comb begin
     pick_take_msg = 1'b0;
@@ -280,8 +289,8 @@ module cfe_reorder
       msg_last    <= '0;
       step_last   <= '0;
     end else begin
-      msg_ack <= (pick_take_msg && !decide_hold) ? (PORTS'(1) << msg_pick) : '0;
-      if (!decide_hold) begin
+      msg_ack <= (pick_take_msg && !pipeline_hold) ? (PORTS'(1) << msg_pick) : '0;
+      if (!pipeline_hold) begin
         read_valid  <= pick_valid;
         read_op     <= pick_op;
         read_stream <= pick_stream;
@@ -297,7 +306,7 @@ module cfe_reorder
 
   // Hold the message that read_valid qualifies
   always_ff @(posedge clk) begin
-    if (!decide_hold) begin
+    if (!pipeline_hold) begin
       read_msg <= pick_msg;
     end
   end
@@ -318,7 +327,7 @@ module cfe_reorder
   // Advance the decide stage
   // A commit ahead of the window stays here and passes one head a cycle while the earlier stages
   // stall. Its gap to the new base counts down with each head passed, so the decide stage never
-  // subtracts the base.
+  // subtracts the base. A release without a free slot keeps its op here unchanged.
   logic head_passed;
 
   always_ff @(posedge clk) begin
@@ -328,7 +337,7 @@ module cfe_reorder
       decide_stream <= '0;
     end else if (decide_hold) begin
       decide_op <= OP_DRAIN;
-    end else begin
+    end else if (!release_stall) begin
       decide_valid  <= read_valid;
       decide_op     <= read_op;
       decide_stream <= read_stream;
@@ -342,7 +351,7 @@ module cfe_reorder
       if (head_passed) begin
         decide_gap <= decide_gap - 8'd1;
       end
-    end else begin
+    end else if (!release_stall) begin
       decide_state    <= read_state;
       decide_expired  <= read_expired;
       decide_msg      <= read_msg;
@@ -393,6 +402,7 @@ module cfe_reorder
     start_drain  = 1'b0;
     end_drain    = 1'b0;
     hole_mark    = 1'b0;
+    release_stall = 1'b0;
     if (decide_valid) begin
       case (decide_op)
         OP_MSG: begin
@@ -435,10 +445,25 @@ module cfe_reorder
         end
       endcase
     end
+
+    // Wait for a free release slot
+    if (release_head && release_credits == '0) begin
+      release_head  = 1'b0;
+      release_stall = 1'b1;
+    end
   end
 
   assign head_passed = release_head || skip_head;
   assign decide_hold = start_drain || (decide_valid && decide_op == OP_DRAIN && !end_drain);
+  assign pipeline_hold = decide_hold || release_stall;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_credits <= 4'(RELEASE_SLOTS);
+    end else begin
+      release_credits <= release_credits - 4'(release_head) + 4'(rel_taken);
+    end
+  end
 
   // Mark a commit at the base for the next pick
   // A drain holds the pick but never commits at the base, so one mark at most waits at a time.
@@ -454,7 +479,7 @@ module cfe_reorder
     end else if (commit_at_base) begin
       urgent_valid  <= 1'b1;
       urgent_stream <= decide_stream;
-    end else if (urgent_pick && !decide_hold) begin
+    end else if (urgent_pick && !pipeline_hold) begin
       urgent_valid  <= 1'b0;
     end
   end
@@ -471,10 +496,13 @@ module cfe_reorder
 
   always_ff @(posedge clk) begin
     if (check_armed && rst_n && commit_at_base) begin
-      assert (!urgent_valid || (urgent_pick && !decide_hold));
+      assert (!urgent_valid || (urgent_pick && !pipeline_hold));
     end
     if (check_armed && rst_n && urgent_valid) begin
       assert (step_needed[urgent_stream]);
+    end
+    if (check_armed && rst_n) begin
+      assert (!(rel_taken && release_credits == 4'(RELEASE_SLOTS)));
     end
   end
 
@@ -543,10 +571,8 @@ module cfe_reorder
   logic                 sram_ce;
   logic                 sram_we;
   logic [7:0]           sram_addr;
-  logic [31:0]          sram_wdata0;
-  logic [31:0]          sram_wdata1;
-  logic [31:0]          sram_rdata0;
-  logic [31:0]          sram_rdata1;
+  logic [31:0]          sram_wdata;
+  logic [31:0]          sram_rdata;
   logic                 sram_write;
 
   assign sram_write = store || (jump && decide_msg.good);
@@ -563,8 +589,7 @@ module cfe_reorder
 
   always_ff @(posedge clk) begin
     sram_addr   <= {decide_stream, sram_write ? decide_msg.seq[1:0] : head_slot};
-    sram_wdata0 <= {13'd0, decide_msg.tv, decide_msg.length, decide_msg.page};
-    sram_wdata1 <= decide_msg.ptime;
+    sram_wdata  <= {13'd0, decide_msg.tv, decide_msg.length, decide_msg.page};
   end
 
   // Check for overwritten commits
@@ -576,22 +601,14 @@ module cfe_reorder
     end
   end
 
-  cfe_sram_256x32 u_desc_sram0 (
+  // The presentation time stays in the record's descriptor cell in the pool, where the merge reads it.
+  cfe_sram_256x32 u_desc_sram (
     .clk  (clk),
     .ce   (sram_ce),
     .we   (sram_we),
     .addr (sram_addr),
-    .wdata(sram_wdata0),
-    .rdata(sram_rdata0)
-  );
-
-  cfe_sram_256x32 u_desc_sram1 (
-    .clk  (clk),
-    .ce   (sram_ce),
-    .we   (sram_we),
-    .addr (sram_addr),
-    .wdata(sram_wdata1),
-    .rdata(sram_rdata1)
+    .wdata(sram_wdata),
+    .rdata(sram_rdata)
   );
 
   // Capture releases after the read
@@ -621,10 +638,9 @@ module cfe_reorder
     tag2_lost  <= tag1_lost;
     rel_port   <= tag2_port;
     rel_lost   <= tag2_lost;
-    rel_page   <= sram_rdata0[PAGE_BITS-1:0];
-    rel_length <= sram_rdata0[PAGE_BITS +: 12];
-    rel_tv     <= sram_rdata0[PAGE_BITS + 12];
-    rel_ptime  <= sram_rdata1;
+    rel_page   <= sram_rdata[PAGE_BITS-1:0];
+    rel_length <= sram_rdata[PAGE_BITS +: 12];
+    rel_tv     <= sram_rdata[PAGE_BITS + 12];
   end
 
   // Send page frees and events

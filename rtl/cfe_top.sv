@@ -130,7 +130,6 @@ module cfe_top
   logic [PORTS-1:0][2:0]             msg_pages;
   logic [PORTS-1:0][11:0]            msg_length;
   logic [PORTS-1:0]                  msg_tv;
-  logic [PORTS-1:0][31:0]            msg_ptime;
   logic [PORTS-1:0]                  msg_ack;
   logic [PORTS-1:0]                  ev_pool_drop;
 
@@ -303,7 +302,6 @@ module cfe_top
     .msg_pages    (msg_pages[0]),
     .msg_length   (msg_length[0]),
     .msg_tv       (msg_tv[0]),
-    .msg_ptime    (msg_ptime[0]),
     .msg_ack      (msg_ack[0]),
     .ev_pool_drop (ev_pool_drop[0])
   );
@@ -349,7 +347,6 @@ module cfe_top
     .msg_pages    (msg_pages[1]),
     .msg_length   (msg_length[1]),
     .msg_tv       (msg_tv[1]),
-    .msg_ptime    (msg_ptime[1]),
     .msg_ack      (msg_ack[1]),
     .ev_pool_drop (ev_pool_drop[1])
   );
@@ -395,7 +392,6 @@ module cfe_top
     .msg_pages    (msg_pages[2]),
     .msg_length   (msg_length[2]),
     .msg_tv       (msg_tv[2]),
-    .msg_ptime    (msg_ptime[2]),
     .msg_ack      (msg_ack[2]),
     .ev_pool_drop (ev_pool_drop[2])
   );
@@ -441,7 +437,6 @@ module cfe_top
     .msg_pages    (msg_pages[3]),
     .msg_length   (msg_length[3]),
     .msg_tv       (msg_tv[3]),
-    .msg_ptime    (msg_ptime[3]),
     .msg_ack      (msg_ack[3]),
     .ev_pool_drop (ev_pool_drop[3])
   );
@@ -519,8 +514,8 @@ module cfe_top
   logic [PAGE_BITS-1:0]   rel_page;
   logic [11:0]            rel_length;
   logic                   rel_tv;
-  logic [31:0]            rel_ptime;
   logic [2:0]             rel_lost;
+  logic                   rel_taken;
   logic [PORTS-1:0]       ev_duplicate;
   logic [PORTS-1:0]       ev_timeout;
   logic [PORTS-1:0][7:0]  lost_add;
@@ -537,7 +532,6 @@ module cfe_top
     .msg_pages      (msg_pages),
     .msg_length     (msg_length),
     .msg_tv         (msg_tv),
-    .msg_ptime      (msg_ptime),
     .msg_ack        (msg_ack),
     .reorder_timeout(reorder_timeout),
     .free_valid     (free_valid),
@@ -549,21 +543,21 @@ module cfe_top
     .rel_page       (rel_page),
     .rel_length     (rel_length),
     .rel_tv         (rel_tv),
-    .rel_ptime      (rel_ptime),
     .rel_lost       (rel_lost),
+    .rel_taken      (rel_taken),
     .ev_duplicate   (ev_duplicate),
     .ev_timeout     (ev_timeout),
     .lost_add       (lost_add)
   );
 
+  logic                   check_valid;
+  logic [1:0]             check_port;
+  logic                   check_tv;
+  logic [31:0]            check_ptime;
   logic                   key_valid;
-  logic [1:0]             key_port;
   logic [31:0]            key;
-  logic [PAGE_BITS-1:0]   key_page;
-  logic [11:0]            key_length;
   logic                   key_late;
   logic                   key_early;
-  logic [2:0]             key_lost;
   logic [PORTS-1:0]       ev_late;
   logic [PORTS-1:0]       ev_early;
 
@@ -573,21 +567,14 @@ module cfe_top
     .test_enable(scan_en),
     .now        (ptp_time_ns[31:0]),
     .max_transit(max_transit),
-    .in_valid   (rel_valid),
-    .in_port    (rel_port),
-    .in_page    (rel_page),
-    .in_length  (rel_length),
-    .in_tv      (rel_tv),
-    .in_ptime   (rel_ptime),
-    .in_lost    (rel_lost),
+    .in_valid   (check_valid),
+    .in_port    (check_port),
+    .in_tv      (check_tv),
+    .in_ptime   (check_ptime),
     .out_valid  (key_valid),
-    .out_port   (key_port),
     .out_key    (key),
-    .out_page   (key_page),
-    .out_length (key_length),
     .out_late   (key_late),
     .out_early  (key_early),
-    .out_lost   (key_lost),
     .ev_late    (ev_late),
     .ev_early   (ev_early)
   );
@@ -599,14 +586,21 @@ module cfe_top
     .clk          (core_clk),
     .rst_n        (core_rst_n_sync),
     .test_enable  (scan_en),
+    .rel_valid    (rel_valid),
+    .rel_port     (rel_port),
+    .rel_page     (rel_page),
+    .rel_length   (rel_length),
+    .rel_tv       (rel_tv),
+    .rel_lost     (rel_lost),
+    .rel_taken    (rel_taken),
+    .check_valid  (check_valid),
+    .check_port   (check_port),
+    .check_tv     (check_tv),
+    .check_ptime  (check_ptime),
     .in_valid     (key_valid),
-    .in_port      (key_port),
     .in_key       (key),
-    .in_page      (key_page),
-    .in_length    (key_length),
     .in_late      (key_late),
     .in_early     (key_early),
-    .in_lost      (key_lost),
     .rd_valid     (rd_valid),
     .rd_bank      (rd_bank),
     .rd_row       (rd_row),

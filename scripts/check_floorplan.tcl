@@ -46,6 +46,14 @@ if {$partitions eq ""} {
   puts [format "  note  utilization %.1f%% of the top's core" $percent]
 }
 
+# Outline fixed at RTL freeze
+if {[info exists outline]} {
+  set die_width [expr {[$die dx] / double($dbu)}]
+  set die_height [expr {[$die dy] / double($dbu)}]
+  verdict [expr {abs($die_width - [lindex $outline 0]) < 0.001 && abs($die_height - [lindex $outline 1]) < 0.001}] \
+    [format "die %.3f x %.3f um, outline %.3f x %.3f um" $die_width $die_height {*}$outline]
+}
+
 # Pin sides
 proc expand {entries} {
   global block
