@@ -959,7 +959,12 @@ interface*, not from the RTL. ``cfe_port`` is tested where it stands, as
        fragments of one stream, after which ``RECORDS``, ``GOOD``, ``OVERFLOW`` and ``POOL_DROP``
        must read 24, 24, 0 and 0 and all 24 records must leave in order with lost 0, then eight
        trials of four streams in random order, whose records must leave in the order their
-       fragments closed.
+       fragments closed. Last come six backlogs of 40 to 60 fragments of 0 to 15 bytes, sent with
+       ``out_ready`` low and counted in ``RECORDS`` before it rises: two of one stream on port 0, two
+       spread over three streams on each port, and two of at most 50 on port 0 while ports 1 to 3
+       run at line rate through the drain, starting 100 to 200 ns before ``out_ready`` rises. A word
+       must leave in every cycle from the rise of ``out_ready`` until the last waiting record is
+       out, and each port's records must leave once, in the order they were sent.
    * - ``+test=pool_full``
      - ``out_ready`` low for 5 us on all four ports, a descriptor at a full pool, two 9,018-byte
        frames, and 20 us of data without terminate under a watchdog. Records and drop counts are
@@ -970,7 +975,13 @@ interface*, not from the RTL. ``cfe_port`` is tested where it stands, as
        the other ingresses are idle.
    * - ``+test=reorder_gap``
      - Gaps, holes, duplicates, stale numbers, a lost fragment followed by later ones, timeouts and
-       a restarted talker.
+       a restarted talker. In two rounds, 16 streams (entries 2 to 5 of every port) each miss the
+       number at their base and hold one to three later fragments while all four links run at line
+       rate with other streams in sequence. ``REORDER_TIMEOUT`` is then lowered from its reset value
+       to 2, below every age, so that all 16 streams time out together. Every record must leave in
+       sequence with the right lost count, ``LOST`` and ``TIMEOUT`` must rise by exactly 4 on each
+       port, and no fragment of the running streams may be dropped (``POOL_DROP`` and ``OVERFLOW``
+       stay at 0).
    * - ``+test=merge_wrap``
      - The keys 0x1000_0000, 0x6000_0000 and 0xB000_0000 under a watchdog, random keys across the
        wrap, late and early records, and tv = 0 records inheriting and clamping their keys.
