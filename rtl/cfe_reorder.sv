@@ -540,26 +540,39 @@ module cfe_reorder
 
   // Age streams on a tick of 256 cycles. Each stream is checked every 64
   // cycles, well before its 9-bit stamp can wrap, and expired stays set.
+  // The stamp is read a cycle ahead of its compare, since the 64-to-1 read spans the unit, and a read in the
+  // cycle that writes the stream's stamp is dropped.
   logic [7:0] prescale;
   logic [5:0] scan_index;
+  logic [5:0] scan_stream;
+  logic [8:0] scan_stamp;
+  logic       scan_valid;
   logic [8:0] scan_age;
 
-  assign scan_age = tick_count - stamps[scan_index];
+  assign scan_age = tick_count - scan_stamp;
+
+  // The read stamp has no reset, because scan_valid qualifies it.
+  always_ff @(posedge clk) begin
+    scan_stamp  <= stamps[scan_index];
+    scan_stream <= scan_index;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prescale   <= '0;
       tick_count <= '0;
       scan_index <= '0;
+      scan_valid <= 1'b0;
       expired    <= '1;
     end else begin
       prescale   <= prescale + 8'd1;
       scan_index <= scan_index + 6'd1;
+      scan_valid <= !(decide_valid && decide_refresh && decide_stream == scan_index);
       if (prescale == 8'hFF) begin
         tick_count <= tick_count + 9'd1;
       end
-      if (scan_age > {1'b0, reorder_timeout}) begin
-        expired[scan_index] <= 1'b1;
+      if (scan_valid && scan_age > {1'b0, reorder_timeout}) begin
+        expired[scan_stream] <= 1'b1;
       end
       if (decide_valid && decide_refresh) begin
         expired[decide_stream] <= 1'b0;
