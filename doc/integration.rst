@@ -16,9 +16,11 @@ run of each figure. These are the layouts of release 1.1 (commit 762492c), whose
 ``make signoff`` from an empty build directory on that commit, gave the same figures at both levels with
 SIGNOFF PASS (``runs/release-1.1.rst``).
 
-The RTL after release 1.1 has no signed-off layout yet. Its release store makes the top taller:
-route-17's floorplan gives 272.16 x 212.76 um, with the same partitions, SRAMs and pins. The
-figures below are release 1.1's until its layout is signed off.
+The RTL after release 1.1 has no signed-off layout yet. Its layout keeps the top's outline of
+272.16 x 197.1 um, with the same partitions, SRAM masters and pins. The two ``fakeram7_256x32`` at
+the centre are now the reorder unit's descriptor SRAM (``u_reorder.u_desc_sram``) and the merge's
+queue SRAM (``u_merge.u_queue_sram``). The figures below are release 1.1's until its layout is
+signed off.
 
 Partition sign-off run 16 gave SIGNOFF PASS with route-8's figures. Top sign-off run 14 ended FAIL
 on its record check alone, which held it against the figures recorded for route-8. Its setup slack

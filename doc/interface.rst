@@ -517,9 +517,10 @@ Each released record carries in ``lost`` the count of numbers passed over withou
 the previous record of its stream, or since its last restart, saturated at 7. The per-port counters
 count every such number.
 
-A released record enters its port's release queue at once. The four queues together hold 64
-records, as many as the pool can hold, so a release never waits for room. The record's merge key
-is set at the release from now = G[31:0] of that cycle, by the first rule that applies.
+A released record enters its port's release queue a few cycles later, whatever the output does.
+The four queues together hold 64 records, as many as the pool can hold, so a release never waits
+for room. The record's merge key is set on its way into the queue from now = G[31:0] of one cycle
+of that path, by the first rule that applies.
 
 .. list-table::
    :header-rows: 1

@@ -31,11 +31,12 @@ placed in this order from the south edge to the north edge.
    cells. ``cfe_cell_buffer`` holds 8 cells before the cell port.
 7. In the top, ``cfe_ingress`` (one per port) allocates pool pages and writes the descriptor and
    the payload cells through ``cfe_xbar`` into ``cfe_pool``.
-8. ``cfe_reorder`` keeps a window of four sequence numbers per stream in two descriptor SRAMs and
+8. ``cfe_reorder`` keeps a window of four sequence numbers per stream in a descriptor SRAM and
    releases records in sequence order into a release queue per port. ``cfe_ptime_check`` flags
-   late and early records and clamps their merge keys.
-9. ``cfe_merge`` picks the queue head with the earliest key, reads its cells from the pool and sends
-   the record as 64-bit words.
+   late and early records and clamps their merge keys, with the presentation time that the merge
+   reads from each record's descriptor cell.
+9. ``cfe_merge`` keeps the release queues, with their lists in the queue SRAM, picks the queue head
+   with the earliest key, reads its cells from the pool and sends the record as 64-bit words.
 
 ``cfe_ptp_time`` keeps the gPTP time that stamps arrivals and judges presentation times.
 ``cfe_regs`` is the AHB-Lite slave, with a request and acknowledge bridge into the core domain,
@@ -64,7 +65,7 @@ Levels and sizes
      - ``signoff/cfe_port.toml``
    * - Top
      - ``cfe_top``, once
-     - 46,849 of its own (planned 16,000)
+     - 47,705 of its own (planned 16,000)
      - 8 ``fakeram_256x64``, 2 ``fakeram7_256x32``
      - ``signoff/cfe_top.toml``
 
@@ -81,26 +82,26 @@ Cells per unit
 
 A logic cell is a synthesized cell other than a buffer or a tie cell, as the flow and the
 sign-off's size check count them. The planned 22,000 and 16,000 cells were estimates made before
-any synthesis. The flow's synthesis at commit 4f650b0 (``make cfe_port-synth cfe_top-synth``) gives
-18,128 logic cells for the partition and 58,709 for the top's own logic. The top is 3.7 times its
-estimate and 10,709 cells over the sign-off's size ceiling of 48,000. The release store, which
-must hold a record for each of the 64 pages, added 3,520 flops and their 64-to-1 read to the
-merge and took the top from 46,872 to about 58,700 logic cells, so the size check is open.
+any synthesis. The flow's synthesis at commit b944a5a (``make cfe_port-synth cfe_top-synth``) gives
+18,128 logic cells for the partition and 47,705 for the top's own logic. The top is 3.0 times its
+estimate and 295 cells under the sign-off's size ceiling of 48,000. The release queues hold a
+record for each of the 64 pages in the queue SRAM, not in flops, and the ingresses' fragment
+contexts no longer carry the presentation time, which the descriptor cell holds.
 
-Most of the top's cells hold or load state. It has 15,228 flops, nearly the whole estimate. The
-kit's flop has only an inverted output, so most flops drive an inverter, and the load enables and
-synchronous resets of most registers map to a NAND2 and an OA211 cell per bit. In the flat netlist
-the flops and these three cell types (7,509 INV, 7,644 NAND2 and 5,711 OA211) make up 36,092 of the
-58,709 logic cells.
+Most of the top's cells hold or load state. It has 11,270 flops, about two thirds of the estimate.
+The kit's flop has only an inverted output, so most flops drive an inverter, and the load enables
+and synchronous resets of most registers map to a NAND2 and an OA211 cell per bit. In the flat
+netlist the flops and these three cell types (5,424 INV, 6,154 NAND2 and 3,745 OA211) make up
+26,593 of the 47,705 logic cells.
 
 The flat synthesis gives no figure per unit. The tables below come from
-``scripts/unit_cells.sh`` at commit 4f650b0. For each level the script runs ``flow/synth.tcl`` twice
+``scripts/unit_cells.sh`` at commit b944a5a. For each level the script runs ``flow/synth.tcl`` twice
 with the flow's own settings. The first run is the flow's, and it gives the totals above again.
 The second keeps the hierarchy (``read_slang --keep-hierarchy`` and ``synth`` without
 ``-flatten``), and the script sums each unit's modules from its ``stat`` report. With the
 hierarchy kept, synthesis cannot share or remove logic across unit boundaries, so the totals come
-out higher, with 19,265 logic cells in the partition (6.3% more than the flat run) and 62,308 in
-the top (6.1% more). The flops agree (4,014 in both runs of the partition, 15,260 against 15,228
+out higher, with 19,265 logic cells in the partition (6.3% more than the flat run) and 50,895 in
+the top (6.7% more). The flops agree (4,014 in both runs of the partition, 11,302 against 11,270
 in the top), so the difference is almost all combinational logic. Take the shares from these
 tables and the size from the flat totals. ``scripts/unit_cells.sh`` writes its tables to
 ``build/h_scripts/unit_cells/`` in about two minutes, and fails when a synthesis fails or a unit is missing from the hierarchy.
@@ -198,55 +199,56 @@ than half of the partition. ``u_table`` alone takes about 444 logic cells per en
      - Flops
      - Where the cells go
    * - ``u_ingress0`` to ``u_ingress3``
-     - 3,099 to 3,119 each
-     - 5.0% each
-     - 992 to 993 each
-     - nine fragment contexts of 52 bits (468 flops) behind 9 clock gates, a two-entry skid
+     - 2,134 to 2,162 each
+     - 4.2% each
+     - 672 to 673 each
+     - nine fragment contexts of 20 bits (180 flops) behind 9 clock gates, a two-entry skid
        buffer of 138-bit bank requests (276 flops), and the registered descriptor (109 flops)
    * - ``u_xbar``
-     - 2,803
-     - 4.5%
+     - 2,669
+     - 5.2%
      - 24
      - a 4-to-1 selection of 138-bit requests and a round-robin arbiter for each bank. It holds
        only its grants, because the waiting requests stay in the ingresses' skid buffers.
    * - ``u_pool``
-     - 6,027
-     - 9.7%
+     - 6,045
+     - 11.9%
      - 1,588
      - the write and read registers of each bank (4 x 268 flops, 2,228 logic cells), the page
        link table of 64 six-bit links (384 flops) with its read ports, the 64-bit free bitmap and
        the page allocation and return
    * - ``u_reorder``
-     - 10,227
-     - 16.4%
-     - 2,250
+     - 10,042
+     - 19.7%
+     - 2,142
      - the state of 64 streams, 19 bits and a 9-bit age stamp each (1,792 flops) behind 64 clock
-       gates, the 64-to-1 read of one stream's state and its write-back, and the pick, read and
-       decide pipeline
+       gates, the 64-to-1 read of one stream's state and its write-back, the pick, read and
+       decide pipeline, the age scan and the release slot count
    * - ``u_ptime_check``
-     - 1,977
-     - 3.2%
-     - 262 (230 in the flat run)
+     - 2,070
+     - 4.1%
+     - 239 (207 in the flat run)
      - the wrap-aware compares of each key against the time and the maximum transit, and each
        port's previous key (128 flops) for records with tv = 0
    * - ``u_merge``
-     - 18,566
-     - 29.8%
-     - 5,460
-     - the shared release store of 64 entries of 49 bits with their 6-bit links (3,520 flops)
-       behind 128 clock gates and its 64-to-1 read, the four queue fronts of three 55-bit entries
-       (660 flops), the six-cell output buffer (768 data and 120 control flops), the two-word
-       skid buffer and the output register, the order matrix and its key compares, and 24 more
-       clock gates
+     - 11,246
+     - 22.1%
+     - 2,913
+     - the release buffer of eight records of 24 bits with their 34-bit keys and flags (464
+       flops) behind 16 clock gates, the four queue fronts of four 55-bit entries (880 flops),
+       each list's head, tail, count and tail fields with the queue SRAM's command and return
+       registers, the six-cell output buffer (768 data and 120 control flops), the two-word skid
+       buffer and the output register, the order matrix and its key compares, and 29 more clock
+       gates
    * - ``u_ptp_time``
      - 1,849
-     - 3.0%
+     - 3.6%
      - 190
      - the 92-bit time, the 64-bit register in which a load or step waits, and the registered
        fraction output, with the 64-bit and 28-bit adds
    * - ``u_regs``
      - 8,193
-     - 13.1%
+     - 16.1%
      - 1,446
      - the 28 counters of 32 bits, seven for each port (896 flops), with their incrementers and
        read-back, the load, step, rate, transit and timeout registers (256 flops), and the
@@ -258,18 +260,18 @@ than half of the partition. ``u_table`` alone takes about 444 logic cells per en
      - the reset synchronizers
    * - ``cfe_top`` itself
      - 194
-     - 0.3%
+     - 0.4%
      - 65
      - the ``time_ns`` register to the partitions (64 flops) and their reset register
    * - Total
-     - 62,308
+     - 50,895
      - 100%
-     - 15,260
-     - 58,709 logic cells and 15,228 flops in the flat run
+     - 11,302
+     - 47,705 logic cells and 11,270 flops in the flat run
 
 The ingresses, the reorder unit, the registers and the merge take three quarters of the top. Their
-fragment contexts, per-stream state, queues, buffers and counters are all held in flops, as the
-plan places them.
+fragment contexts, per-stream state, queue fronts, buffers and counters are held in flops, as the
+plan places them, and the release lists in the queue SRAM.
 
 Link rate and pool
 ~~~~~~~~~~~~~~~~~~
@@ -494,15 +496,22 @@ Top
      - Each bank is two ``fakeram_256x64``. A read and a write to one bank in one cycle give the
        read priority. The free bitmap and page link table are in flops.
    * - ``cfe_reorder``
-     - A commit reads the stream's state and its descriptor slot from the two ``fakeram7_256x32``
-       at address {global stream, seq mod 4}, decides, and writes back. A later event for the same
-       stream takes the state from a bypass, so back-to-back events see each other.
+     - A commit reads the stream's state and writes the slot's page, length and tv to the
+       descriptor SRAM (``fakeram7_256x32``) at address {global stream, seq mod 4}. A release reads
+       the head slot. A stream in the read or decide stage is not picked again, so each op sees the
+       state that the stream's previous op left. Each release takes one of the merge's eight
+       release slots. Steps that would release wait while two slots or fewer are free, so reports
+       go ahead of a burst of releases, and a release that finds no slot holds the decide stage.
    * - ``cfe_merge``
      - The select is a one-cycle loop. A 6-bit order matrix holds the pairwise order of the four
        heads, and the next entry of each queue is compared with the other heads one cycle ahead,
-       so the loop is only the select from the matrix and its update. Each port's queue is a
-       front of three entries in flops, backed by a list in a shared store of 64 entries indexed
-       by the record's first page, which refills the fronts one entry a cycle. Pool reads are issued only
+       so the loop is only the select from the matrix and its update. A release waits in a
+       buffer of eight while the merge reads its presentation time from the descriptor cell (a
+       peek on the pool's read port, which goes ahead of the engine while five or more cells are
+       reserved) and ``cfe_ptime_check`` sets its key. Each port's queue is a front of four
+       entries in flops, backed by a list in the queue SRAM (``fakeram7_256x32``) kept by the
+       record's first page, in a key row and a link row with the length and flags. A refill goes
+       ahead of an append, and one list refills every second cycle. Pool reads are issued only
        against free space in the output buffer. The SRAM output is valid only in the cycle after a
        read, so each read is captured in that cycle. A skid buffer sits one stage before the output
        flops, and ``out_ready`` drives the output flops' load enable directly.
@@ -601,9 +610,11 @@ shift period and have no removal check.
 Floorplan
 ---------
 
-The outline is a rectangle fixed at RTL freeze. The floorplan script derives it from the scan
+The outline is a rectangle fixed at RTL freeze. The floorplan script derived it from the scan
 netlist of each synthesis, and the result of route-6 became the outline at RTL freeze:
-59.40 x 99.90 um for the partition and 272.16 x 197.10 um for the top. The plan's first estimate,
+59.40 x 99.90 um for the partition and 272.16 x 197.10 um for the top. The top's settings now give
+its outline, and the script stops on any other die. The partition's settings still derive its
+outline from its scan netlist, which has not changed since. The plan's first estimate,
 at 0.16 um2 a cell, had been a partition core of about 60 x 100 um and a die of about
 300 x 200 um.
 
@@ -618,7 +629,8 @@ is 59.40 x 99.90 um. Routed, its cells and taps fill 57.6% of the core (partitio
 run 10).
 
 The top's width is the row of partitions with 10.8 um channels, 4 x 59.40 + 3 x 10.8 = 270.0 um
-of core, or 272.16 um with the margins. Its height is the sum of these rows.
+of core, or 272.16 um with the margins. Its height is the sum of these rows, in which the upper
+band takes what the outline leaves.
 
 .. list-table::
    :header-rows: 1
@@ -646,21 +658,18 @@ of core, or 272.16 um with the margins. Its height is the sum of these rows.
      - 42 um macros with 1.08 um halos. The five pairs and their register channels take
        236.9 um of the width.
    * - Upper band
-     - 31.36 um
-     - the rest of the top's cells, whose scan-netlist area (7,593.5 um2 in route-6) is grown by
-       16% and taken at 55%, less what the register channels between the SRAM pairs hold, over the
-       core width
+     - 31.44 um
+     - the rest of the top's cells. At freeze it was sized for route-6's scan netlist
+       (7,593.5 um2) grown by 16% and taken at 55%, less what the register channels between the
+       SRAM pairs hold, over the core width, which gave 31.36 um and 194.86 um of rows.
    * - Die
      - 197.10 um
-     - 194.86 um of rows, rounded up to 194.94 um in steps of two rows, and the margins
+     - 194.94 um of rows, a whole number of row pairs, and the margins
 
 Routed, the top's own cells take 8,855.9 um2 (top sign-off run 8), about 39% of the 22,577 um2
 of core outside the partitions and SRAMs.
 
-The release store that holds a record for each of the 64 pages added about 11,800 logic cells to
-the top after the outline was fixed. From the same rule its scan netlist gives an upper band of
-46.97 um and a die of 272.16 x 212.76 um (route-17's floorplan), over the outline fixed at freeze,
-and the sign-off's die-area goal for the top stands in its pending list.
+FLOORPLAN_FIGURES
 
 ::
 
@@ -668,7 +677,7 @@ and the sign-off's die-area goal for the top stands in its pending list.
        +--------------------------------------------------------+
   west | merge, output skid, read mux, gPTP time, reorder, regs | east
   AHB  |--------------------------------------------------------| test
-       | [B0 pair]  [B1 pair]  [D0][D1]  [B2 pair]  [B3 pair]   |
+       | [B0 pair]  [B1 pair]  [D ][Q ]  [B2 pair]  [B3 pair]   |
        |--------------------------------------------------------|
        | ingress 0   | ingress 1   | ingress 2   | ingress 3    |
        | [ u_port0 ]   [ u_port1 ]   [ u_port2 ]   [ u_port3 ]  |
@@ -685,8 +694,9 @@ Placement rules:
 * Bank b sits above ``u_portb``. Its two SRAMs face each other, the west one mirrored (MY), with
   the bank's write and read registers in the channel between them and room for hold buffers on
   the SRAM inputs. Every signal pin of these macros is on one long edge, which is why they face.
-* The two descriptor SRAMs sit at the centre and face each other in the same way, with the reorder
-  logic's registers between them and the rest of the reorder logic above.
+* The reorder unit's descriptor SRAM and the merge's queue SRAM sit at the centre and face each
+  other in the same way, with their registers between them and the rest of the reorder logic and
+  the merge above.
 * The top's pins are ``out_*``, ``core_clk`` and ``core_rst_n`` on the north edge, AHB-Lite on the
   west edge, the test pins on the east edge, and each port's rx pins centred under its partition.
   The partition's pins are on M5 on its north and south edges.
@@ -950,8 +960,8 @@ interface*, not from the RTL. ``cfe_port`` is tested where it stands, as
    * - ``+test=out_ready``
      - Random ``out_ready`` with single-cycle lows and a low in the first valid cycle of a record.
        It opens with 16 trials of releases during refills. With ``out_ready`` low, port 0 sends 12
-       fragments of one stream, which fill its queue front and leave nine records in the shared
-       store. Port 1 starts six short fragments 0.4 us later, and ``out_ready`` rises 40 to 80 ns
+       fragments of one stream, which fill its queue front and leave eight records in its list in
+       the queue SRAM. Port 1 starts six short fragments 0.4 us later, and ``out_ready`` rises 40 to 80 ns
        after that, so port 1's records are released while port 0's front refills. Every record
        must leave exactly once, each stream in sequence with lost 0. Then 64 one-page fragments of
        192 to 240 bytes on the two ports must all be released with ``POOL_DROP`` at 0, which needs

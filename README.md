@@ -66,35 +66,36 @@ those of the current RTL.
 
 ### RTL repairs after route-15
 
-Commits f440365 to a452149, and 70b0678, mend six defects of the top's RTL, each with a bench part that failed
-before the mend and passes after it (Verilator, the twelve runs of tb/tb.mk, all passing at 98426d0):
+Commits f440365 to a452149, 70b0678 and c6d57f9 mend six defects of the top's RTL, each with a bench part
+that failed before the mend and passes after it (Verilator, the twelve runs of tb/tb.mk):
 
-- Each port's release queue is a front of three entries backed by a list in a shared store of 64 entries, one per
-  page, so a release never waits for room and no report waits for another stream's release. The queue credits of
-  the reorder unit are gone, and a commit at the base is stepped in the next pick, so streams in sequence leave in
-  the order their fragments closed.
-- A queue front takes a refill from the store only when the refill is its own, so a release into one port's front
-  in the cycle of another port's refill keeps its own entry (70b0678).
+- A release never waits for room in its queue, and no report waits for another stream's release. Each port's
+  release queue is a front of four entries in flops backed by a list in the queue SRAM, kept by the record's first
+  page, so the queues together hold a record for every page of the pool. A commit at the base is stepped in the
+  next pick, so streams in sequence leave in the order their fragments closed.
+- A queue front takes a refill only when the refill is its own (70b0678).
 - An ingress asks for a page only when a descriptor waits or the next cell starts a page, and holds none while
   idle.
 - `RECORDS` counts at the release.
 - A tv = 0 record keeps its port's previous key only while that key lies from now to now + `MAX_TRANSIT`.
 
+The first form of the queues kept the lists in a store of 64 entries in flops, which took the top's logic cells
+after synthesis to 58,709, over the size check's ceiling of 48,000, and grew the die past the outline fixed at
+freeze. c6d57f9 moves the lists into the second 256x32 SRAM, which held only each slot's presentation time: the
+reorder unit keeps page, length and tv in its descriptor SRAM, and the merge reads the presentation time from the
+record's descriptor cell in the pool. The top now synthesizes to 47,705 logic cells (b944a5a), and the floorplan
+keeps the outline of 272.16 x 197.1 um and stops on any other die. b944a5a pipelines the reorder unit's age scan,
+which missed by 56.7 ps in route-18's first placement.
+
 The merge's and the reorder unit's assertions are armed once the reset has been seen asserted, as the partition's
-check already was, since the partition sign-off's gate-level simulation powers the registers up as ones (gatesim
-24 of 24 on the partition after this change, 0 of 24 before). The top's global route ends with one more slew repair,
-a setup repair within the slew limit (5aefde4), and a hold repair under the same limits (70b0678).
+check already was, since the partition sign-off's gate-level simulation powers the registers up as ones. The
+top's global route ends with one more slew repair, a setup repair within the slew limit (5aefde4), and a hold
+repair under the same limits (70b0678) that keeps a net it cannot buffer from the repair (7009102). No ECO script
+or metal patch of an earlier layout is left in the tree to keep.
 
-The store took the top's logic cells after synthesis from 46,872 to 58,709, over the size check's ceiling of
-48,000, and the top's die, which the floorplan sizes from the cell area, from 272.16 x 197.1 um to 272.16 x
-212.76 um, over the outline fixed at freeze. Both stand in signoff/pending with their cause. No ECO script or metal
-patch of an earlier layout is left in the tree to keep.
-
-Route-17 (runs/route-17.rst) is the layout of these commits. The partition's layout is route-9's, since its
-synthesis netlist is unchanged, and its sign-off at 7009102 gave SIGNOFF PASS (28 checks, record 17 of 17, gatesim
-24 of 24). The top was still in its global route or detailed route when this README was last written; the state
-of each stage is in the run record. The top's detailed route took over five hours at 8 threads in route-16, so
-it now runs at 14 threads.
+Route-17 (runs/route-17.rst), the layout of the store in flops, was stopped in its detailed route. Route-18
+(runs/route-18.rst) is the layout of b944a5a. Its partition is route-9's, whose synthesis netlist is unchanged and
+whose sign-off at 7009102 gave SIGNOFF PASS (28 checks). ROUTE18_STATE
 
 ### Release 1.2
 
@@ -171,6 +172,12 @@ runs/port-mutants.rst.
   rtl/cfe_port.sv, rtl/cfe_merge.sv and rtl/cfe_reorder.sv.
 - A net on which the resizer's hold repair fails (RSZ-3009) is kept from that repair at global route, so a hold
   miss behind it is left to later repairs and the ECO; route-17's top met one such net.
+- The output's rule of no idle cycle while records wait rests, for records refilled from the lists, on the
+  refill's timing (fronts of four entries, one list refilled every second cycle, a refill ahead of an append) and
+  on the bench's drains of 40 to 60 short records, which took 138 to 188 cycles with no idle cycle. It is not
+  proved. While refills run back to back, appends wait, the release buffer fills and the reorder unit's releases
+  wait for a slot; reports still go ahead of them.
+- The top synthesizes to 47,705 logic cells, 295 under the size check's ceiling of 48,000 (b944a5a).
 
 ## Building and testing
 
