@@ -140,25 +140,25 @@ $(1)-check-final: FORCE
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# The routed top's check on a strip narrower than the rows that hold the rx pins' buffers, which it must reject
+# The routed top's check on bad settings, which it must reject with the expected line
+# Arguments: case name, settings file, expected FAIL line as a grep pattern.
+COMMA := ,
+define check_floorplan_bad
+	@echo "flow: cfe_top check_floorplan on $(2)"
+	@if env DESIGN=cfe_top CHECK_DB=$(BUILD)/cfe_top/final.odb SETTINGS=$(2) \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl > $(BUILD)/cfe_top/logs/check_floorplan_bad_$(1).log 2>&1 && \
+	    ! grep -q "check_floorplan: FAIL" $(BUILD)/cfe_top/logs/check_floorplan_bad_$(1).log; then \
+	  echo "flow: check_floorplan passed the bad $(1) case"; exit 1; \
+	elif ! grep -q "$(3)" $(BUILD)/cfe_top/logs/check_floorplan_bad_$(1).log; then \
+	  echo "flow: check_floorplan failed the bad $(1) case for another reason"; exit 1; \
+	else echo "flow: check_floorplan rejects the bad $(1) case"; fi
+endef
+
+# A strip narrower than the rows that hold the rx pins' buffers, and route-17's taller die
 cfe_top-check-final-bad: FORCE
 	@test -f $(BUILD)/cfe_top/final.odb || { echo "flow: no routed layout of cfe_top"; exit 1; }
-	@echo "flow: cfe_top check_floorplan on tests/cases/check_floorplan_bad_strip.tcl"
-	@if env DESIGN=cfe_top CHECK_DB=$(BUILD)/cfe_top/final.odb SETTINGS=tests/cases/check_floorplan_bad_strip.tcl \
-	    openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl > $(BUILD)/cfe_top/logs/check_floorplan_bad.log 2>&1 && \
-	    ! grep -q "check_floorplan: FAIL" $(BUILD)/cfe_top/logs/check_floorplan_bad.log; then \
-	  echo "flow: check_floorplan passed the bad strip case"; exit 1; \
-	elif ! grep -q "FAIL  buffers of [1-9][0-9]* south partition pins in the 0.27 um strip" $(BUILD)/cfe_top/logs/check_floorplan_bad.log; then \
-	  echo "flow: check_floorplan failed the bad strip case for another reason"; exit 1; \
-	else echo "flow: check_floorplan rejects the bad strip case"; fi
-	@echo "flow: cfe_top check_floorplan on tests/cases/check_floorplan_bad_outline.tcl"
-	@if env DESIGN=cfe_top CHECK_DB=$(BUILD)/cfe_top/final.odb SETTINGS=tests/cases/check_floorplan_bad_outline.tcl \
-	    openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl > $(BUILD)/cfe_top/logs/check_floorplan_bad_outline.log 2>&1 && \
-	    ! grep -q "check_floorplan: FAIL" $(BUILD)/cfe_top/logs/check_floorplan_bad_outline.log; then \
-	  echo "flow: check_floorplan passed the bad outline case"; exit 1; \
-	elif ! grep -q "FAIL  die 272.160 x 197.100 um, outline 272.160 x 212.760 um" $(BUILD)/cfe_top/logs/check_floorplan_bad_outline.log; then \
-	  echo "flow: check_floorplan failed the bad outline case for another reason"; exit 1; \
-	else echo "flow: check_floorplan rejects the bad outline case"; fi
+	$(call check_floorplan_bad,strip,tests/cases/check_floorplan_bad_strip.tcl,FAIL  buffers of [1-9][0-9]* south partition pins in the 0.27 um strip)
+	$(call check_floorplan_bad,outline,tests/cases/check_floorplan_bad_outline.tcl,FAIL  die 272.160 x 197.100 um$(COMMA) outline 272.160 x 212.760 um)
 .PHONY: cfe_top-check-final-bad
 
 # Partition views for the top
