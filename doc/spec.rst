@@ -991,6 +991,15 @@ interface*, not from the RTL. ``cfe_port`` is tested where it stands, as
    * - ``+test=reset_all``
      - All resets together at minimum length from a random start state, then normal traffic.
 
+A fragment that the pool may drop leaves no mark at the output when it is dropped, so the bench
+gives up its record only when two conditions hold: at least 1 us has passed since the last byte of
+every fragment that it still expects was captured, and ``out_valid`` has then stayed low for about
+200 ns. A quiet output alone is not enough, because short fragments at line rate can leave the
+output idle while later ones are still on their way through the top. The bench therefore needs
+every record to enter its release queue within 1 us of its fragment's last byte, unless the reorder
+unit holds it for an earlier number. A record that waits for a reorder timeout is not covered by
+this rule.
+
 The workload prints two figures that the top's goals hold.
 
 .. list-table::
