@@ -72,9 +72,10 @@ set capture_flops 0
 set gate_most_registers 0
 # The clock gates of release 1.2, on register groups that load in few cycles, drive their registers from the
 # tree's leaves (flow/cts.tcl): the counters of each port, the configuration registers, the link table, the port
-# keys and each bank's write and read data registers.
+# keys, each bank's write and read data registers, and the merge's six cell registers of its output buffer. In
+# route-18's first tree the merge's cell registers behind their own gates were the top's latest, at 369.0 ps at SS.
 set leaf_gates {u_regs.u_config_gate.* u_regs.g_port*.u_gate.* u_pool.u_link_table_gate.* u_pool.u_bank*.u_wdata_gate.*
-  u_pool.u_bank*.u_rdata_gate.* u_ptime_check.u_key_gate.*}
+  u_pool.u_bank*.u_rdata_gate.* u_ptime_check.u_key_gate.* u_merge.g_buffer*.u_data_gate.*}
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_L
