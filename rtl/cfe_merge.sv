@@ -560,7 +560,18 @@ module cfe_merge
     end
   end
 
-  assign take = engine_ready && |candidate;
+  // Wait for a head that is on its way
+  // A port whose list holds records has a valid head even while its front is empty or its refilled head is not
+  // yet settled, so no other head is taken until that head can be compared.
+  logic [PORTS-1:0] hidden;
+
+  always_comb begin
+    for (int q = 0; q < PORTS; q++) begin
+      hidden[q] = !candidate[q] && (list_count[q] != '0 || refill_pending[q] != '0);
+    end
+  end
+
+  assign take = engine_ready && |candidate && !(|hidden);
   assign pop = take ? (PORTS'(1) << pick) : '0;
 
   // Read engine

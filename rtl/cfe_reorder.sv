@@ -160,8 +160,8 @@ module cfe_reorder
 
   // Count free release slots
   // A release holds one of the merge's slots until the merge has read the record's descriptor cell, which it
-  // does whatever the output does. Steps that release wait while two slots or fewer are free, so that reports
-  // go ahead of a burst of releases, and a release that finds no slot holds the decide stage.
+  // does whatever the output does. Steps that release wait while two slots or fewer are free, so that the other
+  // ports' reports go ahead of a burst of releases, and a release that finds no slot holds the decide stage.
   logic [3:0]             release_credits;
   logic                   release_room;
   logic                   urgent_valid;
@@ -172,6 +172,7 @@ module cfe_reorder
   // Mark streams with a head to step
   // The stream whose commit at the base waits for the next pick may release without a free slot.
   logic [STREAMS-1:0] step_needed;
+  logic [STREAMS-1:0] head_committed;
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
@@ -182,7 +183,8 @@ module cfe_reorder
       for (int i = 0; i < 4; i++) begin
         any_committed = any_committed | (streams[s].slot[i] == SLOT_COMMITTED);
       end
-      step_needed[s] = ((head == SLOT_COMMITTED && (release_room || (urgent_valid && urgent_stream == 6'(s))))
+      head_committed[s] = head == SLOT_COMMITTED;
+      step_needed[s] = ((head_committed[s] && (release_room || (urgent_valid && urgent_stream == 6'(s))))
                         || head == SLOT_HOLE
                         || (head == SLOT_EMPTY && any_committed && expired[s]))
                        && !in_flight[s];
@@ -234,7 +236,21 @@ module cfe_reorder
     end
   end
 
-  assign msg_open = msg_valid & ~msg_ack & ~msg_busy;
+  // Hold a port's next report until its releasable records have left
+  // A report may commit the base of its stream, and the records committed behind that base are released before
+  // any later report of the port is taken, so a port's reports wait while one of its reports is in the read or
+  // decide stage, and while one of its streams has a committed head that waits for a release slot.
+  logic [PORTS-1:0] port_held;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      port_held[p] = |head_committed[STREAM_ENTRIES*p +: STREAM_ENTRIES]
+                     || (read_valid && read_op == OP_MSG && read_stream[5:4] == 2'(p))
+                     || (decide_valid && decide_op != OP_STEP && decide_stream[5:4] == 2'(p));
+    end
+  end
+
+  assign msg_open = msg_valid & ~msg_ack & ~msg_busy & ~port_held;
   assign frees_in_flight = 3'(free_valid)
                            + 3'(read_valid && read_op == OP_MSG)
                            + 3'(decide_valid && decide_op == OP_MSG);
