@@ -669,7 +669,8 @@ band takes what the outline leaves.
 Routed, the top's own cells take 8,855.9 um2 (top sign-off run 8), about 39% of the 22,577 um2
 of core outside the partitions and SRAMs.
 
-FLOORPLAN_FIGURES
+In route-18's placement of commit b944a5a, whose queue lists moved into an SRAM, the top's own cells
+take 8,444.1 um2, 37.4% of the same 22,577 um2, with setup met at +2.0 ps on estimated wires.
 
 ::
 

@@ -66,7 +66,9 @@
 | route-16 trial (scratch, route-15 placement) | 74b62c4 placement, global route of f440365 and 5aefde4 | cfe_top | global route | -60.6 (final slew repair alone), +27.0 (with the setup repair after it) | 0 | +4.4 | 0 | not run | | |
 | route-16 | 5aefde4 (RTL f440365) | cfe_top | detailed route, stopped | +25.1 (global route) | 0 | -10.4 (global route, FF) | 0 | not run | | |
 | route-17 | 7009102 (RTL 4f650b0) | cfe_port | GDS reused from route-9, sign-off PASS (28 checks) | +69.9 | 0 | +0.55 | 0 | 0 | 3,204.4 | |
-| route-17 | 7009102 (RTL 4f650b0) | cfe_top | global route, running | -20.6 (global route, round 1) | | | | not run | | |
+| route-17 | 7009102 (RTL 4f650b0) | cfe_top | detailed route, stopped (outline and size) | -19.1 (global route) | -119.8 | +10.0 (global route, FF) | 0 | not run | | |
+| route-18 first placement | c6d57f9 | cfe_top | placement | -56.7 | -3,471.8 | | | not run | 8,435.5 | 54,125 |
+| route-18 | c462b14 (RTL b944a5a) | cfe_top | tree stage, stopped, build not kept | +2.0 (placement) | 0 | | | not run | 8,444.1 (placement) | 54,398 (placement) |
 
 The cell area is the standard-cell area of the placed or routed layout, macros left out. The cells
 placed are given where the run's record holds them.
