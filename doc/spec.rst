@@ -500,8 +500,11 @@ Top
        descriptor SRAM (``fakeram7_256x32``) at address {global stream, seq mod 4}. A release reads
        the head slot. A stream in the read or decide stage is not picked again, so each op sees the
        state that the stream's previous op left. Each release takes one of the merge's eight
-       release slots. Steps that would release wait while two slots or fewer are free, so reports
-       go ahead of a burst of releases, and a release that finds no slot holds the decide stage.
+       release slots. Steps that would release wait while two slots or fewer are free, so the
+       other ports' reports go ahead of a burst of releases, and a release that finds no slot
+       holds the decide stage. A port's next report waits while one of its reports is in the read
+       or decide stage and while one of its streams has a committed head, so the records released
+       behind a filled base leave before the record of any later fragment of that port.
    * - ``cfe_merge``
      - The select is a one-cycle loop. A 6-bit order matrix holds the pairwise order of the four
        heads, and the next entry of each queue is compared with the other heads one cycle ahead,
@@ -511,7 +514,9 @@ Top
        reserved) and ``cfe_ptime_check`` sets its key. Each port's queue is a front of four
        entries in flops, backed by a list in the queue SRAM (``fakeram7_256x32``) kept by the
        record's first page, in a key row and a link row with the length and flags. A refill goes
-       ahead of an append, and one list refills every second cycle. Pool reads are issued only
+       ahead of an append, and one list refills every second cycle. While a port whose list holds
+       records has no settled head, the merge takes no head, and the output buffer covers the
+       wait. Pool reads are issued only
        against free space in the output buffer. The SRAM output is valid only in the cycle after a
        read, so each read is captured in that cycle. A skid buffer sits one stage before the output
        flops, and ``out_ready`` drives the output flops' load enable directly.
