@@ -74,8 +74,14 @@ set gate_most_registers 0
 # tree's leaves (flow/cts.tcl): the counters of each port, the configuration registers, the link table, the port
 # keys, each bank's write and read data registers, and the merge's six cell registers of its output buffer. In
 # route-18's first tree the merge's cell registers behind their own gates were the top's latest, at 369.0 ps at SS.
+# The merge's queue fronts and release buffer, its check register and each ingress's skid and descriptor registers
+# also go to the leaves. Behind gates of their own, their groups set the register tree's target at 311.8 ps and
+# the top's registers reached 385.5 ps at SS, with a mean of 338.6 ps; at the leaves the target fell to 282.3 ps and
+# the latest register to 356.8 ps, with a mean of 314.1 ps (tree stage on route-19's placement, estimates).
 set leaf_gates {u_regs.u_config_gate.* u_regs.g_port*.u_gate.* u_pool.u_link_table_gate.* u_pool.u_bank*.u_wdata_gate.*
-  u_pool.u_bank*.u_rdata_gate.* u_ptime_check.u_key_gate.* u_merge.g_buffer*.u_data_gate.*}
+  u_pool.u_bank*.u_rdata_gate.* u_ptime_check.u_key_gate.* u_merge.g_buffer*.u_data_gate.*
+  u_merge.g_queue*.g_entry*.u_gate.* u_merge.g_release*.u_key_gate.* u_merge.g_release*.u_entry_gate.* u_merge.u_check_gate.*
+  u_ingress*.u_skid*_gate.* u_ingress*.u_desc_gate.*}
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_L
