@@ -974,14 +974,16 @@ interface*, not from the RTL. ``cfe_port`` is tested where it stands, as
        spread over three streams on each port, and two of at most 50 on port 0 while ports 1 to 3
        run at line rate through the drain, starting 100 to 200 ns before ``out_ready`` rises. A word
        must leave in every cycle from the rise of ``out_ready`` until the last waiting record is
-       out, and each port's records must leave once, in the order they were sent. The run ends with a
-       part that starts from all resets. Port 0 holds 52 records of one stream with ``out_ready`` low
-       while a stream on each of ports 0 and 1 waits behind its missing base, and ``out_ready`` rises
-       20 ns before to 75 ns after those bases close, in 20 trials. The records committed behind port 1's
-       base must leave before the next fragment of its other stream. Each port's records must leave once
-       and in release order, no record may leave while a head keyed at least 10 us earlier waits in
-       another port's queue, a word must leave in every cycle while records wait, and ``POOL_DROP`` must
-       stay at 0.
+       out, and each port's records must leave once, in the order they were sent. The run ends with two
+       parts that each start from all resets. In the first, port 0 holds 52 records of one stream with
+       ``out_ready`` low while a stream on each of ports 0 and 1 waits behind its missing base, and
+       ``out_ready`` rises 20 ns before to 75 ns after those bases close, in 20 trials. The records
+       committed behind port 1's base must leave before the next fragment of its other stream. In the
+       second, port 0's 46 records, keyed 0.5 ms before those of ports 1 to 3, must all leave first while
+       port 0's queue list refills its front, in 12 trials with ``out_ready`` rising 40 ns before to 48 ns
+       after a base closes. In both parts each port's records must leave once and in release order, no
+       record may leave while a head keyed at least 10 us earlier waits in another port's queue, a word
+       must leave in every cycle while records wait, and ``POOL_DROP`` must stay at 0.
    * - ``+test=pool_full``
      - ``out_ready`` low for 5 us on all four ports, a descriptor at a full pool, two 9,018-byte
        frames, and 20 us of data without terminate under a watchdog. Records and drop counts are
