@@ -244,7 +244,7 @@ module cfe_reorder
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      port_held[p] = |head_committed[STREAM_ENTRIES*p +: STREAM_ENTRIES]
+      port_held[p] = |head_committed[(2 ** STREAM_INDEX_BITS) * p +: 2 ** STREAM_INDEX_BITS]
                      || (read_valid && read_op == OP_MSG && read_stream[5:4] == 2'(p))
                      || (decide_valid && decide_op != OP_STEP && decide_stream[5:4] == 2'(p));
     end
