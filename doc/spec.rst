@@ -674,8 +674,9 @@ band takes what the outline leaves.
 Routed, the top's own cells take 8,855.9 um2 (top sign-off run 8), about 39% of the 22,577 um2
 of core outside the partitions and SRAMs.
 
-In route-18's placement of commit b944a5a, whose queue lists moved into an SRAM, the top's own cells
-take 8,444.1 um2, 37.4% of the same 22,577 um2, with setup met at +2.0 ps on estimated wires.
+In route-19's placement of commit 76090ff, whose queue lists are in an SRAM, the top's own cells
+take 8,415.0 um2, 37.3% of the same 22,577 um2, with setup met at +1.2 ps on estimated wires. The
+die keeps the frozen outline of 272.16 x 197.1 um. Route-19 has no routed layout yet.
 
 ::
 

@@ -211,3 +211,32 @@ time as its merge key instead of the previous key. The key sets only the merge o
 test sends ``tv`` = 0 records (cfe_tb.sv) but checks each record's contents, not the merge order among ports in
 that test. This reading of the RTL and the bench was not simulated. The bench is locked for release 1.2, so no
 test was added. The survivor stands as a weakness of the bench.
+
+
+Draw of the RTL repairs (d920272)
+---------------------------------
+
+The RTL repairs changed the draw again. ``make test``'s ``signoff run signoff/cfe_top.toml --only
+mutants,coverage`` on a clean clone of d920272 with an empty home folder (16 min 45 s for the whole suite) gave::
+
+    PASS  coverage     3 of 3 items passed, 134 s
+    PASS  mutants      2 of 2 items passed, 534 s
+
+with 27 of 30 mutants caught (90%), 18 of 20 control mutants (90%), 98.7% of lines and 98.1% of branches.
+
+======  ==============================================  ==================================================
+mutant  change                                          where
+======  ==============================================  ==================================================
+5       ``i < keep_bytes`` stuck at 1                   ``u_port3.u_strip.kept_data``, cfe_strip.sv:92
+7       ``read_hold`` stuck at 1 in ``read_clear``      ``u_port1.u_fifo``, cfe_async_fifo.sv:126
+16      ``in_valid`` inverted in the key gate's enable  ``u_ptime_check.u_key_gate.enable``, cfe_ptime_check.sv:91
+92      reset value of ``alloc_last`` bit 1 stuck at 1  ``u_pool.alloc_last``, cfe_pool.sv:160
+104     entry 5 loads on every write                    ``u_port3.u_fifo.g_entry[5].load``, cfe_async_fifo.sv:103
+======  ==============================================  ==================================================
+
+Mutants 5, 7 and 104 are the earlier 4, 6 and 102, and 16 is the key gate's enable above; none of their reasons
+has changed. **Allocation pointer reset (92), new.** The mutant changes only where the pool's round-robin page
+search starts after a reset, so the pages that records take differ while every record's contents, order and
+timing stay the same, provided the search takes the same time from any start. This is a reading of cfe_pool.sv,
+not a simulation. The bench checks the records at the output, not the page numbers that carry them, so it cannot
+tell the two apart.

@@ -1,0 +1,82 @@
+Route-19: the RTL repairs with the port and merge order mends
+=============================================================
+
+Route-19 is the layout of 76090ff, the RTL of route-18 with two more mends: a port's next report waits until the
+records released behind a filled base have left, and the merge takes no head while a port whose list holds
+records has no settled head. It started from synthesis on an empty build, since route-18's build was lost. The
+partition was laid out again from the same RTL. d920272 changes only the indexing of the report hold, and its
+top synthesis netlist is byte-identical to 76090ff's.
+
+Stages
+------
+
+The flow ran at 8 threads, the top's detailed route at 14.
+
+=================================  ==========================================  ======================
+Stage                              Figure                                      Run time
+=================================  ==========================================  ======================
+``cfe_port``, synthesis to GDS     18,128 logic cells, as in route-9           about 24 min
+``cfe_top``, synthesis             51,928 cells, 47,628 logic cells, 11,270     48 s
+                                   flops
+``cfe_top``, placement             core_clk +1.2 ps, 54,020 cells, top cell     7 min from the
+                                   area 8,415.0 um2, SLVT 0.5%                  floorplan
+``cfe_top``, first tree stage      core_clk +27.8 ps, hold +5.4 ps; top         23 min
+                                   registers 264.6 to 385.5 ps at SS, mean
+                                   338.1 ps
+``cfe_top``, first global route    overflow 0; core_clk -2.6 ps, hold +10.0     51 min
+                                   ps at FF
+=================================  ==========================================  ======================
+
+The synthesis figures are the flow's. The top stays 372 logic cells under the size check's ceiling of 48,000.
+The detailed route of the first tree was stopped after 31 minutes, in its first pass (26,652 violations at 40%),
+because the tree missed the insertion limit.
+
+The first tree
+--------------
+
+The tree stage put the top's latest register at 385.5 ps at SS against the 350 ps of the insertion limit
+(placement estimates), and 2,320 top registers over 345 ps. The register tree's root stood behind three balancing
+pads (83 ps), which delayed the free registers to the 0.9 quantile of the gate groups on its net::
+
+    net1 round 1, groups from 228.3 ps (u_ingress3.u_skid0_gate.u_icg_part61)
+                        to 328.5 ps (u_merge.g_release[5].u_key_gate.u_icg) for 311.8 ps
+    top leaves round 6, groups from 305.9 ps to 367.5 ps (leaf_gate_357_clk) for 317.9 ps
+
+The late gate groups are the queue fronts' and release buffer's gates, which the RTL repairs added to the merge,
+and the ingresses' skid and descriptor gates. Each hangs its registers on a small tree of its own behind a gate
+tree whose gate pins the clock reaches at 260 to 310 ps. Scratch tree stages on route-19's placement, at 4 or 6
+threads beside the main run, each with one change to the top's settings:
+
+==================================================  =========  =========  =========  =========  ==========
+leaf gates added to the top's settings              net1       latest     mean       setup      hold
+                                                    target     register                         at FF
+==================================================  =========  =========  =========  =========  ==========
+none (first tree)                                   311.8 ps   385.5 ps   338.1 ps   +27.8 ps   +5.4 ps
+merge queue, release and check gates (T1)           311.2 ps   362.0 ps   327.5 ps   +8.1 ps    +6.3 ps
+T1 and the reorder unit's 64 stream gates (T2)      270.7 ps   403.0 ps   366.1 ps   stopped
+T1 and the ingresses' skid gates (T3)               325.4 ps   425.9 ps   385.3 ps   stopped
+T1 and the ingresses' skid and descriptor gates     282.3 ps   356.8 ps   314.1 ps   +24.7 ps   +7.3 ps
+(T4)
+T4 with leaf gate copies of at most 12 registers    not read   432.5 ps   386.4 ps   stopped
+(T5)
+==================================================  =========  =========  =========  =========  ==========
+
+The latest register and the mean are of the top's registers at SS. T2, T3 and T5 were stopped once their leaf
+balancing had ended late, with a reorder stream gate's group or the padded free registers the latest. Their cause
+was not traced. 326d7ff takes T4's leaf gates. Its
+latest registers are the write data registers of banks 0 and 3 behind leaf gate copies, 126 registers over
+350 ps at the tree stage, up to 356.8 ps. On route-14's layout the routed latest register came 3 ps under the tree
+stage's estimate, and on fe741cf's 22 ps over it, so the routed figure is not known before extraction.
+
+Second run
+----------
+
+``make signoff`` started again at 326d7ff and reran the top from its floorplan (the settings are an input of every
+stage of the top); its placement is route-19's. Its tree stage wrote the same tree as the scratch T4 (latest top register 356.8 ps, setup +24.7 ps, hold
++7.3 ps), and it was in its global route when this record was written.
+
+Open
+----
+
+Route-19 has no detailed route and no sign-off at either level. The tree's 6.8 ps over the insertion limit at
+the tree stage is open.

@@ -66,8 +66,8 @@ those of the current RTL.
 
 ### RTL repairs after route-15
 
-Commits f440365 to a452149, 70b0678 and c6d57f9 mend six defects of the top's RTL, each with a bench part
-that failed before the mend and passes after it (Verilator, the twelve runs of tb/tb.mk):
+Commits f440365 to a452149, 70b0678, c6d57f9 and 76090ff mend eight defects of the top's RTL, each with a
+bench part that failed before the mend and passes after it (Verilator, the twelve runs of tb/tb.mk):
 
 - A release never waits for room in its queue, and no report waits for another stream's release. Each port's
   release queue is a front of four entries in flops backed by a list in the queue SRAM, kept by the record's first
@@ -78,12 +78,18 @@ that failed before the mend and passes after it (Verilator, the twelve runs of t
   idle.
 - `RECORDS` counts at the release.
 - A tv = 0 record keeps its port's previous key only while that key lies from now to now + `MAX_TRANSIT`.
+- A port's next report waits while one of its reports is in the reorder unit's read or decide stage and while one
+  of its streams has a committed head, so the records released behind a filled base leave before the record of
+  any later fragment of that port, even while releases wait for release slots (76090ff, d920272).
+- The merge takes no head while a port whose list holds records, or whose refill is on its way, has no settled
+  head in its front, so a front that runs empty during refills no longer lets another port's later head go first
+  (76090ff). The output buffer's six cells cover the wait.
 
 The first form of the queues kept the lists in a store of 64 entries in flops, which took the top's logic cells
 after synthesis to 58,709, over the size check's ceiling of 48,000, and grew the die past the outline fixed at
 freeze. c6d57f9 moves the lists into the second 256x32 SRAM, which held only each slot's presentation time: the
 reorder unit keeps page, length and tv in its descriptor SRAM, and the merge reads the presentation time from the
-record's descriptor cell in the pool. The top now synthesizes to 47,705 logic cells (b944a5a), and the floorplan
+record's descriptor cell in the pool. The top now synthesizes to 47,628 logic cells (76090ff), and the floorplan
 keeps the outline of 272.16 x 197.1 um and stops on any other die. b944a5a pipelines the reorder unit's age scan,
 which missed by 56.7 ps in route-18's first placement.
 
@@ -94,8 +100,15 @@ repair under the same limits (70b0678) that keeps a net it cannot buffer from th
 or metal patch of an earlier layout is left in the tree to keep.
 
 Route-17 (runs/route-17.rst), the layout of the store in flops, was stopped in its detailed route. Route-18
-(runs/route-18.rst) is the layout of b944a5a. Its partition is route-9's, whose synthesis netlist is unchanged and
-whose sign-off at 7009102 gave SIGNOFF PASS (28 checks). ROUTE18_STATE
+(runs/route-18.rst), the layout of b944a5a, was stopped in its tree stage, and its build was lost. Route-19
+(runs/route-19.rst) lays out 76090ff from synthesis. Its partition is routed again from the same synthesis netlist
+as route-9's. The top's first tree put its latest register at 385.5 ps at SS against the insertion limit of
+350 ps (tree stage, placement estimates), and 326d7ff moves the merge's queue and release gates and the ingresses'
+skid and descriptor gates to the leaves, which takes that estimate to 356.8 ps, still 6.8 ps over. Its second run, from 326d7ff, was in its global route when this was written.
+Route-19 has no detailed route and no sign-off at either level, so the mends above, those of 76090ff among them,
+have no signed-off layout. The last layouts that passed sign-off at both levels are release 1.1's (route-9,
+762492c): `cfe_port` SIGNOFF PASS (28 checks) and `cfe_top` SIGNOFF PASS (30 checks). Route-15 (74b62c4) is the
+last layout before the repairs that ran sign-off (below).
 
 ### Release 1.2
 
@@ -138,7 +151,7 @@ runs/port-mutants.rst.
 - The ECO swaps flavours only, so it can neither add cells nor strengthen an SLVT driver.
 - The partition's early view, which the top's sign-off reads alone, needs a late derate of 1.16 in the top's constraints; that factor rests on each output's ratio at one load of 4 fF.
 - The top's views read hold at its inputs up to 7.8 ps optimistic against flat timing (limit 10 ps), since their constraint tables are timed with an ideal edge at the clock ports.
-- Six mutants of the top survive in release 1.2's draw (4, 6, 16, 102, 106 and 107, runs/top-mutants.rst). Five are release 1.1's survivors under new numbers, none killable through the ports within the specification's clock rates and reset lengths. Mutant 16, new with the clock gates, inverts `in_valid` in the port keys' gate enable. It would change only the merge order after a `tv` = 0 record, which the locked bench does not check in that test (a reading, not simulated).
+- Five mutants of the top survive in the draw of d920272 (5, 7, 16, 92 and 104, runs/top-mutants.rst): 90% of 30 and 90% of 20 control mutants caught. Three are release 1.1's survivors under new numbers, none killable through the ports within the specification's clock rates and reset lengths. Mutant 16 inverts `in_valid` in the port keys' gate enable and would change only the merge order after a `tv` = 0 record, which the bench does not check in that test. Mutant 92 changes only where the pool's page search starts after a reset (both readings, not simulated).
 - One mutant of the partition survives (108); it changes only cell bytes past `cell_bytes`, which the top masks.
 - The ingress FIFO's reset handshake has no formal proof.
 - With the output stalled, the bench checks the OVERFLOW and POOL_DROP counters exactly where the pool has room, and as ranges where the pool runs out (the pool back-up in `frames`, the pool fill in `pool_full`).
@@ -175,9 +188,18 @@ runs/port-mutants.rst.
 - The output's rule of no idle cycle while records wait rests, for records refilled from the lists, on the
   refill's timing (fronts of four entries, one list refilled every second cycle, a refill ahead of an append) and
   on the bench's drains of 40 to 60 short records, which took 138 to 188 cycles with no idle cycle. It is not
-  proved. While refills run back to back, appends wait, the release buffer fills and the reorder unit's releases
-  wait for a slot; reports still go ahead of them.
-- The top synthesizes to 47,705 logic cells, 295 under the size check's ceiling of 48,000 (b944a5a).
+  proved. Since 76090ff the merge also waits while a port's refilled head settles, and the output buffer of six
+  cells covers that wait only while appends take few of the queue SRAM's cycles: an append takes two, and a list
+  refills one record every second cycle at best, the output's rate for records of two words. While refills run
+  back to back, appends wait, the release buffer fills and the reorder unit's releases wait for a slot; the other
+  ports' reports still go ahead of them, and that port's own reports wait.
+- The top synthesizes to 47,628 logic cells, 372 under the size check's ceiling of 48,000 (76090ff).
+- The top's tree misses the insertion limit in its tree stage's estimate: 126 write data registers of banks 0 and
+  3, behind leaf gate copies, stand at up to 356.8 ps at SS against 350 ps (runs/route-19.rst).
+- The two order parts of `out_ready` (base release order, list merge order) fail on the RTL before 76090ff in only
+  2 or 3 of their 20 and 12 trials, in windows 10 to 20 ns wide, and their links start at fixed phases, so a
+  change of the top's latency could move the windows out of the sweep. Their check of idle output cycles never
+  fired, nor did the merge-order check in the base release order part.
 
 ## Building and testing
 
