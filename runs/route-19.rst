@@ -27,7 +27,9 @@ Stage                              Figure                                      R
                                    ps at FF
 =================================  ==========================================  ======================
 
-The synthesis figures are the flow's. The top stays 372 logic cells under the size check's ceiling of 48,000.
+The synthesis figures are the flow's. ``signoff run signoff/cfe_port.toml -j 6`` on the routed partition, in its own
+output folder while the top ran, gave ``SIGNOFF PASS cfe_port: 28 passed`` with setup +69.9 ps and hold +0.55 ps,
+the figures of route-9. This is not the one sign-off run of both levels that ``make signoff`` makes. The top stays 372 logic cells under the size check's ceiling of 48,000.
 The detailed route of the first tree was stopped after 31 minutes, in its first pass (26,652 violations at 40%),
 because the tree missed the insertion limit.
 
@@ -59,10 +61,14 @@ T1 and the ingresses' skid and descriptor gates     282.3 ps   356.8 ps   314.1 
 (T4)
 T4 with leaf gate copies of at most 12 registers    not read   432.5 ps   386.4 ps   stopped
 (T5)
+T4 with the banks' leaf gate copies of at most 8    not read   356.0 ps   314.6 ps   stopped
+registers (T6)                                      (leaves)
 ==================================================  =========  =========  =========  =========  ==========
 
 The latest register and the mean are of the top's registers at SS. T2, T3 and T5 were stopped once their leaf
-balancing had ended late, with a reorder stream gate's group or the padded free registers the latest. Their cause
+balancing had ended late, with a reorder stream gate's group or the padded free registers the latest. T6's latest
+leaf group stood at 356.0 ps after its leaf balancing, against 340.3 ps in T4 at the same point, so it was stopped
+there too. Their cause
 was not traced. 326d7ff takes T4's leaf gates. Its
 latest registers are the write data registers of banks 0 and 3 behind leaf gate copies, 126 registers over
 350 ps at the tree stage, up to 356.8 ps. On route-14's layout the routed latest register came 3 ps under the tree

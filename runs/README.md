@@ -69,7 +69,7 @@
 | route-17 | 7009102 (RTL 4f650b0) | cfe_top | detailed route, stopped (outline and size) | -19.1 (global route) | -119.8 | +10.0 (global route, FF) | 0 | not run | | |
 | route-18 first placement | c6d57f9 | cfe_top | placement | -56.7 | -3,471.8 | | | not run | 8,435.5 | 54,125 |
 | route-18 | c462b14 (RTL b944a5a) | cfe_top | tree stage, stopped, build not kept | +2.0 (placement) | 0 | | | not run | 8,444.1 (placement) | 54,398 (placement) |
-| route-19 | 76090ff | cfe_port | GDS, sign-off not run | | | | | not run | | |
+| route-19 | 76090ff | cfe_port | GDS, sign-off PASS (28 checks, own run) | +69.9 | 0 | +0.55 | 0 | 0 | 3,204.4 | |
 | route-19 first tree | 76090ff | cfe_top | detailed route, stopped (tree over the insertion limit) | -2.6 (global route) | -2.6 | +10.0 (global route, FF) | 0 | not run | 8,415.0 (placement) | 54,020 (placement) |
 | route-19 | 326d7ff (RTL 76090ff) | cfe_top | global route, running | | | | | not run | 8,415.0 (placement) | 54,020 (placement) |
 
