@@ -9,6 +9,8 @@ reaches it over AHB-Lite. It is built in ASAP7 at a 1.0625 GHz core clock, in tw
 
 ![cfe_top routed (route-15, the clean run of 74b62c4), with its four cfe_port partitions along the south edge](runs/cfe_top_route.png)
 
+![cfe_top placed (route-19, 76090ff), the current RTL, with the SRAM row across the middle](runs/cfe_top_place.png)
+
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and integration notes in [doc/integration.rst](doc/integration.rst).
 
