@@ -2,9 +2,12 @@
 # Sourced by the tree stage of a level with partitions. The top's settings of the tree stage stand here, so that
 # a change to them reruns the top from its tree stage alone.
 
-# Where the groups of a root are balanced among themselves, they are delayed to the arrival that nine in ten of
-# them reach, not to the latest, so that a few far gates do not set every register's insertion delay.
-set balance_quantile 0.9
+# Where the groups of a root are balanced among themselves, they are delayed to the arrival that half of them
+# reach, not to the latest, so that the far gates do not set every register's insertion delay. The free registers'
+# tree is one of those groups, and with its leaf gate copies it holds the top's latest registers. At nine in ten,
+# its root took a pad of 28 ps and the latest register reached 356.8 ps at SS; at one half it took none, and the
+# registers stood at 269.5 to 327.8 ps with a mean of 288.9 ps (tree stage on route-19's placement, estimates).
+set balance_quantile 0.5
 # The hub is delayed towards the partitions' registers until the top's mean reaches 300 ps at SS, which leaves
 # 50 ps for the spread below the 350 ps insertion limit.
 set top_register_cap 300.0
