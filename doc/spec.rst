@@ -845,13 +845,17 @@ path gains it.
        80 - 36.6 - 6 = 37.4 ps. FF allows about 38 ps at SS too, since the top's skew there was
        64.1 ps against 57.3 ps at SS.
    * - skew across the hierarchy, limit 100 ps
-     - the latest partition register (354.8 ps) against the earliest SRAM pin, so X is at most
-       about 50 ps
+     - the latest partition register (354.8 ps) against the earliest SRAM pin. With the top's
+       register mean M, X is at most M - 254.8 ps: about 50 ps at release 1.1's 308.4 ps, and
+       34 ps at route-19's 288.9 ps
    * - insertion, limit 350 ps
      - an earlier SRAM pin only lowers it
 
-The skew within the top binds. X = 30 ps leaves about 7 ps for the tree's own spread to move
-between builds. A trial of the tree stage on release 1.1's placement at X = 40 ps put the SRAM
+At release 1.1's mean the skew within the top binds, and X = 30 ps left about 7 ps for the tree's
+own spread to move between builds. Route-19's tree balances its root to the median of its groups,
+which takes the mean to 288.9 ps, and the skew across the hierarchy then binds. X is 20 ps, which
+leaves about 14 ps below that limit and puts the SRAM pins at 272.4 to 286.4 ps at SS (tree
+stage, placement estimates). A trial of the tree stage on release 1.1's placement at X = 40 ps put the SRAM
 pins 261.2 to 280.4 ps at SS against a latest register of 343.9 ps (82.7 ps apart, over the
 limit), and cut the tree stage's hold buffers from 2,474 to 1,210.
 
@@ -870,7 +874,7 @@ behind gates 0.015 mW (``make power-breakdown`` on its partial sign-off, an esti
   gate, as before.
 - The leaves below the hub are lifted to within 12 ps of the top's register mean at SS. The lift
   was 6 ps when the earliest leaf set the skew across the hierarchy. The SRAM pins now stand
-  30 ps before the mean, so they, not the leaves, set both skew figures.
+  20 ps before the mean, so they, not the leaves, set both skew figures.
 
 Hold repair at the top may take the kit's delay cells HB1xp67 to HB4xp67, which the platform
 bars from every other repair. It takes HB4xp67, 28.6 ps at FF for 0.102 um2, 2.6 times the delay

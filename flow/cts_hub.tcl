@@ -15,8 +15,10 @@ set top_register_cap 300.0
 # it meet its 50 ps hold time at FF with fewer buffers. The skew limit of 80 ps within the top, which counts the
 # SRAM pins, bounds it (the specification's section on clock trees derives it). At 40 ps the SRAM pins landed
 # 261.2 to 280.4 ps at SS against a latest top register of 343.9 ps, 82.7 ps apart (tree-stage trial on route-9's
-# placement).
-set sram_clock_advance 30.0
+# placement). The skew limit of 100 ps across the hierarchy bounds it too, since the partitions' registers stand
+# near 345 ps: with the register mean at 288.9 ps, 30 ps put the SRAM pins at 253.8 to 273.2 ps, and 20 ps at
+# 272.4 to 286.4 ps, with the tree stage's hold at +5.3 ps against +3.0 ps (route-19's placement, estimates).
+set sram_clock_advance 20.0
 # Delay cells for the balancing pads, with what each adds at most at SS: the cell's own delay into a BUFx12f input
 # (2.3 fF, 30 ps of slew) and some margin, so that a pad never takes a group past its target. In release 1.1 the
 # top's 949 BUFx4 and BUFx2 pads took 2.4 mW of its 19.5 mW; a hold buffer's cell switches about a sixth of a

@@ -50,7 +50,7 @@ tree whose gate pins the clock reaches at 260 to 310 ps. Scratch tree stages on 
 threads beside the main run, each with one change to the top's settings:
 
 ==================================================  =========  =========  =========  =========  ==========
-leaf gates added to the top's settings              net1       latest     mean       setup      hold
+change to the top's tree settings                   net1       latest     mean       setup      hold
                                                     target     register                         at FF
 ==================================================  =========  =========  =========  =========  ==========
 none (first tree)                                   311.8 ps   385.5 ps   338.1 ps   +27.8 ps   +5.4 ps
@@ -63,6 +63,9 @@ T4 with leaf gate copies of at most 12 registers    not read   432.5 ps   386.4 
 (T5)
 T4 with the banks' leaf gate copies of at most 8    not read   356.0 ps   314.6 ps   stopped
 registers (T6)                                      (leaves)
+T4 with the root balanced to the median of its      260.1 ps   327.8 ps   288.9 ps   +27.7 ps   +3.0 ps
+groups, not to nine in ten (T7)
+T4 with the root balanced to seven in ten (T8)      272.5 ps   not read   290.5 ps   stopped
 ==================================================  =========  =========  =========  =========  ==========
 
 The latest register and the mean are of the top's registers at SS. T2, T3 and T5 were stopped once their leaf
@@ -74,12 +77,21 @@ latest registers are the write data registers of banks 0 and 3 behind leaf gate 
 350 ps at the tree stage, up to 356.8 ps. On route-14's layout the routed latest register came 3 ps under the tree
 stage's estimate, and on fe741cf's 22 ps over it, so the routed figure is not known before extraction.
 
-Second run
-----------
+Second and third runs
+---------------------
 
 ``make signoff`` started again at 326d7ff and reran the top from its floorplan (the settings are an input of every
-stage of the top); its placement is route-19's. Its tree stage wrote the same tree as the scratch T4 (latest top register 356.8 ps, setup +24.7 ps, hold
-+7.3 ps), and it was in its global route when this record was written.
+stage of the top); its placement is the first run's. Its tree stage wrote the same tree as T4, and its global
+route took 29 minutes with no overflow, core_clk setup +29.7 ps and hold +10.0 ps at FF. Its detailed route was
+stopped after half an hour, once T7 had brought the tree stage's latest register to 327.8 ps.
+
+The root's quantile is a setting of the top's tree stage alone, so ``make signoff`` at b5d28bd reran the top from
+its tree stage. ROUTE19_THIRD
+
+T7 moves the SRAM pins with the registers: they stand at 253.8 to 273.2 ps, 74.0 ps from the latest top register
+against the skew limit of 80 ps, and the partitions' registers at about 335 to 345 ps (tree stage), so the skew
+across the hierarchy, whose limit is 100 ps, is near 91 ps before routing. T9 (T7 with the SRAM pins 20 ps rather
+than 30 ps ahead of the register mean) ROUTE19_T9
 
 Open
 ----
