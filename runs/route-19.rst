@@ -66,6 +66,7 @@ registers (T6)                                      (leaves)
 T4 with the root balanced to the median of its      260.1 ps   327.8 ps   288.9 ps   +27.7 ps   +3.0 ps
 groups, not to nine in ten (T7)
 T4 with the root balanced to seven in ten (T8)      272.5 ps   not read   290.5 ps   stopped
+T7 with the SRAM pins 20 ps ahead of the mean (T9)  260.1 ps   327.8 ps   288.9 ps   +27.5 ps   +5.3 ps
 ==================================================  =========  =========  =========  =========  ==========
 
 The latest register and the mean are of the top's registers at SS. T2, T3 and T5 were stopped once their leaf
@@ -77,8 +78,8 @@ latest registers are the write data registers of banks 0 and 3 behind leaf gate 
 350 ps at the tree stage, up to 356.8 ps. On route-14's layout the routed latest register came 3 ps under the tree
 stage's estimate, and on fe741cf's 22 ps over it, so the routed figure is not known before extraction.
 
-Second and third runs
----------------------
+Later runs
+----------
 
 ``make signoff`` started again at 326d7ff and reran the top from its floorplan (the settings are an input of every
 stage of the top); its placement is the first run's. Its tree stage wrote the same tree as T4, and its global
@@ -86,15 +87,19 @@ route took 29 minutes with no overflow, core_clk setup +29.7 ps and hold +10.0 p
 stopped after half an hour, once T7 had brought the tree stage's latest register to 327.8 ps.
 
 The root's quantile is a setting of the top's tree stage alone, so ``make signoff`` at b5d28bd reran the top from
-its tree stage. ROUTE19_THIRD
+its tree stage, which wrote the same tree as T7. Its global route was stopped a few minutes in, when T9 had
+ended.
 
 T7 moves the SRAM pins with the registers: they stand at 253.8 to 273.2 ps, 74.0 ps from the latest top register
 against the skew limit of 80 ps, and the partitions' registers at about 335 to 345 ps (tree stage), so the skew
 across the hierarchy, whose limit is 100 ps, is near 91 ps before routing. T9 (T7 with the SRAM pins 20 ps rather
-than 30 ps ahead of the register mean) ROUTE19_T9
+than 30 ps ahead of the register mean) put them at 272.4 to 286.4 ps with the latest register unchanged at
+327.8 ps, setup +27.5 ps and hold +5.3 ps. a044880 takes it, and ``make signoff`` started a fourth time from the
+tree stage. Its tree stage wrote T9's tree, and it was in its global route when this
+round ended, so route-19 has no detailed route.
 
 Open
 ----
 
-Route-19 has no detailed route and no sign-off at either level. The tree's 6.8 ps over the insertion limit at
-the tree stage is open.
+Route-19 has no detailed route and no sign-off of the top, and ``make signoff`` has not run both levels in one
+run. The tree of a044880 is judged on placement estimates alone.

@@ -105,8 +105,12 @@ Route-17 (runs/route-17.rst), the layout of the store in flops, was stopped in i
 (runs/route-18.rst), the layout of b944a5a, was stopped in its tree stage, and its build was lost. Route-19
 (runs/route-19.rst) lays out 76090ff from synthesis. Its partition is routed again from the same synthesis netlist
 as route-9's. The top's first tree put its latest register at 385.5 ps at SS against the insertion limit of
-350 ps (tree stage, placement estimates), and 326d7ff moves the merge's queue and release gates and the ingresses'
-skid and descriptor gates to the leaves, which takes that estimate to 356.8 ps, still 6.8 ps over. Its second run, from 326d7ff, was in its global route when this was written.
+350 ps (tree stage, placement estimates). 326d7ff moves the merge's queue and release gates and the ingresses'
+skid and descriptor gates to the leaves (356.8 ps), b5d28bd balances the tree's root to the median of its groups
+(327.8 ps), and a044880 aims the SRAM pins 20 ps ahead of the register mean to keep the skew across the hierarchy
+clear of its limit. The fourth run of route-19, from a044880, wrote T9's tree
+(latest top register 327.8 ps at SS, setup +27.5 ps, hold +5.3 ps) and was in its global route when this round
+ended.
 Route-19 has no detailed route and no sign-off at either level, so the mends above, those of 76090ff among them,
 have no signed-off layout. The last layouts that passed sign-off at both levels are release 1.1's (route-9,
 762492c): `cfe_port` SIGNOFF PASS (28 checks) and `cfe_top` SIGNOFF PASS (30 checks). Route-15 (74b62c4) is the
@@ -196,8 +200,9 @@ runs/port-mutants.rst.
   back to back, appends wait, the release buffer fills and the reorder unit's releases wait for a slot; the other
   ports' reports still go ahead of them, and that port's own reports wait.
 - The top synthesizes to 47,628 logic cells, 372 under the size check's ceiling of 48,000 (76090ff).
-- The top's tree misses the insertion limit in its tree stage's estimate: 126 write data registers of banks 0 and
-  3, behind leaf gate copies, stand at up to 356.8 ps at SS against 350 ps (runs/route-19.rst).
+- The top's tree of a044880 is judged on the tree stage's placement estimates alone: latest top register 327.8 ps
+  at SS, SRAM pins 272.4 to 286.4 ps, partition registers near 345 ps. The routed figures differed from the tree
+  stage's by -3 to +22 ps in earlier layouts, and no routed layout of this tree exists (runs/route-19.rst).
 - The two order parts of `out_ready` (base release order, list merge order) fail on the RTL before 76090ff in only
   2 or 3 of their 20 and 12 trials, in windows 10 to 20 ns wide, and their links start at fixed phases, so a
   change of the top's latency could move the windows out of the sweep. Their check of idle output cycles never
