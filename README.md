@@ -187,6 +187,8 @@ runs/port-mutants.rst.
   balancing pads, a cap on a clock gate's registers, and power recovery at global route.
 - `duplicates` also finds the set-up of flow/recover.tcl repeating that of flow/eco.tcl (the extraction read at
   both corners, the worst-slack procedure).
+- `duplicates` finds the trial loops of the two order parts in tb/cfe_tb.sv (base release order and list merge
+  order) repeating each other over about 48 lines, which differ in their streams' names and timing.
 - `duplicates` also finds the seven lines that arm the assertions once the reset has been seen repeated in
   rtl/cfe_port.sv, rtl/cfe_merge.sv and rtl/cfe_reorder.sv.
 - A net on which the resizer's hold repair fails (RSZ-3009) is kept from that repair at global route, so a hold
