@@ -95,8 +95,9 @@ against the skew limit of 80 ps, and the partitions' registers at about 335 to 3
 across the hierarchy, whose limit is 100 ps, is near 91 ps before routing. T9 (T7 with the SRAM pins 20 ps rather
 than 30 ps ahead of the register mean) put them at 272.4 to 286.4 ps with the latest register unchanged at
 327.8 ps, setup +27.5 ps and hold +5.3 ps. a044880 takes it, and ``make signoff`` started a fourth time from the
-tree stage. Its tree stage wrote T9's tree, and it was in its global route when this
-round ended, so route-19 has no detailed route.
+tree stage. Its tree stage wrote T9's tree. Its global route took 35 minutes with no
+overflow, core_clk setup +28.6 ps and hold +10.0 ps at FF. It was in its detailed route when this round ended, so
+route-19 has no routed layout.
 
 Open
 ----
