@@ -108,11 +108,11 @@ as route-9's. The top's first tree put its latest register at 385.5 ps at SS aga
 350 ps (tree stage, placement estimates). 326d7ff moves the merge's queue and release gates and the ingresses'
 skid and descriptor gates to the leaves (356.8 ps), b5d28bd balances the tree's root to the median of its groups
 (327.8 ps), and a044880 aims the SRAM pins 20 ps ahead of the register mean to keep the skew across the hierarchy
-clear of its limit. The fourth run of route-19, from a044880, wrote T9's tree
-(latest top register 327.8 ps at SS, setup +27.5 ps, hold +5.3 ps). Its global route had no overflow, core_clk
+clear of its limit. The fourth run of route-19, from a044880, wrote the tree of its
+scratch trial (latest top register 327.8 ps at SS, setup +27.5 ps, hold +5.3 ps). Its global route had no overflow, core_clk
 setup +28.6 ps and hold +10.0 ps at FF, and it was in its detailed route when this round ended.
-Route-19 has no detailed route and no sign-off at either level, so the mends above, those of 76090ff among them,
-have no signed-off layout. The last layouts that passed sign-off at both levels are release 1.1's (route-9,
+Route-19 has no routed top and no sign-off of both levels in one run (its partition alone gave SIGNOFF PASS, 28
+checks, in a run of its own), so the mends above, those of 76090ff among them, have no signed-off layout. The last layouts that passed sign-off at both levels are release 1.1's (route-9,
 762492c): `cfe_port` SIGNOFF PASS (28 checks) and `cfe_top` SIGNOFF PASS (30 checks). Route-15 (74b62c4) is the
 last layout before the repairs that ran sign-off (below).
 
