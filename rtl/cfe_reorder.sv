@@ -170,23 +170,28 @@ module cfe_reorder
   assign release_room = release_credits > 4'd2;
 
   // Mark streams with a head to step
-  // The stream whose commit at the base waits for the next pick may release without a free slot.
+  // A committed head or a hole at the base is due at once, and an empty base once the age has run out behind a
+  // commit. Only a release waits, for a free slot, except in the stream whose commit at the base waits for the
+  // next pick. No slot ever holds the fourth state code, so every head that is not empty is due.
+  logic [STREAMS-1:0] head_due;
+  logic [STREAMS-1:0] step_due;
   logic [STREAMS-1:0] step_needed;
-  logic [STREAMS-1:0] head_committed;
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
       logic [1:0] head;
       logic       any_committed;
+      logic       head_committed;
       head = streams[s].slot[streams[s].base[1:0]];
       any_committed = 1'b0;
       for (int i = 0; i < 4; i++) begin
         any_committed = any_committed | (streams[s].slot[i] == SLOT_COMMITTED);
       end
-      head_committed[s] = head == SLOT_COMMITTED;
-      step_needed[s] = ((head_committed[s] && (release_room || (urgent_valid && urgent_stream == 6'(s))))
-                        || head == SLOT_HOLE
-                        || (head == SLOT_EMPTY && any_committed && expired[s]))
+      head_committed = head == SLOT_COMMITTED;
+      head_due[s] = head != SLOT_EMPTY;
+      step_due[s] = head_due[s] || (head == SLOT_EMPTY && any_committed && expired[s]);
+      step_needed[s] = step_due[s]
+                       && (!head_committed || release_room || (urgent_valid && urgent_stream == 6'(s)))
                        && !in_flight[s];
     end
   end
@@ -237,16 +242,17 @@ module cfe_reorder
   end
 
   // Hold a port's next report until its releasable records have left
-  // A report may commit the base of its stream, and the records committed behind that base are released before
-  // any later report of the port is taken, so a port's reports wait while one of its reports is in the read or
-  // decide stage, and while one of its streams has a committed head that waits for a release slot.
+  // A report may fill the base of its stream, and the records behind that base are released, with the holes
+  // between them passed, before any later report of the port is taken. A port's reports therefore wait while one
+  // of its streams has a step due and while any op of its streams is in the read or decide stage. Every due step
+  // is taken without a further report, so the hold ends by itself.
   logic [PORTS-1:0] port_held;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      port_held[p] = |head_committed[(2 ** STREAM_INDEX_BITS) * p +: 2 ** STREAM_INDEX_BITS]
-                     || (read_valid && read_op == OP_MSG && read_stream[5:4] == 2'(p))
-                     || (decide_valid && decide_op != OP_STEP && decide_stream[5:4] == 2'(p));
+      port_held[p] = |step_due[(2 ** STREAM_INDEX_BITS) * p +: 2 ** STREAM_INDEX_BITS]
+                     || (read_valid && read_stream[5:4] == 2'(p))
+                     || (decide_valid && decide_stream[5:4] == 2'(p));
     end
   end
 
@@ -519,6 +525,15 @@ module cfe_reorder
     end
     if (check_armed && rst_n) begin
       assert (!(rel_taken && release_credits == 4'(RELEASE_SLOTS)));
+    end
+  end
+
+  // Check that a report finds its port settled
+  // No op of the port runs ahead of a report, so no committed head or hole at the head can appear in its port
+  // after it is taken. Only an age that runs out meanwhile can make a step of the port due.
+  always_ff @(posedge clk) begin
+    if (check_armed && rst_n && decide_valid && decide_op == OP_MSG) begin
+      assert (head_due[(2 ** STREAM_INDEX_BITS) * decide_stream[5:4] +: 2 ** STREAM_INDEX_BITS] == '0);
     end
   end
 
