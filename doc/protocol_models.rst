@@ -72,7 +72,7 @@ Pipeline model
 #. The decide stage executes the op on the value read, writes the flops back and does the one SRAM access of the cycle. A commit writes its slot, a release or a pass over a committed head reads the head slot.
 #. The capture stage takes the SRAM data, which is valid for that cycle only, and puts the record in the release queue.
 
-A stream whose op is in the read or decide stage is not picked again, and its next report or release waits in the pick stage. Every read therefore sees the flops that the stream's previous op left, and no write-back is forwarded, so the pick and the decision never share a cycle. One stream takes an op at most every third cycle, while ops of different streams follow each other in every cycle. A commit ahead of the window stays in the decide stage and passes one head a cycle, and the pick and read stages stall until it has written its slot. In the RTL the pick also counts the messages in flight against the pool's free queue, and it steps a stream whose base has just been committed ahead of the other streams. A release never waits for its queue, since the four queues together hold a record for every page of the pool. In the RTL a release also takes one of the merge's eight release slots, which come back once the merge has read the record's presentation time and placed it, whatever the output does, and a release without a free slot holds the decide stage. Releases that wait for a slot would let a later report of the same port go ahead, so a port's next report waits while one of its reports is in the read or decide stage and while one of its streams has a committed head. The model leaves the slots out; the bench's timeout and drain parts cover them.
+A stream whose op is in the read or decide stage is not picked again, and its next report or release waits in the pick stage. Every read therefore sees the flops that the stream's previous op left, and no write-back is forwarded, so the pick and the decision never share a cycle. One stream takes an op at most every third cycle, while ops of different streams follow each other in every cycle. A commit ahead of the window stays in the decide stage and passes one head a cycle, and the pick and read stages stall until it has written its slot. In the RTL the pick also counts the messages in flight against the pool's free queue, and it steps a stream whose base has just been committed ahead of the other streams. A release never waits for its queue, since the four queues together hold a record for every page of the pool. In the RTL a release also takes one of the merge's eight release slots, which come back once the merge has read the record's presentation time and placed it, whatever the output does, and a release without a free slot holds the decide stage. Releases that wait for a slot, and holes at the head that wait for their step, would let a later report of the same port go ahead. A port's next report therefore waits while an op of one of its streams is in the read or decide stage and while one of its streams has a step due, which is a committed head, a hole at the head, or an empty head with a commit behind it once the age has run out. The model leaves the slots out; the bench's timeout and drain parts cover them.
 
 The checks are that no stream is in the read and decide stages at once, that no committed record is overwritten in the SRAM, that every committed bit names a record that is stored and not yet read, that a released record is the one for its head number, that no record is released twice, that each stream is released in order, and that a drained model has released or dropped every record. As in the message model, a state with no enabled rule is an error unless the model has drained. The model leaves out pages (a record's serial number stands for them), the ingress and merge, and the counters.
 

@@ -502,9 +502,11 @@ Top
        state that the stream's previous op left. Each release takes one of the merge's eight
        release slots. Steps that would release wait while two slots or fewer are free, so the
        other ports' reports go ahead of a burst of releases, and a release that finds no slot
-       holds the decide stage. A port's next report waits while one of its reports is in the read
-       or decide stage and while one of its streams has a committed head, so the records released
-       behind a filled base leave before the record of any later fragment of that port.
+       holds the decide stage. A port's next report waits while an op of one of its streams is in
+       the read or decide stage and while one of its streams has a step due (a committed head, a
+       hole at the head, or an empty head with a commit behind it once the age has run out). The
+       records released behind a filled base, with the holes between them passed, therefore leave
+       before the record of any later fragment of that port.
    * - ``cfe_merge``
      - The select is a one-cycle loop. A 6-bit order matrix holds the pairwise order of the four
        heads, and the next entry of each queue is compared with the other heads one cycle ahead,
