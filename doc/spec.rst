@@ -678,7 +678,9 @@ of core outside the partitions and SRAMs.
 
 In route-19's placement of commit 76090ff, whose queue lists are in an SRAM, the top's own cells
 take 8,415.0 um2, 37.3% of the same 22,577 um2, with setup met at +1.2 ps on estimated wires. The
-die keeps the frozen outline of 272.16 x 197.1 um. Route-19 has no routed layout yet.
+die keeps the frozen outline of 272.16 x 197.1 um. Its global route has no overflow, with core_clk
+setup at +28.6 ps and hold at +10.0 ps at FF. Route-19 has no finished detailed route of the top
+and no sign-off, so no routed area is known for it.
 
 ::
 

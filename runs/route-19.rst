@@ -99,8 +99,40 @@ tree stage. Its tree stage wrote T9's tree. Its global route took 35 minutes wit
 overflow, core_clk setup +28.6 ps and hold +10.0 ps at FF. It was in its detailed route when this round ended, so
 route-19 has no routed layout.
 
+Fifth run
+---------
+
+The machine came with an empty build, so ``make signoff`` ran again from synthesis at e6bc0a7 (RTL d920272,
+tree settings of a044880). Every stage up to global route repeated the fourth run's figures exactly:
+
+=================================  ==========================================  ======================
+Stage                              Figure                                      Run time
+=================================  ==========================================  ======================
+``cfe_port``, synthesis to views   18,128 logic cells; before the ECO setup     about 62 min (detailed
+                                   +70.4 ps, hold +0.6 ps                       route 40 min)
+``cfe_top``, synthesis             51,928 cells, 47,628 logic cells, 11,270     81 s
+                                   flops
+``cfe_top``, placement             core_clk +1.2 ps                             13 min from the
+                                                                                floorplan
+``cfe_top``, tree stage            core_clk +27.5 ps, hold +5.3 ps; top         43 min
+                                   registers 23.7 to 327.8 ps at SS, mean
+                                   288.9 ps; SRAM pins 273.4 to 286.4 ps
+``cfe_top``, shift-mode hold       151 hold cells                               2.4 min
+``cfe_top``, global route          overflow 0; core_clk +28.6 ps, hold +10.0    47 min
+                                   ps at FF
+``cfe_top``, detailed route        230 violations after pass five, stopped     2 h 50 min
+                                   in pass six when the round ended
+=================================  ==========================================  ======================
+
+The partition's detailed route and the top's tree stage took about twice their times of earlier runs, because
+Verilator builds and bench runs of the bench's new part shared the machine with them (load up to 14 on 15
+cores). The detailed route's passes left 32,293, 5,776, 4,303, 676 and 230 violations, the first three after
+30, 50 and 35 minutes. No later stage of the top ran, so the routed tree, the ECO and the sign-off have no figures.
+
 Open
 ----
 
-Route-19 has no detailed route and no sign-off of the top, and ``make signoff`` has not run both levels in one
-run. The tree of a044880 is judged on placement estimates alone.
+Route-19 has no finished detailed route and no sign-off of the top, and ``make signoff`` has not run both levels
+in one run. The tree of a044880 is judged on placement estimates alone. The fifth run's detailed route passes took
+30 to 50 minutes each at 14 threads on a machine shared with bench work, so a run from an empty build needs more
+than one round unless the machine runs the layout alone.

@@ -9,7 +9,7 @@ reaches it over AHB-Lite. It is built in ASAP7 at a 1.0625 GHz core clock, in tw
 
 ![cfe_top routed (route-15, the clean run of 74b62c4), with its four cfe_port partitions along the south edge](runs/cfe_top_route.png)
 
-![cfe_top placed (route-19, 76090ff), the current RTL, with the SRAM row across the middle](runs/cfe_top_place.png)
+![cfe_top placed (route-19, the RTL of d920272), with the SRAM row across the middle](runs/cfe_top_place.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and integration notes in [doc/integration.rst](doc/integration.rst).
@@ -80,9 +80,12 @@ bench part that failed before the mend and passes after it (Verilator, the twelv
   idle.
 - `RECORDS` counts at the release.
 - A tv = 0 record keeps its port's previous key only while that key lies from now to now + `MAX_TRANSIT`.
-- A port's next report waits while one of its reports is in the reorder unit's read or decide stage and while one
-  of its streams has a committed head, so the records released behind a filled base leave before the record of
-  any later fragment of that port, even while releases wait for release slots (76090ff, d920272).
+- A port's next report waits while an op of one of its streams is in the reorder unit's read or decide stage and
+  while one of its streams has a step due: a committed head, a hole at the head, or an empty head with a commit
+  behind it once its age has run out. The records released behind a filled base, with the holes between them
+  passed, therefore leave before the record of any later fragment of that port, even while releases wait for
+  release slots (76090ff, d920272, f371b4a). The hold of holes and timed-out heads (f371b4a) came after route-19's
+  layout had started, so it has no layout.
 - The merge takes no head while a port whose list holds records, or whose refill is on its way, has no settled
   head in its front, so a front that runs empty during refills no longer lets another port's later head go first
   (76090ff). The output buffer's six cells cover the wait.
@@ -91,7 +94,7 @@ The first form of the queues kept the lists in a store of 64 entries in flops, w
 after synthesis to 58,709, over the size check's ceiling of 48,000, and grew the die past the outline fixed at
 freeze. c6d57f9 moves the lists into the second 256x32 SRAM, which held only each slot's presentation time: the
 reorder unit keeps page, length and tv in its descriptor SRAM, and the merge reads the presentation time from the
-record's descriptor cell in the pool. The top now synthesizes to 47,628 logic cells (76090ff), and the floorplan
+record's descriptor cell in the pool. The top synthesizes to 47,628 logic cells at 76090ff and to 47,592 at f371b4a, and the floorplan
 keeps the outline of 272.16 x 197.1 um and stops on any other die. b944a5a pipelines the reorder unit's age scan,
 which missed by 56.7 ps in route-18's first placement.
 
@@ -108,11 +111,15 @@ as route-9's. The top's first tree put its latest register at 385.5 ps at SS aga
 350 ps (tree stage, placement estimates). 326d7ff moves the merge's queue and release gates and the ingresses'
 skid and descriptor gates to the leaves (356.8 ps), b5d28bd balances the tree's root to the median of its groups
 (327.8 ps), and a044880 aims the SRAM pins 20 ps ahead of the register mean to keep the skew across the hierarchy
-clear of its limit. The fourth run of route-19, from a044880, wrote the tree of its
-scratch trial (latest top register 327.8 ps at SS, setup +27.5 ps, hold +5.3 ps). Its global route had no overflow, core_clk
-setup +28.6 ps and hold +10.0 ps at FF, and it was in its detailed route when this round ended.
+clear of its limit. The fourth run of route-19, from a044880, wrote the tree of its scratch trial (latest top register 327.8 ps at
+SS, setup +27.5 ps, hold +5.3 ps) and had no overflow at global route, core_clk setup +28.6 ps and hold +10.0 ps
+at FF. A fifth run, one `make signoff` at e6bc0a7 from an empty build, repeated these figures at every stage up
+to global route, and was in the sixth pass of its detailed route, with 230 violations left after the fifth,
+when this round ended (runs/route-19.rst).
 Route-19 has no routed top and no sign-off of both levels in one run (its partition alone gave SIGNOFF PASS, 28
-checks, in a run of its own), so the mends above, those of 76090ff among them, have no signed-off layout. The last layouts that passed sign-off at both levels are release 1.1's (route-9,
+checks, in a run of its own), so the mends above, those of 76090ff among them, have no signed-off layout, and f371b4a has no layout at all. From an
+empty build, `make signoff` takes longer than this round held: the fifth run spent about 3 h on the partition and
+the top up to global route, and its detailed route had run for 2 h 50 min. The last layouts that passed sign-off at both levels are release 1.1's (route-9,
 762492c): `cfe_port` SIGNOFF PASS (28 checks) and `cfe_top` SIGNOFF PASS (30 checks). Route-15 (74b62c4) is the
 last layout before the repairs that ran sign-off (below).
 
@@ -157,11 +164,11 @@ runs/port-mutants.rst.
 - The ECO swaps flavours only, so it can neither add cells nor strengthen an SLVT driver.
 - The partition's early view, which the top's sign-off reads alone, needs a late derate of 1.16 in the top's constraints; that factor rests on each output's ratio at one load of 4 fF.
 - The top's views read hold at its inputs up to 7.8 ps optimistic against flat timing (limit 10 ps), since their constraint tables are timed with an ideal edge at the clock ports.
-- Five mutants of the top survive in the draw of d920272 (5, 7, 16, 92 and 104, runs/top-mutants.rst): 90% of 30 and 90% of 20 control mutants caught. Three are release 1.1's survivors under new numbers, none killable through the ports within the specification's clock rates and reset lengths. Mutant 16 inverts `in_valid` in the port keys' gate enable and would change only the merge order after a `tv` = 0 record, which the bench does not check in that test. Mutant 92 changes only where the pool's page search starts after a reset (both readings, not simulated).
+- Five mutants of the top survive in the draw of d920272 (5, 7, 16, 92 and 104, runs/top-mutants.rst), and the same five in a run of the mutant check at f371b4a: 90% of 30 and 90% of 20 control mutants caught. Three are release 1.1's survivors under new numbers, none killable through the ports within the specification's clock rates and reset lengths. Mutant 16 inverts `in_valid` in the port keys' gate enable and would change only the merge order after a `tv` = 0 record, which the bench does not check in that test. Mutant 92 changes only where the pool's page search starts after a reset (both readings, not simulated).
 - One mutant of the partition survives (108); it changes only cell bytes past `cell_bytes`, which the top masks.
 - The ingress FIFO's reset handshake has no formal proof.
 - With the output stalled, the bench checks the OVERFLOW and POOL_DROP counters exactly where the pool has room, and as ranges where the pool runs out (the pool back-up in `frames`, the pool fill in `pool_full`).
-- The bench's runs take about 44 s in the sign-off's bench check, over its 40 s budget, which the sign-off notes as slowing gatesim and mutants. The releases during refills have since added about 8 s to `out_ready` (17.0 s to 25.1 s in a bench built by hand), and the unbroken drains of short records and the simultaneous timeouts add 21 us of simulated time to `out_ready` (112 us to 133 us) and 17 us to `reorder_gap` (14 us to 31 us), about 4 s and 3 s at the bench's usual 4 to 5 us a second. The base release order and list merge order parts at the end of `out_ready` add 313 us of simulated time (152 us to 465 us), or 27 s of wall time in a bench built by hand (22 s to 49 s). That check has measured none of these.
+- The bench's runs take about 44 s in the sign-off's bench check, over its 40 s budget, which the sign-off notes as slowing gatesim and mutants. The releases during refills have since added about 8 s to `out_ready` (17.0 s to 25.1 s in a bench built by hand), and the unbroken drains of short records and the simultaneous timeouts add 21 us of simulated time to `out_ready` (112 us to 133 us) and 17 us to `reorder_gap` (14 us to 31 us), about 4 s and 3 s at the bench's usual 4 to 5 us a second. The base release order and list merge order parts at the end of `out_ready` add 313 us of simulated time (152 us to 465 us), or 27 s of wall time in a bench built by hand (22 s to 49 s). The hole release order part adds 24 more trials to `out_ready`, whose wall time was not measured on an idle machine. That check has measured none of these.
 - The scan shift simulation runs two-state, so it cannot see an unknown at `scan_out`.
 - The top's crossing of each rx reset into its partition is listed, not verified, by the sign-off.
 - The flat scripts join the two levels' extractions by instance path.
@@ -187,8 +194,8 @@ runs/port-mutants.rst.
   balancing pads, a cap on a clock gate's registers, and power recovery at global route.
 - `duplicates` also finds the set-up of flow/recover.tcl repeating that of flow/eco.tcl (the extraction read at
   both corners, the worst-slack procedure).
-- `duplicates` finds the trial loops of the two order parts in tb/cfe_tb.sv (base release order and list merge
-  order) repeating each other over about 48 lines, which differ in their streams' names and timing.
+- `duplicates` finds the set-up of the order parts in tb/cfe_tb.sv (reset, streams, bases and rest ahead of the
+  shared trial loop) repeating over about 19 lines, which differ in their streams' names.
 - `duplicates` also finds the seven lines that arm the assertions once the reset has been seen repeated in
   rtl/cfe_port.sv, rtl/cfe_merge.sv and rtl/cfe_reorder.sv.
 - A net on which the resizer's hold repair fails (RSZ-3009) is kept from that repair at global route, so a hold
@@ -201,7 +208,9 @@ runs/port-mutants.rst.
   refills one record every second cycle at best, the output's rate for records of two words. While refills run
   back to back, appends wait, the release buffer fills and the reorder unit's releases wait for a slot; the other
   ports' reports still go ahead of them, and that port's own reports wait.
-- The top synthesizes to 47,628 logic cells, 372 under the size check's ceiling of 48,000 (76090ff).
+- The top synthesizes to 47,592 logic cells at f371b4a, 408 under the size check's ceiling of 48,000. Other
+  wordings of the same hold gave 47,825 and 48,227 logic cells, so a small change of the reorder unit can cross
+  the ceiling.
 - The top's tree of a044880 is judged on the tree stage's placement estimates alone: latest top register 327.8 ps
   at SS, SRAM pins 272.4 to 286.4 ps, partition registers near 345 ps. The routed figures differed from the tree
   stage's by -3 to +22 ps in earlier layouts, and no routed layout of this tree exists (runs/route-19.rst).
@@ -209,6 +218,12 @@ runs/port-mutants.rst.
   2 or 3 of their 20 and 12 trials, in windows 10 to 20 ns wide, and their links start at fixed phases, so a
   change of the top's latency could move the windows out of the sweep. Their check of idle output cycles never
   fired, nor did the merge-order check in the base release order part.
+- The hole release order part of `out_ready` fails on the RTL before f371b4a in 3 of its 12 trials with A's
+  n + 1 lost and in 2 of 12 with A's n lost (rises 8 to 24 ns after D's terminate), and only with frames that
+  carry no padding (42 or 46 bytes with the FCS). With the bench's usual 64-byte frames B's report came after A's
+  hole had been passed, and none of about 570 trials at other link phases and rises failed.
+- The hold of f371b4a has no layout. Its top netlist differs from route-19's, so a layout of it starts again from
+  synthesis.
 
 ## Building and testing
 

@@ -74,6 +74,7 @@
 | route-19 second run | 326d7ff (RTL 76090ff) | cfe_top | detailed route, stopped (tree changed) | +29.7 (global route) | 0 | +10.0 (global route, FF) | 0 | not run | 8,415.0 (placement) | 54,020 (placement) |
 | route-19 third run | b5d28bd (RTL 76090ff) | cfe_top | global route, stopped (tree changed) | +27.7 (tree stage) | 0 | +3.0 (tree stage, FF) | | not run | 8,415.0 (placement) | 54,020 (placement) |
 | route-19 fourth run | a044880 (RTL 76090ff) | cfe_top | detailed route, stopped when the round ended | +28.6 (global route) | 0 | +10.0 (global route, FF) | 0 | not run | 8,415.0 (placement) | 54,020 (placement) |
+| route-19 fifth run | e6bc0a7 (RTL d920272) | cfe_top | detailed route, stopped when the round ended (230 violations after the fifth pass) | +28.6 (global route) | 0 | +10.0 (global route, FF) | 0 | not run | 8,415.0 (placement) | 54,020 (placement) |
 
 The cell area is the standard-cell area of the placed or routed layout, macros left out. The cells
 placed are given where the run's record holds them.
