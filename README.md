@@ -168,7 +168,7 @@ runs/port-mutants.rst.
 - One mutant of the partition survives (108); it changes only cell bytes past `cell_bytes`, which the top masks.
 - The ingress FIFO's reset handshake has no formal proof.
 - With the output stalled, the bench checks the OVERFLOW and POOL_DROP counters exactly where the pool has room, and as ranges where the pool runs out (the pool back-up in `frames`, the pool fill in `pool_full`).
-- The bench's runs take about 44 s in the sign-off's bench check, over its 40 s budget, which the sign-off notes as slowing gatesim and mutants. The releases during refills have since added about 8 s to `out_ready` (17.0 s to 25.1 s in a bench built by hand), and the unbroken drains of short records and the simultaneous timeouts add 21 us of simulated time to `out_ready` (112 us to 133 us) and 17 us to `reorder_gap` (14 us to 31 us), about 4 s and 3 s at the bench's usual 4 to 5 us a second. The base release order and list merge order parts at the end of `out_ready` add 313 us of simulated time (152 us to 465 us), or 27 s of wall time in a bench built by hand (22 s to 49 s). The hole release order part adds 24 more trials to `out_ready`, whose wall time was not measured on an idle machine. That check has measured none of these.
+- The bench's runs take about 44 s in the sign-off's bench check, over its 40 s budget, which the sign-off notes as slowing gatesim and mutants. The releases during refills have since added about 8 s to `out_ready` (17.0 s to 25.1 s in a bench built by hand), and the unbroken drains of short records and the simultaneous timeouts add 21 us of simulated time to `out_ready` (112 us to 133 us) and 17 us to `reorder_gap` (14 us to 31 us), about 4 s and 3 s at the bench's usual 4 to 5 us a second. The base release order and list merge order parts at the end of `out_ready` add 313 us of simulated time (152 us to 465 us), or 27 s of wall time in a bench built by hand (22 s to 49 s). The hole release order part adds 202 us of simulated time to `out_ready` (465 us to 667 us), 25 to 35 s of wall time on a loaded machine; it was not timed on an idle one. That check has measured none of these.
 - The scan shift simulation runs two-state, so it cannot see an unknown at `scan_out`.
 - The top's crossing of each rx reset into its partition is listed, not verified, by the sign-off.
 - The flat scripts join the two levels' extractions by instance path.
