@@ -222,6 +222,8 @@ runs/port-mutants.rst.
   n + 1 lost and in 2 of 12 with A's n lost (rises 8 to 24 ns after D's terminate), and only with frames that
   carry no padding (42 or 46 bytes with the FCS). With the bench's usual 64-byte frames B's report came after A's
   hole had been passed, and none of about 570 trials at other link phases and rises failed.
+- `.ci/run` took 26 min 43 s on a clean clone of 585202a with the machine otherwise idle, over the 20 minutes that
+  the suite aims at. The bench runs inside the mutant and coverage checks grew with the new `out_ready` part.
 - The hold of f371b4a has no layout. Its top netlist differs from route-19's, so a layout of it starts again from
   synthesis.
 
